@@ -23,9 +23,10 @@ OPENROAD_STAGE = FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_DONT
 
 FLOW_SOURCES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 FLOW_SDC := constraints/daphnis_cu.flow.sdc constraints/daphnis_cu.func.sdc
-FLOW_COMMON := flow/setup.tcl flow/kit_rules.tcl $(FLOW_SDC)
+FLOW_COMMON := flow/setup.tcl flow/stage_procs.tcl flow/kit_rules.tcl $(FLOW_SDC)
+FLOW_LATE_COMMON := flow/setup_corners.tcl flow/stage_procs.tcl flow/kit_rules.tcl $(FLOW_SDC)
 
-.PHONY: synth floorplan pdn scan global_place detail_place place ci-flow check-constraints check-floorplan channel-cut flow-early clean-flow
+.PHONY: synth floorplan pdn scan global_place detail_place place scan_stitch clock_tree clock_repair global_route detail_route final gds views ci-flow check-constraints check-floorplan channel-cut flow-early clean-flow
 
 # Synthesis
 synth: $(FLOW_BUILD)/synth.odb
@@ -40,6 +41,12 @@ $(call FLOW_STAMP,pdn): STAMP_INPUTS = flow/pdn.tcl $(FLOW_COMMON)
 $(call FLOW_STAMP,scan): STAMP_INPUTS = flow/scan.tcl $(FLOW_COMMON)
 $(call FLOW_STAMP,global_place): STAMP_INPUTS = flow/global_place.tcl $(FLOW_COMMON)
 $(call FLOW_STAMP,detail_place): STAMP_INPUTS = flow/detail_place.tcl $(FLOW_COMMON)
+$(call FLOW_STAMP,scan_stitch): STAMP_INPUTS = flow/scan_stitch.tcl $(FLOW_COMMON)
+$(call FLOW_STAMP,clock_tree): STAMP_INPUTS = flow/clock_tree.tcl $(FLOW_LATE_COMMON)
+$(call FLOW_STAMP,clock_repair): STAMP_INPUTS = flow/clock_repair.tcl $(FLOW_LATE_COMMON)
+$(call FLOW_STAMP,global_route): STAMP_INPUTS = flow/global_route.tcl $(FLOW_LATE_COMMON)
+$(call FLOW_STAMP,detail_route): STAMP_INPUTS = flow/detail_route.tcl $(FLOW_LATE_COMMON)
+$(call FLOW_STAMP,final): STAMP_INPUTS = flow/final.tcl $(FLOW_LATE_COMMON)
 
 $(FLOW_BUILD)/stamps/%.stamp: FORCE
 	@scripts/stamp $@ $(STAMP_INPUTS)
@@ -62,18 +69,51 @@ scan: $(call FLOW_ODB,scan)
 global_place: $(call FLOW_ODB,global_place)
 detail_place: $(call FLOW_ODB,detail_place)
 place: detail_place
+scan_stitch: $(call FLOW_ODB,scan_stitch)
+clock_tree: $(call FLOW_ODB,clock_tree)
+clock_repair: $(call FLOW_ODB,clock_repair)
+global_route: $(call FLOW_ODB,global_route)
+detail_route: $(call FLOW_ODB,detail_route)
+final: $(call FLOW_ODB,final)
 
 $(call FLOW_ODB,floorplan): $(FLOW_BUILD)/synth.odb $(call FLOW_STAMP,floorplan)
 $(call FLOW_ODB,pdn): $(call FLOW_ODB,floorplan) $(call FLOW_STAMP,pdn)
 $(call FLOW_ODB,scan): $(call FLOW_ODB,pdn) $(call FLOW_STAMP,scan)
 $(call FLOW_ODB,global_place): $(call FLOW_ODB,scan) $(call FLOW_STAMP,global_place)
 $(call FLOW_ODB,detail_place): $(call FLOW_ODB,global_place) $(call FLOW_STAMP,detail_place)
+$(call FLOW_ODB,scan_stitch): $(call FLOW_ODB,detail_place) $(call FLOW_STAMP,scan_stitch)
+$(call FLOW_ODB,clock_tree): $(call FLOW_ODB,scan_stitch) $(call FLOW_STAMP,clock_tree)
+$(call FLOW_ODB,clock_repair): $(call FLOW_ODB,clock_tree) $(call FLOW_STAMP,clock_repair)
+$(call FLOW_ODB,global_route): $(call FLOW_ODB,clock_repair) $(call FLOW_STAMP,global_route)
+$(call FLOW_ODB,detail_route): $(call FLOW_ODB,global_route) $(call FLOW_STAMP,detail_route)
+$(call FLOW_ODB,final): $(call FLOW_ODB,detail_route) $(call FLOW_STAMP,final)
 
 $(FLOW_BUILD)/%.odb:
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	rm -f $@
 	$(OPENROAD_STAGE) flow/$*.tcl > $(FLOW_BUILD)/logs/$*.log 2>&1 || { tail -30 $(FLOW_BUILD)/logs/$*.log; exit 1; }
 	@test -f $@
+
+# Stream
+# The platform's own stream step merges the cells' layouts under its layer map. The
+# register-file macro is an abstract with no layout, so its cell may stay empty.
+gds: $(FLOW_BUILD)/final.gds
+
+$(FLOW_BUILD)/final.gds: $(call FLOW_ODB,final)
+	@mkdir -p $(ORFS_RESULTS)
+	cp $(FLOW_BUILD)/final.def $(ORFS_RESULTS)/6_final.def
+	rm -f $(ORFS_RESULTS)/6_1_merged.gds $(ORFS_RESULTS)/6_final.gds
+	$(ORFS) GDS_ALLOW_EMPTY='fakeregfile_.*' do-gds > $(FLOW_BUILD)/logs/gds.log 2>&1 || { tail -30 $(FLOW_BUILD)/logs/gds.log; exit 1; }
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+# Hand-off views: GDS, abstract, timing models and parasitics by corner, netlist and constraints
+views: $(FLOW_BUILD)/final.gds
+	@mkdir -p $(FLOW_BUILD)/views
+	for corner in slow fast typical; do \
+	  VIEW_CORNER=$$corner $(OPENROAD_STAGE) flow/views.tcl > $(FLOW_BUILD)/logs/views_$$corner.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v $(FLOW_BUILD)/views/
+	cp constraints/daphnis_cu.func.sdc constraints/daphnis_cu.shift.sdc constraints/daphnis_cu.flow.sdc $(FLOW_BUILD)/views/
 
 # Checks
 # They read the stage databases as they are and rebuild nothing, so a damaged database
