@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/daphnis_cu.toml
 SIGNOFF_OUT := build/signoff-runs
 SIGNOFF_THREADS := 4
 
-.PHONY: all bench function ci model clean layout-image
+.PHONY: all bench function ci model clean layout-image signoff own-checks reset-check scan-shift rule-report design-figures
 
 all: bench
 
@@ -16,6 +16,42 @@ function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
 
 include flow/flow.mk
+
+# Sign-off of the final layout in every mode, then the project's own checks
+# Every check runs even when an earlier one fails, and the target fails if any did.
+signoff: $(FLOW_BUILD)/final.gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/signoff || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: reset-check scan-shift rule-report design-figures
+
+# Four-state reset check in Icarus
+reset-check:
+	scripts/reset_check/run --out build/reset_check
+
+# Scan shift through every chain of a stitched netlist
+SCAN_NETLIST ?= $(FLOW_BUILD)/final.v
+
+scan-shift:
+	scripts/scan_shift/run $(SCAN_NETLIST)
+
+# Rule report and design figures of the final database
+# FIGURES_BENCH names a sign-off run folder whose bench logs give the bench figures.
+RULE_ODB ?= $(call FLOW_ODB,final)
+FIGURES_ODB ?= $(call FLOW_ODB,final)
+FIGURES_BENCH ?= $(SIGNOFF_OUT)/signoff
+
+rule-report:
+	@mkdir -p $(FLOW_BUILD)/logs
+	RULE_ODB=$(RULE_ODB) openroad -exit -no_init -no_splash -threads $(SIGNOFF_THREADS) scripts/rule_report.tcl > $(FLOW_BUILD)/logs/rule_report.log 2>&1 || { tail -32 $(FLOW_BUILD)/logs/rule_report.log; exit 1; }
+	@tail -n 17 $(FLOW_BUILD)/logs/rule_report.log
+
+design-figures:
+	@mkdir -p $(FLOW_BUILD)/logs
+	FIGURES_ODB=$(FIGURES_ODB) FIGURES_BENCH=$(FIGURES_BENCH) openroad -exit -no_init -no_splash -threads $(SIGNOFF_THREADS) scripts/design_figures.tcl > $(FLOW_BUILD)/logs/design_figures.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/design_figures.log; exit 1; }
+	@tail -n 17 $(FLOW_BUILD)/logs/design_figures.log
 -include model/murphi/model.mk
 
 # Layout picture for the README and the run records (generated, committed with this rule)
