@@ -136,3 +136,16 @@ reason = "only CONTROL.FLUSH (bit 0) is written with data; a write of any value 
 what = "constant_output"
 names = ["l1_req_addr[0]"]
 reason = "channel 0 always carries the chunk's even sector, so its sector address bit 0 (PA bit 5) is 0, and an empty store request has address zero"
+
+# Power from the sustained stream of the workload run, without the reset and the warm-up
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# Planted faults of the project's own checks
+[[fault]]
+name = "unreset_warp_valid"
+patch = "scripts/reset_check/unreset_warp_valid.patch"
+command = "scripts/reset_check/run"
+says = "RESET CHECK FAIL: lsu_req_ready is unknown"
