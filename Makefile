@@ -13,7 +13,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 include flow/flow.mk
 
