@@ -24,7 +24,7 @@ OPENROAD_STAGE = FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_DONT
 FLOW_SOURCES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 FLOW_SDC := constraints/daphnis_cu.flow.sdc constraints/daphnis_cu.func.sdc
 FLOW_COMMON := flow/setup.tcl flow/stage_procs.tcl flow/kit_rules.tcl $(FLOW_SDC)
-FLOW_LATE_COMMON := flow/setup_corners.tcl flow/stage_procs.tcl flow/kit_rules.tcl $(FLOW_SDC)
+FLOW_LATE_COMMON := flow/setup.tcl flow/setup_corners.tcl flow/late_procs.tcl flow/stage_procs.tcl flow/kit_rules.tcl $(FLOW_SDC)
 
 .PHONY: synth floorplan pdn scan global_place detail_place place scan_stitch clock_tree clock_repair global_route detail_route final gds views ci-flow check-constraints check-floorplan channel-cut flow-early clean-flow
 

@@ -1,10 +1,10 @@
-# Global routing, then repair on global-route parasitics
-source [file join [file dirname [info script]] setup_corners.tcl]
+# Global routing, then electrical repair on global-route parasitics at the slow corner
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] late_procs.tcl]
 set ::clock_tree_built 1
 load_stage clock_repair
 flow_exceptions
 pad_wide_cells
-unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 
 # Layers
 # The reserved M7 tracks and the keep-out are obstructions in the database already.
@@ -23,17 +23,11 @@ report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
+# Setup repair is left out, as at the clock tree stage.
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/reports/global_route_congestion_design.rpt
-
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 5 -max_utilization 70
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $flow_build/reports/global_route_congestion_timing.rpt
 
 # The kit's technology file carries no antenna rules, so this check can find nothing here.
 check_antennas
@@ -44,12 +38,9 @@ write_db $flow_build/global_route.odb
 
 estimate_parasitics -global_routing
 report_design_area
-foreach corner {slow fast} {
-  puts "Corner $corner"
-  report_checks -path_delay min_max -scenes $corner -format slack_only -digits 1
-}
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
   > $flow_build/reports/global_route_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap fanout} -digits 1 \
-  > $flow_build/reports/global_route_hold.rpt
 report_checks -path_delay max -group_path_count 3 -digits 1

@@ -17,11 +17,4 @@ foreach {corner process} {slow SS fast FF} {
 
 source [file join [file dirname [info script]] kit_rules.tcl]
 source [file join [file dirname [info script]] stage_procs.tcl]
-
-# Flow-only exceptions, on top of the flow's constraints
-# scan_en is left free so that the shift paths through the scan inputs are timed and
-# repaired. Its own paths are not: it is held constant in both modes and changes only
-# between shift and capture, with the clocks at the shift rate.
-proc flow_exceptions {} {
-  set_false_path -from [get_ports scan_en]
-}
+source [file join [file dirname [info script]] late_procs.tcl]
