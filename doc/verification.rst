@@ -147,3 +147,32 @@ The sign-off mutant check catches 28 of 30 mutants over all modules and 20 of 20
 * ``rtl/dcu_writeback_engine.sv``, the lowest-one pick of group 6 with its ``seen`` term stuck at 0. Group 6 can then be offered two sectors of one bank in one pass, which the bench never builds.
 
 Two earlier survivors got better tests: a down-going chain whose crossing lanes are 17 and 31, and a stray counter that must count again straight after the write that cleared it.
+
+Coverage
+--------
+
+Over the twelve runs, sign-off's coverage check reaches 100% of the RTL's lines (1,172 of 1,172) and of its branches (409 of 409), with no exclusion. It runs in the test command, ``make function``.
+
+Checks beside the bench
+-----------------------
+
+Three checks of our own stand beside the bench and sign-off. ``make signoff`` runs them after the sign-off run, and each has a planted fault that it was seen to fail on.
+
+==================== ================================================================================== ===================================================
+Check                What it does                                                                       Planted fault
+==================== ================================================================================== ===================================================
+``make reset-check`` A four-state simulation in Icarus Verilog from an all-X start. After both resets at ``scripts/reset_check/unreset_warp_valid.patch``
+                     their minimum length, no valid, ready, error or one-bit handshake output may be
+                     unknown, data buses are checked while their valid is high, and every output must
+                     be 0 in reset.
+``make scan-shift``  Traces every chain of a netlist from ``scan_out`` back to ``scan_in``, then shifts  ``scripts/faults/scan_chain.py`` (swapped scan
+                     random data, zeros and ones through all 17 chains at once in Verilator, with       inputs, a tied scan input, a tied scan enable)
+                     ``scan_en`` at 1 and both clocks at 10 ns, and checks each chain's length and
+                     inversion.
+``make rule-report`` The routed database's rules: nothing on the reserved M7 tracks, no clock trunk     ``scripts/faults/track_wire.tcl`` and the other
+                     below M6, padding beside every padded cell, the keep-out empty, every net routed.  database faults there
+==================== ================================================================================== ===================================================
+
+The reset check does not yet run on the RTL of this commit. Icarus rejects a select into an outer dimension of a multi-dimensional packed array by a loop variable when another select follows it, which ``dcu_instr_queue``, ``dcu_writeback_engine`` and ``dcu_crossbar`` use. A rewrite of those sites into generate loops and local copies, proved equivalent module by module with Yosys's equivalence passes, makes the design elaborate, and the check then passes (369 core and 32 APB samples) and fails on its planted fault. The rewrite is not applied yet. It goes in with the next synthesis, so that the databases of the first pass beyond placement, in the table of runs, still match the RTL. The check covers one case, both resets together from an all-X start with idle inputs.
+
+The scan shift simulation is zero-delay and two-state, so shift-mode hold is left to sign-off's timing in the shift mode. It passed on the stitched netlist and on a netlist written after the clock tree, and has not been run on a routed netlist. The rule report has been run on the placed and clock-tree databases only, where its routing items fail as not routed, and its faults on those databases and on a small routed crop.

@@ -1,3 +1,4 @@
 run,commit,stage reached,WNS (ps),TNS (ns),hold WNS (ps),overflow,DRC count,cell area (um2),placed cells,record
 trial-place,working tree of 03:31 (between 7117804 and 6638bdb),detailed placement and setup repair,-7.1,-0.066,not run,not routed,not run,15797,107351,trial-place.rst
 place-d8995c9,d8995c9,detailed placement and setup repair,0.0,0.0,not run,not routed,not run,16297,112580,trial-place.rst
+first-pass,90284a3 (RTL of d8995c9),global routing not converged; no timing repair after the tree,-132.5,-49.6,not repaired,not finished,not run,17145,117125,first-pass.rst
