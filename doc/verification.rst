@@ -173,6 +173,6 @@ Check                What it does                                               
                      below M6, padding beside every padded cell, the keep-out empty, every net routed.  database faults there
 ==================== ================================================================================== ===================================================
 
-The reset check does not yet run on the RTL of this commit. Icarus rejects a select into an outer dimension of a multi-dimensional packed array by a loop variable when another select follows it, which ``dcu_instr_queue``, ``dcu_writeback_engine`` and ``dcu_crossbar`` use. A rewrite of those sites into generate loops and local copies, proved equivalent module by module with Yosys's equivalence passes, makes the design elaborate, and the check then passes (369 core and 32 APB samples) and fails on its planted fault. The rewrite is not applied yet. It goes in with the next synthesis, so that the databases of the first pass beyond placement, in the table of runs, still match the RTL. The check covers one case, both resets together from an all-X start with idle inputs.
+Icarus rejects a select into an outer dimension of a multi-dimensional packed array by a loop variable when another select follows it. ``dcu_instr_queue``, ``dcu_writeback_engine`` and ``dcu_crossbar`` were written that way, so those sites now use generate loops and local copies. Each rewritten module was proved equivalent to the one before with Yosys's equivalence passes, and the bench and the mutant check gave the same results on both. On this RTL the check passes (369 core and 32 APB samples) and fails on its planted fault. The check covers one case, both resets together from an all-X start with idle inputs.
 
 The scan shift simulation is zero-delay and two-state, so shift-mode hold is left to sign-off's timing in the shift mode. It passed on the stitched netlist and on a netlist written after the clock tree, and has not been run on a routed netlist. The rule report has been run on the placed and clock-tree databases only, where its routing items fail as not routed, and its faults on those databases and on a small routed crop.

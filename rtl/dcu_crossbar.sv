@@ -92,15 +92,19 @@ module dcu_crossbar
     // high word the next one, or word 0 of the second sector after word 3.
     for (int k = 0; k < LANES_PER_GROUP; k++) begin
       logic [1:0] word;
-      word = bank_offset_q[k][4:3];
-      low_select[k] = '0;
-      high_select[k] = '0;
-      low_select[k][{bank_first_from_y_q[k], word}] = 1'b1;
+      logic [2*WORDS-1:0] low;
+      logic [2*WORDS-1:0] high;
+      word = 2'(bank_offset_q[k] >> 3);
+      low = '0;
+      high = '0;
+      low[{bank_first_from_y_q[k], word}] = 1'b1;
       if (word == 2'd3) begin
-        high_select[k][{bank_second_from_y_q[k], 2'd0}] = 1'b1;
+        high[{bank_second_from_y_q[k], 2'd0}] = 1'b1;
       end else begin
-        high_select[k][{bank_first_from_y_q[k], word + 2'd1}] = 1'b1;
+        high[{bank_first_from_y_q[k], word + 2'd1}] = 1'b1;
       end
+      low_select[k] = low;
+      high_select[k] = high;
     end
   end
 
@@ -145,13 +149,17 @@ module dcu_crossbar
   always_comb begin
     word_choice = {sector_y_q, sector_x_q};
     for (int k = 0; k < LANES_PER_GROUP; k++) begin
+      logic [2*WORDS-1:0] low_select_k;
+      logic [2*WORDS-1:0] high_select_k;
       logic [LANE_BITS-1:0] low;
       logic [LANE_BITS-1:0] high;
+      low_select_k = low_select_q[k];
+      high_select_k = high_select_q[k];
       low = '0;
       high = '0;
       for (int w = 0; w < 2*WORDS; w++) begin
-        low = low | ({LANE_BITS{low_select_q[k][w]}} & word_choice[w]);
-        high = high | ({LANE_BITS{high_select_q[k][w]}} & word_choice[w]);
+        low = low | ({LANE_BITS{low_select_k[w]}} & word_choice[w]);
+        high = high | ({LANE_BITS{high_select_k[w]}} & word_choice[w]);
       end
       window[k] = {high, low};
     end
@@ -159,10 +167,12 @@ module dcu_crossbar
     // Byte j of a lane is window byte offset[2:0] + j. A byte is taken when
     // it lies within the access size and this pass serves its sector.
     for (int k = 0; k < LANES_PER_GROUP; k++) begin
-      rotate_select[k] = LANE_BYTES'(1) << word_offset_q[k][2:0];
+      logic [4:0] offset;
+      offset = word_offset_q[k];
+      rotate_select[k] = LANE_BYTES'(1) << offset[2:0];
       for (int j = 0; j < LANE_BYTES; j++) begin
         logic in_first;
-        in_first = word_offset_q[k][4:3] != 2'd3 || {1'b0, word_offset_q[k][2:0]} + 4'(j) < 4'd8;
+        in_first = offset[4:3] != 2'd3 || {1'b0, offset[2:0]} + 4'(j) < 4'd8;
         take[LANE_BYTES*k + j] = 3'(j) <= word_size_q
                                  && (in_first ? word_first_served_q[k] : word_second_served_q[k]);
       end
@@ -196,11 +206,15 @@ module dcu_crossbar
 
   always_comb begin
     for (int k = 0; k < LANES_PER_GROUP; k++) begin
+      logic [LANE_BYTES-1:0] select;
+      logic [WINDOW_BYTES-1:0][7:0] window_k;
+      select = rotate_select_q[k];
+      window_k = window_q[k];
       for (int j = 0; j < LANE_BYTES; j++) begin
         logic [7:0] value;
         value = '0;
         for (int r = 0; r < LANE_BYTES; r++) begin
-          value = value | ({8{rotate_select_q[k][r]}} & window_q[k][r + j]);
+          value = value | ({8{select[r]}} & window_k[r + j]);
         end
         rotated[LANE_BYTES*k + j] = value & {8{take_q[LANE_BYTES*k + j]}};
       end
@@ -210,8 +224,8 @@ module dcu_crossbar
   // Assembly registers
   logic [GROUPS-1:0][GROUP_BYTES-1:0][7:0] assembly_q;
 
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < GROUPS; g++) begin
+  for (genvar g = 0; g < GROUPS; g++) begin : g_assembly
+    always_ff @(posedge clk) begin
       for (int b = 0; b < GROUP_BYTES; b++) begin
         if (rotate_valid_q && rotate_group_q[g] && (rotate_first_q || take_q[b])) begin
           assembly_q[g][b] <= rotated[b];

@@ -107,8 +107,8 @@ module dcu_instr_queue
   // Entries
   // A load group whose active lanes all fault has a beat of zeros and no
   // pass. Its live lanes come from the lane-map entries written with it.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < INSTR_ENTRIES; i++) begin
+  for (genvar i = 0; i < INSTR_ENTRIES; i++) begin : g_entry
+    always_ff @(posedge clk) begin
       if (reset) begin
         valid_q[i] <= 1'b0;
       end else if (iq_alloc_valid && tail_q == INSTR_ID_WIDTH'(i)) begin

@@ -229,8 +229,10 @@ module dcu_writeback_engine
       ready = current_ready[g*GROUP_ENTRIES +: GROUP_ENTRIES];
       pending = current_pending[g*GROUP_ENTRIES +: GROUP_ENTRIES];
       for (int e = 0; e < GROUP_ENTRIES; e++) begin
-        bank[e] = current_slot[g*GROUP_ENTRIES + e][1:0];
-        addr[e] = current_slot[g*GROUP_ENTRIES + e][SLOT_WIDTH-1:2];
+        logic [SLOT_WIDTH-1:0] slot;
+        slot = current_slot[g*GROUP_ENTRIES + e];
+        bank[e] = slot[1:0];
+        addr[e] = slot[SLOT_WIDTH-1:2];
       end
 
       for (int b = 0; b < BANKS; b++) begin
@@ -269,9 +271,11 @@ module dcu_writeback_engine
       // Each bank's address comes straight from its offer, which keeps
       // the bank choice off the path to the macro address pins.
       for (int b = 0; b < BANKS; b++) begin
+        logic [GROUP_ENTRIES-1:0] bank_offer;
+        bank_offer = offer[b];
         group_offer_addr[g][b] = '0;
         for (int e = 0; e < GROUP_ENTRIES; e++) begin
-          group_offer_addr[g][b] = group_offer_addr[g][b] | ({ADDR_WIDTH{offer[b][e]}} & addr[e]);
+          group_offer_addr[g][b] = group_offer_addr[g][b] | ({ADDR_WIDTH{bank_offer[e]}} & addr[e]);
         end
       end
       group_bank_x[g] = pick_x;
@@ -302,6 +306,8 @@ module dcu_writeback_engine
     pass_offset = '0;
     read_addr = '0;
     for (int g = 0; g < GROUPS; g++) begin
+      logic [BANKS-1:0][ADDR_WIDTH-1:0] offer_addr;
+      offer_addr = group_offer_addr[g];
       pass_first = pass_first | (group_grant[g] & ~current_started[g]);
       pass_bank_x = pass_bank_x | ({BANKS{group_grant[g]}} & group_bank_x[g]);
       pass_bank_y = pass_bank_y | ({BANKS{group_grant[g]}} & group_bank_y[g]);
@@ -313,12 +319,14 @@ module dcu_writeback_engine
       end
       for (int b = 0; b < BANKS; b++) begin
         read_addr[b*ADDR_WIDTH +: ADDR_WIDTH] = read_addr[b*ADDR_WIDTH +: ADDR_WIDTH]
-                                                | ({ADDR_WIDTH{group_grant[g]}} & group_offer_addr[g][b]);
+                                                | ({ADDR_WIDTH{group_grant[g]}} & offer_addr[b]);
       end
     end
 
     for (int e = 0; e < ENTRIES; e++) begin
-      served_all[e] = group_grant[e / GROUP_ENTRIES] & group_served[e / GROUP_ENTRIES][e % GROUP_ENTRIES];
+      logic [GROUP_ENTRIES-1:0] served;
+      served = group_served[e / GROUP_ENTRIES];
+      served_all[e] = group_grant[e / GROUP_ENTRIES] & served[e % GROUP_ENTRIES];
     end
   end
 
@@ -563,6 +571,8 @@ module dcu_writeback_engine
       end
 
       for (int c = 0; c < CONTEXTS; c++) begin
+        logic [GROUPS-1:0] loaded;
+        logic [LANES-1:0] present;
         if (assign_now && assign_target == c[0]) begin
           context_valid_q[c] <= 1'b1;
           need_q[c] <= peek_groups;
@@ -583,15 +593,19 @@ module dcu_writeback_engine
                              | (load_request && load_context == c[0] ? load_grant : '0)
                              | (snoop_hit[c] ? write_event : '0))
                             & ~(displaced && load1_context_q == c[0] ? GROUPS'(1) << load1_group_q : '0);
+          loaded = loaded_q[c];
+          present = present_q[c];
           for (int g = 0; g < GROUPS; g++) begin
             if (load2_valid_q && load2_context_q == c[0] && load2_group_q == 3'(g)) begin
-              loaded_q[c][g] <= &load2_lanes_q;
-              present_q[c][LANES_PER_GROUP*g +: LANES_PER_GROUP] <= load2_lanes_q;
+              loaded[g] = &load2_lanes_q;
+              present[LANES_PER_GROUP*g +: LANES_PER_GROUP] = load2_lanes_q;
             end else if (direct_hit[c] && direct_group_q == 3'(g)) begin
-              loaded_q[c][g] <= 1'b1;
-              present_q[c][LANES_PER_GROUP*g +: LANES_PER_GROUP] <= '1;
+              loaded[g] = 1'b1;
+              present[LANES_PER_GROUP*g +: LANES_PER_GROUP] = '1;
             end
           end
+          loaded_q[c] <= loaded;
+          present_q[c] <= present;
           if (pass_valid && selected == c[0]) begin
             started_q[c] <= started_q[c] | group_grant;
             if (chosen_completes) begin
@@ -614,8 +628,8 @@ module dcu_writeback_engine
 
   // Sector states
   // A load takes one mux level on the served path, which is the longest in the engine.
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CONTEXTS; c++) begin
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_sector_state
+    always_ff @(posedge clk) begin
       for (int e = 0; e < ENTRIES; e++) begin
         logic from_lane_map;
         logic from_direct;
@@ -641,8 +655,8 @@ module dcu_writeback_engine
   end
 
   // Lane fields
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CONTEXTS; c++) begin
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_lane_field
+    always_ff @(posedge clk) begin
       for (int g = 0; g < GROUPS; g++) begin
         if (load2_valid_q && load2_context_q == c[0] && load2_group_q == 3'(g)) begin
           same_q[c][g] <= arriving_same;
@@ -706,6 +720,7 @@ module dcu_writeback_engine
   logic [GROUPS-1:0]  remaining;
   logic [GROUPS-1:0]  available;
   logic [GROUPS-1:0]  candidate;
+  logic [GROUPS-1:0]  zero;
   logic               candidate_valid;
   logic               candidate_last;
   logic               view;
@@ -725,12 +740,13 @@ module dcu_writeback_engine
     end
     remaining = view_beats[view] & ~sent_now;
 
+    zero = view_zero[view];
     for (int g = 0; g < GROUPS; g++) begin
       logic owned;
       logic others;
       owned = complete_q[g] && owner_q[g] == view_id[view];
       others = (remaining & ~(GROUPS'(1) << g)) != '0;
-      available[g] = view_valid[view] && remaining[g] && (view_zero[view][g] || owned) && (view_final[view] || others);
+      available[g] = view_valid[view] && remaining[g] && (zero[g] || owned) && (view_final[view] || others);
     end
 
     candidate = reset ? '0 : lowest_one(available);
