@@ -33,8 +33,11 @@ foreach gate $file_gates {
 clock_trunk_layers
 set_wire_rc -clock -layers {M6 M7}
 
+# The tree's wires keep the default rule. With double spacing on the trunks, global routing
+# spent hours taking the rule off congested trunks a few at a time and never converged.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -apply_ndr none \
   -sink_clustering_enable \
   -balance_levels \
   -repair_clock_nets

@@ -3,7 +3,9 @@ source [file join [file dirname [info script]] setup_corners.tcl]
 set ::clock_tree_built 1
 load_stage detail_route
 
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Decap cells placed after routing can break spacing to the wires, so the rows take plain
+# fillers only.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 check_placement -verbose
 
