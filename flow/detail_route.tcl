@@ -3,8 +3,8 @@ source [file join [file dirname [info script]] setup_corners.tcl]
 set ::clock_tree_built 1
 load_stage global_route
 
-detailed_route -bottom_routing_layer [lindex [routing_layers] 0] -top_routing_layer [lindex [routing_layers] end] \
-  -output_drc $flow_build/reports/detail_route_drc.rpt \
+clock_trunk_layers
+detailed_route -output_drc $flow_build/reports/detail_route_drc.rpt \
   -output_maze $flow_build/reports/detail_route_maze.log \
   -drc_report_iter_step 5 \
   -verbose 1

@@ -27,19 +27,12 @@ global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $flow_build/reports/global_route_congestion.rpt \
   -verbose
 
-# Repair
+# Repair is left out here. Setup repair on global-route parasitics took the worst slack from
+# -242.8 to -174.3 ps (pessimism removal off) in 27 minutes, but the incremental route that
+# followed stopped with GRT-0228 (an edge usage of 65535), and the stage gave no database.
 estimate_parasitics -global_routing
 report_wns -digits 1
 report_tns -digits 1
-
-global_route -start_incremental
-repair_design
-estimate_parasitics -global_routing
-sta::set_crpr_enabled 0
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
-sta::set_crpr_enabled 1
-detailed_placement
-global_route -end_incremental -congestion_report_file $flow_build/reports/global_route_congestion_repair.rpt
 
 # The kit's technology file carries no antenna rules, so this check can find nothing here.
 check_antennas
