@@ -402,3 +402,20 @@ This table is the single place for the sizes that follow from the cell area. The
      - not estimated
      - 15.8% after placement and repair
      - trial-place
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``41cc289``. From there on an RTL change needs a reason from a report, a review finding or a failing test, and its commit names that reason.
+
+The frozen RTL fixes the outline. Its synthesis (run ``full-pass``) gives 13,979.0 um2 of cells and 5,056.1 um2 of macros. The floorplan sizes the core on the synthesised cells, before the scan flop swap adds 1,326.6 um2. At 46% utilisation that asks for a core of 41,339 um2, and with the 1.6:1 ratio, the 1.08 um core margin and whole rows the floorplan makes the figures below.
+
+============================ ===============================
+Figure                       Frozen outline
+============================ ===============================
+Die                          260.064 x 162.540 um, 42,270.8 um2
+Core                         257.904 x 160.380 um, 41,362.6 um2
+Cells as synthesised         13,979.0 um2
+Macros                       5,056.1 um2
+Utilisation over the core    46.02%
+============================ ===============================

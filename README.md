@@ -2,32 +2,40 @@
 
 Daphnis-CU is the load-store coalescer of one streaming multiprocessor of a data-center GPU. It takes warp loads and stores of 32 lanes from the SM's address generators, splits every lane into the 32-byte sectors it touches, merges the lanes that share an aligned 64-byte chunk, translates the chunk through an 8-entry micro-TLB and sends up to two sector requests per cycle to the L1. Returned sectors are staged in 16 SRAM macros and a byte-rotate crossbar assembles four 64-bit lanes per cycle for writeback. The block is built flat on ASAP7 at 943 ps (1.06 GHz) with 18 `fakeregfile_128x64` macros.
 
-![Layout after the clock tree](runs/images/clock_tree.png)
+![Layout after global routing](runs/images/full_pass.png)
 
-Layout of run `first-pass` after the clock tree: staging macros in two rows at the north, lane-map macros on the west edge, the writeback engine (green) between the macro rows, the crossbar (cyan) in the south-west, the coalescer (red) above the split unit (pink), the micro-TLB (purple) in the east and the keep-out at the north-east corner. Drawn by `make layout-image`.
+Layout of run `full-pass` after global routing: staging macros in two rows at the north, lane-map macros on the west edge, the writeback engine (green) between the macro rows, the crossbar (cyan) in the south-west, the coalescer (red) above the split unit (pink), the micro-TLB (purple) in the east and the keep-out at the north-east corner. Tree, repair and hold buffers are grey. Drawn by `make layout-image`.
 
 ## Status
 
-The design is **not signed off**. Its scan chains are stitched and its clock tree is built, but global routing had not converged when run `first-pass` was stopped, and timing repair after the tree does not yet run, so it has not been routed in detail, streamed or put through `make signoff`. The RTL has not changed since commit `d8995c9`. The figures below come from run `first-pass`, made with the scripts of commit `90284a3`, unless a row says otherwise.
+The design is **not signed off**. Run `full-pass` took the frozen RTL from synthesis through timing repair after the clock tree, hold repair and a global route with no overflow, into detailed routing. The RTL is frozen at commit `41cc289`, and the outline that it fixes is in the implementation plan, section "RTL freeze". The figures below come from run `full-pass`, made with the scripts of commit `32df45c`, unless a row says otherwise.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, func mode | WNS >= 0 at 943 ps | -132.5 ps, TNS -49.6 ns (built tree, placement parasitics, no timing repair) | `first-pass`, after the clock tree |
-| Setup at placement, ideal clocks | WNS >= 0 | 0.0 ps | `first-pass` and `place-d8995c9`, detailed placement |
+| Setup at SS 0.63 V 100 C, func mode | WNS >= 0 at 943 ps | -303.6 ps, TNS -226.7 ns (global-route parasitics, no repair after routing); -139.7 ps after setup repair on placement parasitics | `full-pass` |
+| Hold at SS and FF | WNS >= 0 | -51.2 ps after hold repair, read without derates on placement parasitics | `full-pass`, hold repair |
+| Setup at placement, ideal clocks | WNS >= 0 | -1.3 ps | `full-pass`, detailed placement |
+| Global-route overflow | 0 | 0 gcells (13 rounds) | `full-pass` |
 | Setup and hold at sign-off (extracted, OCV, SS and FF) | >= 0 | not run | |
 | Warp interval, coalesced loads hitting the micro-TLB | <= 8 cycles | 8.0 | bench `test=workload` |
 | Address in to first sector request | <= 6 cycles | 5 | bench, worst over all runs |
 | Last sector in to writeback | <= 8 cycles | 8 | bench, worst over all runs |
 | Line and branch coverage | >= 90% | 100%, 100% | sign-off coverage in `make function` |
-| SLVT share of cells | <= 28% | 15.1% | `first-pass`, after the clock tree |
+| Utilisation at the floorplan (frozen outline) | 46% | 46.02%, die 260.064 x 162.540 um | `full-pass`, floorplan |
+| SLVT share of cells | <= 28% | 15.35% (20,690 of 134,800 cells) | `full-pass`, global route, `make design-figures` |
 | Static IR drop per rail | <= 2% | not run | |
-| Routed-database rule report | clean | not run (not routed in detail) | |
-| Scan shift through all 17 chains | passes | passes on the stitched and clock-tree netlists | `first-pass` |
-| Placed instances (specification's estimate 49,000) | estimate | 112,580 at placement (planned size corrected to about 113,000) | `place-d8995c9` |
+| Routed-database rule report | clean | not run | |
+| Scan shift through all 17 chains | passes | passes on the stitched netlist | `full-pass` |
+| Four-state reset check (Icarus) | no unknown control output | passes, 369 core and 32 APB samples | RTL of `41cc289` |
+| Synthesised cells (specification's estimate 49,000 placed) | 1.5 x 98,000 | 105,031 | `full-pass`, sign-off `size` |
 
-Closed: the full-size RTL, the reference model and the self-checking bench (12 runs, all passing), coverage (100% of lines and branches), the mutant check (28 of 30 and 20 of 20 caught), the Murphi protocol models, the constraints by mode, synthesis and our own floorplan, power grid, scan flop swap, placement, scan stitching and clock tree stages, the scan shift simulation, and the CI checks of the placed design (constraints, floorplan and scan targets, channel cuts, `signoff run --early`).
+Closed: the full-size RTL and its freeze, the reference model and the self-checking bench (12 runs, all passing), coverage (100% of lines and branches, in CI), the mutant check (28 of 30 and 20 of 20 caught), the Murphi protocol models, the constraints by mode, the flow stages from synthesis to global routing, timing repair after the tree (setup at SS, hold at SS and FF), the four-state reset check in Icarus, the scan shift simulation, and the CI checks of the placed design (constraints, floorplan and scan targets, channel cuts, `signoff run --early`).
 
-Open: global routing, which stayed in overflow removal, timing repair after the clock tree (it does not finish against port delays that refer to the tree's register pins), hold repair, detailed routing, fill, GDS, the hand-off views and the whole sign-off run, whose stages and `make signoff` target are written but not yet run; the four-state reset check in Icarus, which fails until three modules are rewritten in a form that Icarus elaborates (the rewrite is ready and goes in with the next synthesis, which also declares the RTL freeze); two surviving mutants; and the items in `signoff/pending`. Flat timing across a hierarchy does not apply, since the block is flat and has no partitions.
+Open: detailed routing, which was still in its search-and-repair rounds when the figures above were written (76,018 violations after the first round, 25,513 after the third); fill, the stream, the hand-off views and the whole sign-off run (`make signoff`), which have not yet run on this design; setup and hold closure, limited by clock skew (the worst paths lose about 200 ps between a late launch and an early capture or clock gate, and the tree spreads most registers over 75 ps and a tail over 150 ps); setup repair after global routing, which is left out because the incremental route after it stops with GRT-0228; the IR drop with `power.macro_mw`, the rule report on a routed database and the scan shift on the final netlist; two surviving mutants; and the items in `signoff/pending`.
+
+Next: a tree with a narrower spread (the trial trees in the run record cut the late tail from 648 registers to 3 to 6), clock gates cloned nearer their registers now that timing repair runs, setup repair after global routing followed by a full route instead of an incremental one, and an ECO stage on the routed database for the last violations.
+
+Flat timing across a hierarchy does not apply, since the block is flat and has no partitions. The SDC sets no slew limit on clock paths, so no clock-pin slew script of our own is needed. Sign-off's `clocks` check holds every clock pin to 60 ps at typical.
 
 ## Tools
 
@@ -39,7 +47,7 @@ The project needs the machine's `signoff` command, which is its sign-off (only `
 |---|---|
 | `make function` | The test command: `signoff run signoff/daphnis_cu.toml --only lock,design,bench,coverage,mutants` |
 | `bash .ci/run` | CI: `make ci`, which is `make function` and then `make ci-flow` (35 minutes on this machine) |
-| `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `detail_place`, `scan_stitch`, `clock_tree`, `clock_repair`, `global_route`, `detail_route`, `final` | One flow stage each, saved as `build/flow/STAGE.odb` |
+| `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `detail_place`, `scan_stitch`, `clock_tree`, `clock_repair`, `hold_repair`, `global_route`, `detail_route`, `final` | One flow stage each, saved as `build/flow/STAGE.odb` |
 | `make gds`, `make views` | The stream through the platform's layer map, and the hand-off views (GDS, LEF, Liberty and SPEF by corner, netlist, SDC) |
 | `make signoff` | Rebuilds to GDS, runs `signoff run signoff/daphnis_cu.toml --record`, then the checks below |
 | `make reset-check`, `scan-shift`, `rule-report`, `design-figures` | The project's own checks: four-state reset in Icarus, scan shift through every chain, the routed-database rules, and the SLVT share, outline and bench figures |
