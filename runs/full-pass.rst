@@ -1,7 +1,7 @@
 First full pass: the frozen RTL from synthesis to sign-off
 ==========================================================
 
-This run took the RTL of commit ``41cc289``, the first that Icarus elaborates and the one at which the RTL is frozen, from synthesis into detailed routing with the scripts of commit ``32df45c``. It is the first run with timing repair after the clock tree, hold repair and a global route with no overflow. It was meant to give every sign-off check a figure, and it did not get that far: detailed routing was still running when this record was written.
+This run took the RTL of commit ``41cc289``, the first that Icarus elaborates and the one at which the RTL is frozen, from synthesis into detailed routing with the scripts of commit ``32df45c``. It is the first run with timing repair after the clock tree, hold repair and a global route with no overflow. It was meant to give every sign-off check a figure, and it did not get that far: detailed routing was still running, at round 13, when this record was written.
 
 Synthesis and floorplan
 -----------------------
@@ -114,7 +114,7 @@ A usage of 65535 is the router's edge counter wrapping below zero in incremental
 Detailed routing
 ----------------
 
-Detailed routing on eight threads needed 21 GB and about 16 minutes a round at first:
+Detailed routing on eight threads needed 21 GB and about 16 minutes a round at first, three minutes in rounds 5 to 8 and about ten from round 10 on:
 
 ============ ============
 Round        Violations
@@ -122,7 +122,14 @@ Round        Violations
 0            76,018
 1            28,307
 2            25,513
+3            8,028
+5            3,998
+8            2,632
+10           1,312
+12           938
 ============ ============
+
+After round 10 the markers were mostly end-of-line keep-outs (606), shorts (375), end-of-line spacing (138) and metal spacing (135), on M2 (663), M4 (290) and M3 (249). Nearly all lie in the writeback band between the macro rows, next to the middle macro pair (x = 100 to 140 um, y = 100 to 140 um, 1,103 of the 1,312), where the engine's cells, the tree's leaves and the hold buffers are densest. The next placement needs less density there.
 
 What was not run
 ----------------

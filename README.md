@@ -31,9 +31,9 @@ The design is **not signed off**. Run `full-pass` took the frozen RTL from synth
 
 Closed: the full-size RTL and its freeze, the reference model and the self-checking bench (12 runs, all passing), coverage (100% of lines and branches, in CI), the mutant check (28 of 30 and 20 of 20 caught), the Murphi protocol models, the constraints by mode, the flow stages from synthesis to global routing, timing repair after the tree (setup at SS, hold at SS and FF), the four-state reset check in Icarus, the scan shift simulation, and the CI checks of the placed design (constraints, floorplan and scan targets, channel cuts, `signoff run --early`).
 
-Open: detailed routing, which was still in its search-and-repair rounds when the figures above were written (76,018 violations after the first round, 25,513 after the third); fill, the stream, the hand-off views and the whole sign-off run (`make signoff`), which have not yet run on this design; setup and hold closure, limited by clock skew (the worst paths lose about 200 ps between a late launch and an early capture or clock gate, and the tree spreads most registers over 75 ps and a tail over 150 ps); setup repair after global routing, which is left out because the incremental route after it stops with GRT-0228; the IR drop with `power.macro_mw`, the rule report on a routed database and the scan shift on the final netlist; two surviving mutants; and the items in `signoff/pending`.
+Open: detailed routing, which was still in its search-and-repair rounds when the figures above were written (76,018 violations after the first round, 938 after round 12, nearly all in the writeback band beside the middle macro pair); fill, the stream, the hand-off views and the whole sign-off run (`make signoff`), which have not yet run on this design; setup and hold closure, limited by clock skew (the worst paths lose about 200 ps between a late launch and an early capture or clock gate, and the tree spreads most registers over 75 ps and a tail over 150 ps); setup repair after global routing, which is left out because the incremental route after it stops with GRT-0228; the IR drop with `power.macro_mw`, the rule report on a routed database and the scan shift on the final netlist; two surviving mutants; and the items in `signoff/pending`.
 
-Next: a tree with a narrower spread (the trial trees in the run record cut the late tail from 648 registers to 3 to 6), clock gates cloned nearer their registers now that timing repair runs, setup repair after global routing followed by a full route instead of an incremental one, and an ECO stage on the routed database for the last violations.
+Next: less placement density in the writeback band beside the middle macro pair, where the detailed router's markers gather, a tree with a narrower spread (the trial trees in the run record cut the late tail from 648 registers to 3 to 6), clock gates cloned nearer their registers now that timing repair runs, setup repair after global routing followed by a full route instead of an incremental one, and an ECO stage on the routed database for the last violations.
 
 Flat timing across a hierarchy does not apply, since the block is flat and has no partitions. The SDC sets no slew limit on clock paths, so no clock-pin slew script of our own is needed. Sign-off's `clocks` check holds every clock pin to 60 ps at typical.
 
