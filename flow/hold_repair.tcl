@@ -26,6 +26,17 @@ global_connect
 check_placement -verbose
 write_db $flow_build/hold_repair.odb
 
+# The figures below are read as sign-off reads them, with the constraints' derates and
+# with pessimism removal.
+proc restore_derates {file} {
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  foreach line $lines {
+    if {[string match "set_timing_derate *" $line]} { eval $line }
+  }
+}
+restore_derates $project_root/constraints/daphnis_cu.flow.sdc
 sta::set_crpr_enabled 1
 estimate_parasitics -placement
 report_design_area
