@@ -26,7 +26,7 @@ FLOW_SDC := constraints/daphnis_cu.flow.sdc constraints/daphnis_cu.func.sdc
 FLOW_COMMON := flow/setup.tcl flow/stage_procs.tcl flow/kit_rules.tcl $(FLOW_SDC)
 FLOW_LATE_COMMON := flow/setup.tcl flow/setup_corners.tcl flow/late_procs.tcl flow/stage_procs.tcl flow/kit_rules.tcl $(FLOW_SDC)
 
-.PHONY: synth floorplan pdn scan global_place detail_place place scan_stitch clock_tree clock_repair hold_repair global_route detail_route final gds views ci-flow check-constraints check-floorplan channel-cut flow-early clean-flow
+.PHONY: synth floorplan pdn scan global_place detail_place place scan_stitch clock_tree clock_repair hold_repair route_repair global_route detail_route final gds views ci-flow check-constraints check-floorplan channel-cut flow-early clean-flow
 
 # Synthesis
 synth: $(FLOW_BUILD)/synth.odb
@@ -39,12 +39,13 @@ $(call FLOW_STAMP,synth): STAMP_INPUTS = $(DESIGN_JSON) $(FLOW_SOURCES) flow/con
 $(call FLOW_STAMP,floorplan): STAMP_INPUTS = flow/floorplan.tcl $(FLOW_COMMON)
 $(call FLOW_STAMP,pdn): STAMP_INPUTS = flow/pdn.tcl $(FLOW_COMMON)
 $(call FLOW_STAMP,scan): STAMP_INPUTS = flow/scan.tcl $(FLOW_COMMON)
-$(call FLOW_STAMP,global_place): STAMP_INPUTS = flow/global_place.tcl $(FLOW_COMMON)
+$(call FLOW_STAMP,global_place): STAMP_INPUTS = flow/global_place.tcl flow/late_procs.tcl $(FLOW_COMMON)
 $(call FLOW_STAMP,detail_place): STAMP_INPUTS = flow/detail_place.tcl $(FLOW_COMMON)
 $(call FLOW_STAMP,scan_stitch): STAMP_INPUTS = flow/scan_stitch.tcl $(FLOW_COMMON)
 $(call FLOW_STAMP,clock_tree): STAMP_INPUTS = flow/clock_tree.tcl $(FLOW_LATE_COMMON)
 $(call FLOW_STAMP,clock_repair): STAMP_INPUTS = flow/clock_repair.tcl $(FLOW_LATE_COMMON)
 $(call FLOW_STAMP,hold_repair): STAMP_INPUTS = flow/hold_repair.tcl $(FLOW_LATE_COMMON)
+$(call FLOW_STAMP,route_repair): STAMP_INPUTS = flow/route_repair.tcl $(FLOW_LATE_COMMON)
 $(call FLOW_STAMP,global_route): STAMP_INPUTS = flow/global_route.tcl $(FLOW_LATE_COMMON)
 $(call FLOW_STAMP,detail_route): STAMP_INPUTS = flow/detail_route.tcl $(FLOW_LATE_COMMON)
 $(call FLOW_STAMP,final): STAMP_INPUTS = flow/final.tcl $(FLOW_LATE_COMMON)
@@ -74,6 +75,7 @@ scan_stitch: $(call FLOW_ODB,scan_stitch)
 clock_tree: $(call FLOW_ODB,clock_tree)
 clock_repair: $(call FLOW_ODB,clock_repair)
 hold_repair: $(call FLOW_ODB,hold_repair)
+route_repair: $(call FLOW_ODB,route_repair)
 global_route: $(call FLOW_ODB,global_route)
 detail_route: $(call FLOW_ODB,detail_route)
 final: $(call FLOW_ODB,final)
@@ -87,7 +89,8 @@ $(call FLOW_ODB,scan_stitch): $(call FLOW_ODB,detail_place) $(call FLOW_STAMP,sc
 $(call FLOW_ODB,clock_tree): $(call FLOW_ODB,scan_stitch) $(call FLOW_STAMP,clock_tree)
 $(call FLOW_ODB,clock_repair): $(call FLOW_ODB,clock_tree) $(call FLOW_STAMP,clock_repair)
 $(call FLOW_ODB,hold_repair): $(call FLOW_ODB,clock_repair) $(call FLOW_STAMP,hold_repair)
-$(call FLOW_ODB,global_route): $(call FLOW_ODB,hold_repair) $(call FLOW_STAMP,global_route)
+$(call FLOW_ODB,route_repair): $(call FLOW_ODB,hold_repair) $(call FLOW_STAMP,route_repair)
+$(call FLOW_ODB,global_route): $(call FLOW_ODB,route_repair) $(call FLOW_STAMP,global_route)
 $(call FLOW_ODB,detail_route): $(call FLOW_ODB,global_route) $(call FLOW_STAMP,detail_route)
 $(call FLOW_ODB,final): $(call FLOW_ODB,detail_route) $(call FLOW_STAMP,final)
 

@@ -1,5 +1,6 @@
 # Global placement, port buffers and electrical repair
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] late_procs.tcl]
 load_stage scan
 check_constraints
 pad_wide_cells
@@ -9,7 +10,13 @@ pad_wide_cells
 # coalescer's region had settled (HPWL from 0.96 to 16 m, overflow stuck at 0.27).
 set_case_analysis 0 [get_ports scan_en]
 
+# A partial blockage keeps 60% of the sites in the writeback relief region free of cells
+# during global placement. The detailed placer treats any blockage as full and would empty
+# the region, so the blockage is taken away again before legalization.
+set relief [create_blockage -region [writeback_relief_region] -max_density 40]
+utl::info FLW 82 "Placement density held to 40% in [writeback_relief_region] um."
 global_placement -timing_driven -routability_driven -density $place_density
+odb::dbBlockage_destroy $relief
 
 # Every port that switches gets its own buffer at the pin.
 estimate_parasitics -placement

@@ -1,0 +1,36 @@
+# Setup repair on global-route parasitics at the slow corner
+# The incremental route that should follow a repair after global routing stopped with
+# GRT-0228 (an edge usage of 65535, the counter wrapping below zero) in run full-pass. This
+# stage therefore routes, repairs on that route's parasitics and legalizes, and the
+# global_route stage after it routes the repaired placement afresh.
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] late_procs.tcl]
+set ::clock_tree_built 1
+load_stage hold_repair
+flow_exceptions
+pad_wide_cells
+
+clock_trunk_layers
+set_wire_rc -clock -layers {M6 M7}
+routing_adjustments
+pin_access
+global_route -congestion_iterations 30 -allow_congestion -verbose
+
+estimate_parasitics -global_routing
+report_wns -digits 1
+report_tns -digits 1
+
+# Pessimism removal off, as in the repair after the tree (2.8 s against 0.2 s an iteration).
+sta::set_crpr_enabled 0
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
+sta::set_crpr_enabled 1
+estimate_parasitics -global_routing
+report_wns -digits 1
+report_tns -digits 1
+
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+write_db $flow_build/route_repair.odb
+report_design_area
