@@ -166,6 +166,6 @@ These came from the bench runs, not from a review of the plan. The change that f
      - latency, loads, faults (covered, passes, at most 8). Dense chunks were measured only in a scratch copy of the bench, at 7
    * - B2
      - A lane of a group waits for its translation (a faulting page, which the micro-TLB does not keep, misses again) when the group's last sector arrives. The beat cannot leave before the lane's fault is known, and up to 23 cycles were seen in seed sweeps of the bench.
-     - minor
-     - None in the RTL. The interface now counts the latency from the later of the last sector and the last fill of the group's pages. The bench does not yet measure from the fill, and none of its twelve runs hits the case.
-     - listed as a weakness in the test plan
+     - serious
+     - None yet in the RTL. The interface counts the latency from the later of the last sector and the last fill of the group's pages. Measured that way, the beat leaves 12 cycles after the fill, and 13 when the lane crosses into the faulting page, against 8. The fault's path from the fill to the writeback engine needs a shorter route, which is an RTL change after the freeze.
+     - latency (covered, fails the goal at 13)

@@ -25,7 +25,7 @@ File                       Contents
 ``tb/daphnis_cu_tb.sv``    Clocks, resets, the block, the models and the twelve runs
 ========================== ============================================================================================
 
-The reference model takes an instruction (lane addresses, mask, size, store, tag), the page table and the memory image. It gives the chunk order, every sector request with its physical sector address, byte mask and lane mask, the store's request marked last (empty when nothing is left to write), the fault mask, the beats that the instruction sends and the data of every lane. A store's effect on memory follows the placement rule of the interface, lane by lane in ascending order, so the higher lane wins where two lanes write one byte.
+The reference model takes an instruction (lane addresses, mask, size, store, tag), the page table and the memory image. It gives the chunk order, every sector request with its physical sector address, byte mask and lane mask, the store's request marked last (empty when nothing is left to write), the fault mask, the beats that the instruction sends and the data of every lane. For the return latency it also gives the chunk at which each lane is served and the pages that each chunk looks up in the micro-TLB, following the interface's chunk order: the chunk's own page first, then a neighbour page that a lane served there for the first time crosses into, leaving out pages that the chunk's chain already holds. A store's effect on memory follows the placement rule of the interface, lane by lane in ascending order, so the higher lane wins where two lanes write one byte.
 
 When the block takes an instruction, the scoreboard asks the model for its outcome, using the page table and the reference memory at that moment, and applies a store to the reference memory at once. Requests leave in program order and the L1 keeps that order, so the memory that a load reads in the L1 model is the memory that the model saw when the load was taken. At the end of each run the L1 model's memory must equal the reference memory.
 
@@ -70,14 +70,18 @@ Three figures are measured, each only where its conditions hold.
 
 ``address_latency_cycles`` is the worst, over instructions taken while nothing was in flight, of the cycle of the first ``l1_req_valid`` minus the cycle of the LSU transfer. An instruction is dropped from the figure when a TLB miss is sent or ``l1_req_ready`` is low before its first request.
 
-``return_latency_cycles`` is the worst, over beats without contention, of the cycle of ``wb_valid`` minus the cycle in which the group's last needed sector was taken on the return port. A beat counts only when its instruction was already the oldest in flight at that cycle, ``wb_ready`` stayed high, no other beat was transferred in between, and no sector needed by another group was returned from three cycles before until the beat. This is stricter than the interface's definition of contention. The figure may leave out a beat that would qualify, but it does not count one that another beat could have held up.
+``return_latency_cycles`` is the worst, over beats without contention, of the cycle of ``wb_valid`` minus the group's start cycle. As the interface defines it, the start is the later of two cycles: the one in which the group's last needed sector was taken on the return port, and the one in which the last fill that a lane of the group waits for was taken. The scoreboard places each miss at the first lookup of its page that a chunk still to be translated makes, in program order, and a request of a chunk shows that every lookup up to that chunk is done. A lane waits for the fills of its own pages that its chain took, from the chain's first chunk up to the chunk that serves the lane first.
+
+A beat counts only when its instruction was already the oldest in flight at the start, ``wb_ready`` stayed high, no other beat was transferred in between, and no sector needed by another group was returned from three cycles before the start until the beat. This is stricter than the interface's definition of contention. The figure may leave out a beat that would qualify, but it does not count one that another beat could have held up. A beat is also left out when the bench cannot tell which fills its lanes used. That happens for every instruction in flight when a miss matches no predicted lookup, and when a miss or a fill follows a flush before the block has emptied, because a chunk may then drop its pages and ask again. Each run prints how many beats were measured, how many of them counted from a fill and how many were left out this way. In the sign-off run of that bench every miss of the twelve runs matched a predicted lookup and no beat was left out, and so it was in seeds 1 to 30 of the random run, run by hand on the same bench.
+
+In the latency run, a group whose lane waits for a faulting page's fill reads 12 cycles from the fill, and 13 when the lane crosses into that page, so the run prints ``return_latency_cycles 13`` against the specification's limit of 8 (sign-off run of the bench at the commit that adds the return-latency cases). Measured from the last sector, as before, the same two beats read 33 and 35 cycles. Sign-off's goal check fails on the figure, and the miss belongs to the design.
 
 Cycle numbers are those of the cycle in which a condition is sampled high, so a latency is the difference of two such cycles. The bench compares no figure with its limit. The limits are held by sign-off against the figures.
 
 Test plan
 ---------
 
-Findings R1 to R9 and m1 to m7 are those of the plan review, and S1 to S4 those of the second review, both in the Daphnis-CU design review.
+Findings R1 to R9 and m1 to m7 are those of the plan review, S1 to S4 those of the second review, and B1 and B2 those of the bench, all in the Daphnis-CU design review.
 
 .. list-table::
    :header-rows: 1
@@ -90,10 +94,10 @@ Findings R1 to R9 and m1 to m7 are those of the plan review, and S1 to S4 those 
      - The sustained stream of coalesced misaligned 8-byte loads that hit the micro-TLB, with no back-pressure. Prints the three figures and the power window. Fails if any warp after the warm-up misses in the micro-TLB.
      - warp interval target
    * - ``+test=latency``
-     - Address latency of eight shapes of load and store into an idle block. Return latency of one lane group at a time. The case of lanes 0 to 3 each crossing a different chunk boundary, with the first sectors returned two by two and then the second sectors, each pair on both channels into one bank. The last two sectors of one group returned together into one bank.
-     - S4
+     - Address latency of eight shapes of load and store into an idle block. Return latency of one lane group at a time. The case of lanes 0 to 3 each crossing a different chunk boundary, with the first sectors returned two by two and then the second sectors, each pair on both channels into one bank. The last two sectors of one group returned together into one bank. Group 6 taking the odd sectors of four chunks in a row, two of them in bank 3, with both bank-3 sectors returned together after the other two and, in a second load, before them. Group 0 with lane 3 on a page that has no translation (its chunk last, the fill 24 cycles after the miss), and again with lane 3 crossing into such a page, so that lanes 0 to 2 have returned before the fault is known. The run fails unless those two beats are measured from the fill.
+     - S4, B2
    * - ``+test=loads``
-     - Sector 0 of an aligned load held back 40 cycles: groups 1 to 7 must be written back first. The same load with its sectors released one by one, for each group's latency. Lane i at 0x101C + 32i with the sectors in slots 1 and 3 returned last, together. Lanes 0 and 31 in one chunk and the rest scattered, with a fast L1. Every size from 1 to 8 bytes at misaligned addresses across sectors, chunks and a page boundary. 40 random loads in random return order. A load with no active lane. A second return of a slot already returned, and one slot named on both channels in one cycle, both counted in ``STRAY_RETURNS``.
+     - Sector 0 of an aligned load held back 40 cycles: groups 1 to 7 must be written back first. The same load with its sectors released one by one, for each group's latency. Lane i at 0x101C + 32i with the sectors in slots 1 and 3 returned last, together. Lanes 0 and 31 in one chunk and the rest scattered, with a fast L1. Every size from 1 to 8 bytes at misaligned addresses across sectors, chunks and a page boundary. 40 random loads in random return order. A chain that goes down and then up from one head. A load with no active lane. A second return of a slot already returned, and one slot named on both channels in one cycle, both counted in ``STRAY_RETURNS``.
      - R1, R2, m2
    * - ``+test=stores``
      - Lane 0 at 0x1_0000_0100 and lane 1 at 0x2_0000_0100, with the L1 model placing the data from the lane mask. A store to a read-only page, a store with an empty mask, a store with every lane faulted, and a store whose final chunk faults after an earlier chunk was written, each ending with exactly one request marked last. Two stores that differ only in lane order, which must leave different bytes in memory. Eleven overlapping lanes, where the higher lane wins. Loads right behind stores to the same sectors. Random stores of every size under a stalling L1.
@@ -105,7 +109,7 @@ Findings R1 to R9 and m1 to m7 are those of the plan review, and S1 to S4 those 
      - Miss order when both pages of a chunk miss, from a chunk at the end of a page and from a chunk at the start of one, and a miss on the neighbour page alone. A flush and a remap while a chunk holds page A and waits for A+1: the stale fill is dropped without being counted, both pages are asked for again and no request uses the old mapping. S1 as a two-chunk lane and as a 33-chunk chain that the L1 stalls mid-way, with the neighbour page unmapped and flushed. A chain that enters a page its head never looked up. ``FLUSH_DONE`` low while a store translated before a flush waits at the port. A fill for a miss made before a core reset, arriving while the next miss is outstanding. Stray fills, merged flushes and round-robin replacement over ``CONFIG.TLB_ENTRIES`` pages.
      - R5, R7, S1, S3
    * - ``+test=queues``
-     - Every return held until the instruction queue is full, then until 256 slot pairs are in use. The sector request queue full behind an L1 that takes nothing. Writeback stalls of 100 to 300 cycles under random traffic. All of these at once under random back-pressure.
+     - Every return held until the instruction queue is full, then until 256 slot pairs are in use. The sector request queue full behind an L1 that takes nothing. Writeback stalls of 100 to 300 cycles under random traffic. All of these at once under random back-pressure. Finally the ring full again, behind two loads whose lanes all fault and with writeback stopped: the oldest load's first sector returns, then a copy of it with other data, then two returns to the unrequested half of that pair, and ``STRAY_RETURNS`` must count the copy and the second of the two.
      - queue limits
    * - ``+test=apb``
      - Reset values of every register, address bits [1:0] ignored, unmapped addresses and writes to read-only registers ending with ``apb_pslverr`` and changing nothing, ``WARPS`` and ``TLB_MISSES`` following the traffic, ``STATUS.IDLE`` low with a load in flight, ``STRAY_RETURNS`` and ``STRAY_FILLS`` counting and cleared by any write, a flush with nothing in flight, and ``STRAY_RETURNS`` saturating at 0xFFFF.
@@ -135,23 +139,24 @@ Some behaviour of the interface is not reached or not checked by these runs.
 * An APB access in the first cycle after a core reset. The core reset reaches the APB side through its own synchroniser, and the interface does not say when such an access may first succeed, so the bench waits six ``pclk`` cycles.
 * The scan ports. ``scan_en`` and ``scan_in`` are held at 0 and ``scan_out`` is not read.
 * X propagation, since Verilator simulates two states.
-* A return latency counted from the fill of a group's last untranslated page. The interface counts from the later of that fill and the last sector, but the bench measures from the last sector alone and drops no sample for a lane that still waits for its translation. None of the twelve runs hits the case, and seed sweeps of a scratch copy of the bench saw up to 23 cycles there (review finding B2).
+* The time from the fill to the beat of a group whose active lanes all fault. Such a group has no needed sector, so the interface gives it no return latency, and the bench checks only its beat.
+* A load whose last beat is held back by ``wb_ready`` while the ring is full and younger loads wait for slot pairs. A scratch stress built on this bench, outside the twelve runs, saw the block give such a load's pair to a younger load up to 71 cycles before the load's last beat left, which the Slots check reports. The interface says that a load keeps its slots until its last beat leaves, so the block and the interface disagree, and none of the twelve runs holds back a beat in that state.
 * The order in which the former's direct path into the writeback engine picks among several finished groups. No directed case depends on it, so a mutant there may survive.
 
 Mutants
 -------
 
-The sign-off mutant check catches 28 of 30 mutants over all modules and 20 of 20 in control logic (run of the commit that adds the counter case below). Two survive and stand as misses of the bench.
+The sign-off mutant check catches 28 of 30 mutants over all modules and 20 of 20 in control logic (sign-off runs of the bench before and after the commit that adds the cases for the two survivors below). Two survive and stand as misses of the bench.
 
-* ``rtl/dcu_staging.sv``, the arrived-bit clear with ``pair_alloc_valid`` stuck at 1. The mutant clears the arrived bits of the next pair to be given out in every cycle. That pair is free except when all 256 pairs are in use, when it is the oldest load's first pair, so the bench would need a full pair ring and a return to that pair that comes before its lane-map group is loaded.
-* ``rtl/dcu_writeback_engine.sv``, the lowest-one pick of group 6 with its ``seen`` term stuck at 0. Group 6 can then be offered two sectors of one bank in one pass, which the bench never builds.
+* ``rtl/dcu_staging.sv``, the arrived-bit clear with ``pair_alloc_valid`` stuck at 1. The mutant clears the arrived bits of the next pair to be given out in every cycle. That pair is free except when all 256 pairs are in use, when it is the first pair of the oldest load that holds slots. The queues run now fills the ring behind two faulted loads with writeback stopped and returns that pair three ways (its sector, a copy, and twice its unrequested half), and the run still passes with the mutant. The port traffic with the mutant matched the block's in twelve seeds of a scratch stress that keeps the ring full under random returns and writeback stalls. Four scratch variants that return the first pair just before or well before an older one-pair load retires, with writeback running or stopped, gave the same result with and without the mutant. The oldest load with sectors still to serve seems to be held in the writeback engine in every case, so that a return to its pair is caught by the engine's own comparison and the arrived bit is never read. We know of no port sequence that shows the mutant.
+* ``rtl/dcu_writeback_engine.sv``, the lowest-one pick of group 6. The check describes the change as ``~seen`` stuck at 0 in ``g_choice[6].pick_x``, which keeps bank 3 out of group 6's first bank pick, so bank 3 goes to the second pick when it is the group's only bank with work. The latency run now returns two sectors of group 6 from bank 3 together, after and before its bank-1 sectors. The port traffic with the mutant matched the block's in eight of the twelve runs (all but apb and the three reset runs), in 24 seeds of the random run and in 16 seeds of a scratch stress of group-6 loads, so the mutant looks equivalent at the ports.
 
 Two earlier survivors got better tests: a down-going chain whose crossing lanes are 17 and 31, and a stray counter that must count again straight after the write that cleared it.
 
 Coverage
 --------
 
-Over the twelve runs, sign-off's coverage check reaches 100% of the RTL's lines (1,172 of 1,172) and of its branches (409 of 409), with no exclusion. It runs in the test command, ``make function``.
+Over the twelve runs, sign-off's coverage check reaches 100% of the RTL's lines (1,201 of 1,201) and of its branches (409 of 409), with no exclusion (sign-off run of the bench at the commit that adds the return-latency cases). It runs in the test command, ``make function``.
 
 Checks beside the bench
 -----------------------

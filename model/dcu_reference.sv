@@ -27,6 +27,13 @@ package dcu_reference;
     bit last;
   } request_t;
 
+  // A page that a chunk looks up in the micro-TLB, because a lane served first in it needs the page
+  // and the chunk's chain does not hold it yet
+  typedef struct {
+    int chunk_position;
+    page_t vpn;
+  } lookup_t;
+
   // Page table of the shared TLB
   class PageTable;
     translation_t entries [page_t];
@@ -164,10 +171,15 @@ package dcu_reference;
     chunk_t chunk_order [$];
     request_t requests [$];
     sector_t group_sectors [GROUPS][$];
+    lookup_t lookups [$];
+    int chain_start [$];
+    int lane_position [LANES];
+    page_t lane_pages [LANES][$];
 
     function new();
       foreach (data[i]) begin
         data[i] = '0;
+        lane_position[i] = -1;
       end
       fault = '0;
       groups = '0;
@@ -213,7 +225,7 @@ package dcu_reference;
   endfunction
 
   // Chunk order, from the lowest unserved need through the chain below it and then the chain above it
-  function automatic void order_chunks(ref need_t needs [$], ref chunk_t order [$]);
+  function automatic void order_chunks(ref need_t needs [$], ref chunk_t order [$], ref int chain_start [$]);
     bit served [];
     int remaining;
     served = new[needs.size()];
@@ -221,9 +233,11 @@ package dcu_reference;
       served[n] = 1'b0;
     remaining = needs.size();
     order.delete();
+    chain_start.delete();
 
     while (remaining > 0) begin
       int head;
+      int start;
       chunk_t low;
       chunk_t high;
       head = -1;
@@ -232,6 +246,7 @@ package dcu_reference;
           head = n;
       low = needs[head].chunk;
       high = low;
+      start = order.size();
       serve_chunk(needs, served, remaining, order, low);
 
       while (chain_continues(needs, served, low, 1'b0)) begin
@@ -243,6 +258,9 @@ package dcu_reference;
         high = high + 1;
         serve_chunk(needs, served, remaining, order, high);
       end
+
+      while (chain_start.size() < order.size())
+        chain_start.push_back(start);
     end
   endfunction
 
@@ -271,6 +289,45 @@ package dcu_reference;
     return 1'b0;
   endfunction
 
+  function automatic bit holds_page(page_t list [$], page_t vpn);
+    foreach (list[k])
+      if (list[k] == vpn)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Pages that each chunk looks up, in the order of the chunks and with the chunk's own page first
+  function automatic void find_lookups(Expectation outcome);
+    page_t held [$];
+    outcome.lookups.delete();
+    foreach (outcome.chunk_order[position]) begin
+      page_t own;
+      page_t wanted [$];
+      wanted.delete();
+      if (outcome.chain_start[position] == position)
+        held.delete();
+      own = outcome.chunk_order[position][41:10];
+      for (int i = 0; i < LANES; i++)
+        if (outcome.lane_position[i] == position)
+          foreach (outcome.lane_pages[i][k])
+            if (!holds_page(wanted, outcome.lane_pages[i][k]))
+              wanted.push_back(outcome.lane_pages[i][k]);
+      if (holds_page(wanted, own)) begin
+        wanted = wanted.find() with (item != own);
+        wanted.push_front(own);
+      end
+      foreach (wanted[k]) begin
+        lookup_t lookup;
+        if (holds_page(held, wanted[k]))
+          continue;
+        lookup.chunk_position = position;
+        lookup.vpn = wanted[k];
+        outcome.lookups.push_back(lookup);
+        held.push_back(wanted[k]);
+      end
+    end
+  endfunction
+
   function automatic Expectation evaluate(Instruction instruction, PageTable pages, Memory memory);
     Expectation outcome;
     need_t needs [$];
@@ -292,14 +349,24 @@ package dcu_reference;
       need.lane = i;
       need.chunk = first[47:6];
       needs.push_back(need);
+      outcome.lane_pages[i].push_back(first[47:16]);
       if (!lane_overflows(first, instruction.size) && last[47:5] != first[47:5]) begin
         need.chunk = last[47:6];
         needs.push_back(need);
       end
+      if (!lane_overflows(first, instruction.size) && last[47:16] != first[47:16])
+        outcome.lane_pages[i].push_back(last[47:16]);
     end
     live = instruction.mask & ~outcome.fault;
 
-    order_chunks(needs, outcome.chunk_order);
+    order_chunks(needs, outcome.chunk_order, outcome.chain_start);
+
+    // a lane is served, and its fault decided, at the first chunk that holds one of its needs
+    foreach (outcome.chunk_order[position])
+      foreach (needs[n])
+        if (needs[n].chunk == outcome.chunk_order[position] && outcome.lane_position[needs[n].lane] < 0)
+          outcome.lane_position[needs[n].lane] = position;
+    find_lookups(outcome);
 
     // requests, chunk by chunk
     foreach (outcome.chunk_order[position]) begin

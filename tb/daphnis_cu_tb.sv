@@ -431,6 +431,8 @@ module daphnis_cu_tb;
   task automatic apb_write(logic [11:0] address, logic [31:0] value, output bit error);
     logic [31:0] unused;
     bit done;
+    if (address == REG_CONTROL && value[0])
+      scoreboard.flush_written();
     u_apb.access(1'b1, address, value, unused, error, done);
     if (!done)
       fail($sformatf("APB write of 0x%03h did not complete", address));
@@ -626,8 +628,30 @@ module daphnis_cu_tb;
 
   function automatic void report_return_samples(string what, int unsigned seq);
     foreach (scoreboard.return_log[s])
-      if (scoreboard.return_log[s].seq == seq)
-        $display("INFO %s: group %0d return latency %0d cycles", what, scoreboard.return_log[s].group, scoreboard.return_log[s].latency);
+      if (scoreboard.return_log[s].seq == seq) begin
+        string start;
+        start = "the last sector";
+        if (scoreboard.return_log[s].from_fill)
+          start = "the fill";
+        $display("INFO %s: group %0d return latency %0d cycles from %s", what, scoreboard.return_log[s].group,
+                 scoreboard.return_log[s].latency, start);
+      end
+  endfunction
+
+  // The sample of one group must exist and count from a fill, or the case has missed its point
+  function automatic void expect_fill_sample(string what, Record entry, int group);
+    bit found;
+    found = 1'b0;
+    if (entry == null)
+      return;
+    foreach (scoreboard.return_log[s])
+      if (scoreboard.return_log[s].seq == entry.seq && scoreboard.return_log[s].group == group) begin
+        found = 1'b1;
+        if (!scoreboard.return_log[s].from_fill)
+          fail($sformatf("%s: group %0d of #%0d was counted from its last sector, not from the fill", what, group, entry.seq));
+      end
+    if (!found)
+      fail($sformatf("%s: no return latency was measured for group %0d of #%0d", what, group, entry.seq));
   endfunction
 
   // Run workload: sustained coalesced misaligned 8-byte loads that hit the micro-TLB
@@ -766,7 +790,64 @@ module daphnis_cu_tb;
     wait_quiet("one bank");
     if (entry != null)
       report_return_samples("both channels into one bank", entry.seq);
+
+    // group 6 takes the odd sectors of four chunks in a row, two of them in bank 3 and two in
+    // bank 1. First the bank-1 sectors return and then both bank-3 sectors together, and in
+    // the second load the other way round
+    for (int round = 0; round < 2; round++) begin
+      int unsigned bank_three [$];
+      int unsigned bank_one [$];
+      instruction = make_instruction(1'b0, 8, 32'h0F00_0000);
+      for (int k = 0; k < 4; k++)
+        instruction.addr[24 + k] = base + 48'hB020 + 48'(32'h400 * round) + 48'(64 * k) + 48'(k);
+      requests_before = l1.load_requests;
+      issue(instruction, entry, "group 6 in one bank");
+      wait_load_requests(requests_before + 4, "group 6 in one bank");
+      for (int k = 0; k < 4; k++) begin
+        int unsigned slot;
+        slot = slot_for(instruction.addr[24 + k]);
+        if (slot % 4 == 3)
+          bank_three.push_back(slot);
+        else
+          bank_one.push_back(slot);
+      end
+      if (bank_three.size() != 2) begin
+        note($sformatf("group 6 in one bank: %0d of the four odd slots are in bank 3, so no pair is returned into it", bank_three.size()));
+        foreach (bank_three[k])
+          l1.directed_slots.push_back('{int'(bank_three[k]), -1});
+      end else if (round == 1) begin
+        l1.directed_slots.push_back('{int'(bank_three[0]), int'(bank_three[1])});
+      end
+      foreach (bank_one[k])
+        l1.directed_slots.push_back('{int'(bank_one[k]), -1});
+      if (bank_three.size() == 2 && round == 0)
+        l1.directed_slots.push_back('{int'(bank_three[0]), int'(bank_three[1])});
+      wait_quiet("group 6 in one bank");
+      if (entry != null)
+        report_return_samples($sformatf("group 6 in one bank, round %0d", round), entry.seq);
+    end
     l1.return_mode = RETURN_IN_ORDER;
+
+    // lane 3 of group 0 is on a page with no translation and its chunk comes last. Its fill
+    // comes back long after the sectors of lanes 0 to 2, so the group waits for the fault and
+    // its latency counts from the fill. The second load has lane 3 cross into such a page
+    tlb.delay_min = 24;
+    tlb.delay_max = 24;
+    for (int round = 0; round < 2; round++) begin
+      instruction = make_instruction(1'b0, 8, 32'h0000_000F);
+      for (int k = 0; k < 3; k++)
+        instruction.addr[k] = base + 48'hC000 + 48'(32'h400 * round) + 48'(32'h100 * k) + 48'(3 * k);
+      instruction.addr[3] = round == 0 ? page_base(vpn + 2) + 48'h208 : page_base(vpn) + 48'hFFFC;
+      issue(instruction, entry, "fault fill");
+      wait_quiet("fault fill");
+      if (entry != null && entry.outcome.fault != 32'h0000_0008)
+        fail($sformatf("fault fill: the bench expected lane 3 alone to fault, not %08h", entry.outcome.fault));
+      if (entry != null)
+        report_return_samples($sformatf("fault fill, round %0d", round), entry.seq);
+      expect_fill_sample("fault fill", entry, 0);
+    end
+    tlb.delay_min = 4;
+    tlb.delay_max = 12;
   endtask
 
   // Run loads: R1, R2, the late lane map, every size and random misaligned loads
@@ -894,6 +975,15 @@ module daphnis_cu_tb;
     instruction.addr[31] = base + 48'hA0BE;
     lsu.push(instruction);
     wait_quiet("chain down");
+
+    // lane 1 crosses into the head chunk from below and lane 2 out of it upwards, so the chain
+    // goes down and then up from one head
+    instruction = make_instruction(1'b0, 8, 32'h0000_0007);
+    instruction.addr[0] = base + 48'hA240;
+    instruction.addr[1] = base + 48'hA23C;
+    instruction.addr[2] = base + 48'hA27D;
+    lsu.push(instruction);
+    wait_quiet("chain down and up");
 
     // a load with no active lane sends one beat for group 0
     lsu.push(make_instruction(1'b0, 4, 32'h0));
@@ -1383,6 +1473,7 @@ module daphnis_cu_tb;
   task automatic test_queues();
     address_t base;
     Instruction instruction;
+    Instruction first;
     logic [31:0] status;
     bit error;
     int unsigned taken_before;
@@ -1454,6 +1545,40 @@ module daphnis_cu_tb;
       lsu.push(random_instruction(page_set, 30));
     wait_quiet("all back-pressure", 40000);
     default_models();
+
+    // With the ring full, the next pair to be given out is the first pair of the oldest load that
+    // holds slots. Two loads whose lanes all fault stand ahead of it and writeback is stopped. Its
+    // first sector returns, then a copy of that return with other data, then two returns to the
+    // unrequested half of the pair. The copy and the second of those two are strays
+    wb.ready.set(READY_LOW);
+    l1.hold_new = 1'b1;
+    lsu.push(strided(page_base(32'h0000_0301) + 48'h40, 8, 8));
+    lsu.push(strided(page_base(32'h0000_0301) + 48'h400, 4, 4));
+    for (int n = 0; n < 9; n++) begin
+      instruction = make_instruction(1'b0, 4, 32'hFFFF_FFFF);
+      for (int i = 0; i < LANES; i++)
+        instruction.addr[i] = base + 48'hC000 + 48'(32'h800 * n) + 48'(64 * i) + 48'(i % 3 == 0 ? 32 : 0);
+      lsu.push(instruction);
+      if (n == 0)
+        first = instruction;
+    end
+    wait_cycles(800);
+    if (l1.pending.size() != 256)
+      fail($sformatf("queues: %0d slot pairs in use behind two faulted loads, expected 256", l1.pending.size()));
+    l1.release_sector(physical_sector(first.addr[0]));
+    wait_cycles(20);
+    l1.inject(slot_for(first.addr[0]), {8{32'h5EC0_0D0D}}, 0);
+    expected_stray_returns++;
+    wait_cycles(20);
+    l1.inject(slot_for(first.addr[0]) ^ 1, {8{32'h0DD5_107A}}, 0);
+    wait_cycles(20);
+    l1.inject(slot_for(first.addr[0]) ^ 1, {8{32'h0DD5_107B}}, 0);
+    expected_stray_returns++;
+    wait_cycles(20);
+    expect_register(REG_STRAY_RETURNS, expected_stray_returns, "queues, repeated returns to the oldest load's first pair with the ring full");
+    wb.ready.set(READY_ALWAYS);
+    l1.release_all();
+    wait_quiet("repeated returns with the ring full");
     check_memory("queues");
   endtask
 
@@ -1825,8 +1950,13 @@ module daphnis_cu_tb;
   function automatic void finish_run();
     if (scoreboard.address_samples > 0)
       $display("FIGURE address_latency_cycles %0d", scoreboard.address_worst);
-    if (scoreboard.return_samples > 0)
+    if (scoreboard.return_samples > 0) begin
+      $display("INFO return latency: %0d beats measured, %0d of them from a fill, %0d left out because the bench could not place a fill",
+               scoreboard.return_samples, scoreboard.return_from_fill, scoreboard.return_unknown);
       $display("FIGURE return_latency_cycles %0d", scoreboard.return_worst);
+    end
+    if (scoreboard.unmatched_misses > 0)
+      $display("INFO %0d misses matched no lookup that the bench predicted", scoreboard.unmatched_misses);
     $display("INFO %0d cycles, %0d instructions taken, %0d requests checked, %0d beats, %0d core resets",
              cycle, lsu.taken, scoreboard.requests_checked, wb.beats, core_resets);
     $display("INFO L1 model: %0d load and %0d store requests, %0d returns and %0d strays taken; TLB model: %0d fills, %0d strays",

@@ -25,6 +25,9 @@ package tb_scoreboard;
     sector_t sector_of_slot [int unsigned];
     int unsigned arrival [sector_t];
     int unsigned slots [$];
+    int next_lookup;
+    int lookup_fill [$];
+    bit translation_known;
 
     function new(int unsigned number, Instruction offered, Expectation expected, int unsigned now);
       seq = number;
@@ -41,10 +44,39 @@ package tb_scoreboard;
       foreach (beat_cycle[g])
         beat_cycle[g] = 0;
       beats = 0;
+      next_lookup = 0;
+      foreach (outcome.lookups[k])
+        lookup_fill.push_back(-1);
+      translation_known = 1'b1;
     endfunction
 
     function bit requests_done();
       return next_request >= outcome.requests.size();
+    endfunction
+
+    // Last fill that a lane of the group waits for, or -1. A lane is served with the pages that its
+    // chain looked up from the chain's first chunk up to the lane's own first chunk
+    function int translation_cycle(int group);
+      int latest;
+      latest = -1;
+      for (int i = 4 * group; i < 4 * group + 4; i++) begin
+        int position;
+        int start;
+        position = outcome.lane_position[i];
+        if (!instruction.mask[i] || position < 0)
+          continue;
+        start = outcome.chain_start[position];
+        foreach (outcome.lookups[k]) begin
+          lookup_t lookup;
+          lookup = outcome.lookups[k];
+          if (lookup.chunk_position < start || lookup.chunk_position > position || lookup_fill[k] < 0)
+            continue;
+          foreach (outcome.lane_pages[i][p])
+            if (outcome.lane_pages[i][p] == lookup.vpn && lookup_fill[k] > latest)
+              latest = lookup_fill[k];
+        end
+      end
+      return latest;
     endfunction
   endclass
 
@@ -58,6 +90,7 @@ package tb_scoreboard;
     int unsigned seq;
     int group;
     int latency;
+    bit from_fill;
   } return_sample_t;
 
   class Scoreboard extends Monitor;
@@ -81,6 +114,14 @@ package tb_scoreboard;
     int unsigned last_beat_cycle;
     return_event_t recent_returns [$];
     return_sample_t return_log [$];
+    int return_from_fill;
+    int return_unknown;
+
+    // which chunk each miss belongs to
+    bit translation_blind;
+    Record miss_record;
+    int miss_index;
+    int unsigned unmatched_misses;
 
     // completions, for the workload figure
     bit log_completions;
@@ -98,6 +139,12 @@ package tb_scoreboard;
       address_samples = 0;
       return_worst = -1;
       return_samples = 0;
+      return_from_fill = 0;
+      return_unknown = 0;
+      translation_blind = 1'b0;
+      miss_record = null;
+      miss_index = -1;
+      unmatched_misses = 0;
       wb_ready_low_seen = 1'b0;
       wb_ready_low_cycle = 0;
       beat_seen = 1'b0;
@@ -127,6 +174,7 @@ package tb_scoreboard;
       if (inflight.size() == 0) begin
         entry.is_head = 1'b1;
         entry.head_cycle = now;
+        translation_blind = 1'b0;
       end
       inflight.push_back(entry);
       accepted++;
@@ -139,13 +187,63 @@ package tb_scoreboard;
       if (entry.next_request != 0)
         fail($sformatf("instruction #%0d re-evaluated after its first request", entry.seq));
       entry.outcome = evaluate(entry.instruction, table_now, memory);
+      entry.lookup_fill.delete();
+      foreach (entry.outcome.lookups[k])
+        entry.lookup_fill.push_back(-1);
+      entry.next_lookup = 0;
     endfunction
 
-    // A miss or a stalled request port spoils the address latency of instructions still waiting
-    virtual function void miss_sent();
+    // A miss spoils the address latency of instructions still waiting. It is also matched to the
+    // first lookup of its page that the chunks still to translate make, in program order
+    virtual function void miss_sent(page_t vpn);
       foreach (inflight[i])
         if (!inflight[i].first_request_seen)
           inflight[i].address_clean = 1'b0;
+
+      miss_record = null;
+      if (translation_blind) begin
+        forget_translations();
+        return;
+      end
+      foreach (inflight[i]) begin
+        Record entry;
+        entry = inflight[i];
+        for (int k = entry.next_lookup; k < entry.outcome.lookups.size(); k++) begin
+          if (entry.outcome.lookups[k].vpn != vpn)
+            continue;
+          for (int j = 0; j < i; j++)
+            inflight[j].next_lookup = inflight[j].outcome.lookups.size();
+          entry.next_lookup = k + 1;
+          miss_record = entry;
+          miss_index = k;
+          return;
+        end
+      end
+      unmatched_misses++;
+      trace($sformatf("miss for VPN %08h matches no lookup still to come", vpn));
+      forget_translations();
+    endfunction
+
+    virtual function void fill_taken(page_t vpn, bit answers_miss, int unsigned now);
+      if (answers_miss && translation_blind)
+        forget_translations();
+      if (!answers_miss || miss_record == null)
+        return;
+      if (miss_record.outcome.lookups[miss_index].vpn == vpn)
+        miss_record.lookup_fill[miss_index] = int'(now);
+      miss_record = null;
+    endfunction
+
+    // After a flush a chunk may drop its pages and a fill may be stale, so a miss or fill seen
+    // before the block has emptied leaves every instruction in flight unmeasured
+    virtual function void flush_written();
+      translation_blind = 1'b1;
+    endfunction
+
+    function void forget_translations();
+      foreach (inflight[i])
+        inflight[i].translation_known = 1'b0;
+      miss_record = null;
     endfunction
 
     virtual function void request_stalled();
@@ -223,6 +321,16 @@ package tb_scoreboard;
           entry.sector_of_slot[slot] = sector;
           entry.slots.push_back(slot);
         end
+
+        // a request shows that its chunk and every chunk before it have been translated
+        foreach (inflight[i]) begin
+          if (inflight[i] == entry)
+            break;
+          inflight[i].next_lookup = inflight[i].outcome.lookups.size();
+        end
+        while (entry.next_lookup < entry.outcome.lookups.size()
+               && entry.outcome.lookups[entry.next_lookup].chunk_position <= expected.chunk_position)
+          entry.next_lookup++;
 
         if (!entry.first_request_seen) begin
           entry.first_request_seen = 1'b1;
@@ -336,9 +444,12 @@ package tb_scoreboard;
         complete(entry, now);
     endfunction
 
-    // Return latency of a beat, kept only when nothing else could have held it up
+    // Return latency of a beat, kept only when nothing else could have held it up. It counts from
+    // the later of the group's last sector and the last fill that one of its lanes waits for
     function void measure_return(Record entry, int group, int unsigned now);
       int unsigned last_arrival;
+      int unsigned start;
+      int fill;
       bit clean;
       sector_t needed [$];
       needed = entry.outcome.group_sectors[group];
@@ -346,32 +457,46 @@ package tb_scoreboard;
       foreach (needed[n])
         if (entry.arrival.exists(needed[n]) && entry.arrival[needed[n]] > last_arrival)
           last_arrival = entry.arrival[needed[n]];
+      start = last_arrival;
+      fill = entry.translation_cycle(group);
+      if (fill > int'(start))
+        start = int'(fill);
 
-      clean = entry.is_head && entry.head_cycle <= last_arrival;
-      if (wb_ready_low_seen && wb_ready_low_cycle >= last_arrival)
+      clean = entry.is_head && entry.head_cycle <= start;
+      if (wb_ready_low_seen && wb_ready_low_cycle >= start)
         clean = 1'b0;
-      if (beat_seen && last_beat_cycle >= last_arrival)
+      if (beat_seen && last_beat_cycle >= start)
         clean = 1'b0;
       foreach (recent_returns[r]) begin
         return_event_t event_;
         event_ = recent_returns[r];
-        if (event_.cycle + 3 < last_arrival || event_.cycle >= now)
+        if (event_.cycle + 3 < start || event_.cycle >= now)
           continue;
-        if (event_.seq != entry.seq || !sector_only_for(entry, group, event_.sector, last_arrival))
+        if (event_.seq != entry.seq || !sector_only_for(entry, group, event_.sector, start))
           clean = 1'b0;
+      end
+      if (clean && !entry.translation_known) begin
+        return_unknown++;
+        clean = 1'b0;
       end
       if (clean) begin
         int latency;
         return_sample_t sample;
-        latency = int'(now - last_arrival);
+        latency = int'(now - start);
         sample.seq = entry.seq;
         sample.group = group;
         sample.latency = latency;
+        sample.from_fill = start != last_arrival;
         return_log.push_back(sample);
         return_samples++;
+        if (sample.from_fill)
+          return_from_fill++;
         if (latency > return_worst)
           return_worst = latency;
-        trace($sformatf("return latency of #%0d group %0d: %0d", entry.seq, group, latency));
+        if (sample.from_fill)
+          trace($sformatf("return latency of #%0d group %0d: %0d from the fill", entry.seq, group, latency));
+        else
+          trace($sformatf("return latency of #%0d group %0d: %0d", entry.seq, group, latency));
       end
     endfunction
 
@@ -418,6 +543,8 @@ package tb_scoreboard;
       inflight.delete();
       slot_owner.delete();
       recent_returns.delete();
+      translation_blind = 1'b0;
+      miss_record = null;
       memory = image_now.copy();
       accepted = 0;
       beat_seen = 1'b0;

@@ -118,10 +118,11 @@ package tb_tlb_model;
         outstanding.push_back(miss);
         misses++;
         miss_log.push_back(outputs.tlb_miss_vpn);
-        scoreboard.miss_sent();
+        scoreboard.miss_sent(outputs.tlb_miss_vpn);
         trace($sformatf("TLB miss %08h", outputs.tlb_miss_vpn));
       end
       if (filling) begin
+        scoreboard.fill_taken(fill_now.vpn, fill_answers_miss, cycle);
         if (fill_answers_miss)
           void'(outstanding.pop_front());
         fills_sent++;
