@@ -167,5 +167,5 @@ These came from the bench runs, not from a review of the plan. The change that f
    * - B2
      - A lane of a group waits for its translation (a faulting page, which the micro-TLB does not keep, misses again) when the group's last sector arrives. The beat cannot leave before the lane's fault is known, and up to 23 cycles were seen in seed sweeps of the bench.
      - serious
-     - None yet in the RTL. The interface counts the latency from the later of the last sector and the last fill of the group's pages. Measured that way, the beat leaves 12 cycles after the fill, and 13 when the lane crosses into the faulting page, against 8. The fault's path from the fill to the writeback engine needs a shorter route, which is an RTL change after the freeze.
-     - latency (covered, fails the goal at 13)
+     - The interface counts the latency from the later of the last sector and the last fill of the group's pages. Measured that way, the beat left 12 cycles after the fill, and 13 when the lane crosses into the faulting page. A faulted lane now counts as complete at its first chunk, the engine closes a group whose final write brings no sector instead of sending an empty pass through the crossbar, and the instruction queue takes the final flag of the same edge. Both cases read 8.
+     - latency (covered, passes at 8)

@@ -141,7 +141,9 @@ Requests
 
 Each active lane needs the sector of its first byte and, if different, the sector of its last byte. The block serves these needs in aligned 64-byte chunks, each giving up to two requests in one cycle. Channel 0 carries the chunk's even sector (address bit 5 clear) and channel 1 the odd sector. A request's byte mask is the union of the bytes that its lanes take from the sector, and it goes out only if that union is not empty.
 
-A load request's slot names the staging slot that its return must use. Slots are given out in pairs, 2p for the even sector and 2p+1 for the odd one, and a load keeps its slots until its last beat leaves. The L1 returns each load request exactly once, in any order and on either channel, with the slot of the request.
+A load request's slot names the staging slot that its return must use. Slots are given out in pairs, 2p for the even sector and 2p+1 for the odd one. The L1 returns each load request exactly once, in any order and on either channel, with the slot of the request.
+
+A load keeps its slots until its last beat is offered on the writeback port. From the cycle after the first cycle in which that beat has ``wb_valid`` high, its slots can be given out again, even while ``wb_ready`` holds the beat back. By then every request of the load has been returned and read, and the beat waits in the port's output register, where no later return can change it. So the L1 never sees a slot in a new request before the return for its previous request has been taken, and the SM receives the held beat unchanged however long it holds ``wb_ready`` low.
 
 Requests leave in program order: every request of one instruction leaves before the first request of the next, and within one cycle channel 0 comes before channel 1. The L1 must keep this order between requests to the same sector, so a load that follows a store to the same bytes sees the stored data. Two requests of one instruction never name the same sector.
 
@@ -176,7 +178,7 @@ Example: a chunk has hit on page A and waits for a miss on page A+1 when softwar
 Returns
 -------
 
-A return is written into its slot and, once every sector that a lane group needs has arrived, the group's beat follows. A return to a slot that is not allocated to a load in flight, or that has already been returned, is dropped and counted in ``STRAY_RETURNS``. A slot counts as allocated from the cycle its pair is given out, so a return to the unrequested half of a pair is written, never read and not counted. If both channels name the same slot in one cycle, channel 0 is taken and channel 1 is counted as stray.
+A return is written into its slot and, once every sector that a lane group needs has arrived, the group's beat follows. A return to a slot that is not allocated to a load in flight, or that has already been returned, is dropped and counted in ``STRAY_RETURNS``. A slot counts as allocated from the cycle its pair is given out until the cycle before its load's last beat is first offered, so a return to the unrequested half of a pair is written, never read and not counted while the load waits for data. A return taken in that first cycle of the last beat or later is stray until the slot is given out again. If both channels name the same slot in one cycle, channel 0 is taken and channel 1 is counted as stray.
 
 ``l1_rsp_ready`` is low in reset and in the cycle after an edge at which both channels were taken into the same staging bank (slot bits [1:0] equal), since each bank writes one sector per cycle. It is high otherwise.
 
@@ -187,15 +189,15 @@ Timing
 
 Cycle 0 is the cycle whose closing edge completes a transfer. Without contention, meaning that the instruction is the oldest in flight and no other beat, of this instruction or an older one, waits for the crossbar or the writeback port, the block meets the following figures.
 
-============================================================ ========== =======================
+============================================================ ========== ===================================
 Figure                                                       Limit      Built
-============================================================ ========== =======================
+============================================================ ========== ===================================
 Address accepted to first ``l1_req_valid`` high, TLB hit     at most 6  5
-Last needed sector accepted to its group's ``wb_valid``      at most 8  7, 8 on a bank clash
+Last needed sector accepted to its group's ``wb_valid``      at most 8  7, 8 on a bank clash or from a fill
 Warp interval, coalesced 8-byte warps hitting the TLB        at most 8  8
-============================================================ ========== =======================
+============================================================ ========== ===================================
 
-The return latency counts from the later of two cycles: the one in which the group's last needed sector is accepted, and the one in which the fill for the last untranslated page of the group's lanes is taken. A group whose lane waits for its translation (usually a faulting page, which the micro-TLB does not keep) cannot leave before that lane's fault is known. It also reads 8 when a chained chunk serves the group's last lane one cycle after its other lanes.
+The return latency counts from the later of two cycles: the one in which the group's last needed sector is accepted, and the one in which the fill for the last untranslated page of the group's lanes is taken. A group whose lane waits for its translation (usually a faulting page, which the micro-TLB does not keep) cannot leave before that lane's fault is known, and its beat then follows 8 cycles after the fill, also when the lane crosses into the faulting page. It also reads 8 when a chained chunk serves the group's last lane one cycle after its other lanes.
 
 The warp interval is measured over a sustained stream of misaligned, fully active, coalesced loads with ``wb_ready`` and ``l1_req_ready`` high and returns in order. The writeback port's one beat per cycle sets it.
 
@@ -229,7 +231,7 @@ Address Name              Type Reset       Meaning
 ======= ================= ==== =========== ===============================================================
 0x000   ``ID``            RO   0x4443_0001 Block identifier
 0x004   ``CONTROL``       WO   0           Bit 0 ``FLUSH``: write 1 to flush the micro-TLB. Reads zero
-0x008   ``STATUS``        RO   0x0000_0003 Bit 0 ``FLUSH_DONE``. Bit 1 ``IDLE``: no instruction in flight
+0x008   ``STATUS``        RO   0x0000_0003 Bit 0 ``FLUSH_DONE``. Bit 1 ``IDLE``: no instruction in flight, where a last beat waiting on the writeback port no longer counts
 0x00C   ``CONFIG``        RO   0x0000_0008 Bits [5:0] ``TLB_ENTRIES``
 0x010   ``STRAY_FILLS``   RW   0           Fills that matched no miss, saturating at 0xFFFF. Any write clears
 0x014   ``STRAY_RETURNS`` RW   0           Returns to slots not awaiting data, saturating at 0xFFFF. Any write clears

@@ -159,6 +159,8 @@ module dcu_instr_queue
   // View 0 shows the head after this edge's retire and view 1 the entry
   // after it, both one cycle old, so that the engine can move from one
   // instruction's last beat to the next instruction's first without a gap.
+  // The final flag also takes the front's report of this edge, which brings
+  // it level with the fault bits of the last group written.
   always_ff @(posedge clk) begin
     for (int v = 0; v < 2; v++) begin
       logic [INSTR_ID_WIDTH-1:0] index;
@@ -171,7 +173,7 @@ module dcu_instr_queue
       view_id[v] <= index;
       view_tag[v] <= tag_q[index];
       view_store[v] <= store_q[index];
-      view_final[v] <= final_q[index];
+      view_final[v] <= final_q[index] | (iq_final_valid && iq_final_id == index);
       view_beats[v] <= beats[index];
       view_zero[v] <= zero_q[index];
       view_fault[v] <= fault_q[index];

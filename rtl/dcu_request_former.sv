@@ -376,7 +376,8 @@ module dcu_request_former
 
   // Group writer
   // The older context has every chunk behind it, so all its groups are ready. The newer one's
-  // group is ready when each lane that has needs has been served in all of its chunks.
+  // group is ready when each lane that has needs has been served in all of its chunks, or has
+  // faulted in the first of them.
   // In a cycle with no ready group, a load group that has gained complete lanes since its last
   // write is written in part, with the complete lanes flagged. The engine then reads the sectors
   // of those lanes while the group waits for its other lanes, so that at most one or two passes
@@ -395,7 +396,7 @@ module dcu_request_former
   logic              write_final;
   logic [2:0]        group;
 
-  assign lane_complete = ~desc_needs | (done_head & (done_tail | ~desc_crosses));
+  assign lane_complete = ~desc_needs | (done_head & (done_tail | ~desc_crosses)) | (lane_fault & (done_head | done_tail));
   assign lane_pending = desc_needs & lane_complete & ~lane_sent;
 
   always_comb begin
@@ -583,8 +584,14 @@ module dcu_request_former
 
   // Lane table updates
   // A group's lanes are released to the next instruction only by its full write.
+  // A faulted lane is complete at the first chunk that serves it, so its group can be written
+  // before the lane's other chunk. That chunk must not mark the lane again, or the mark would
+  // outlive the write and reach the next instruction.
   logic [LANES-1:0] cleared;
   logic [LANES-1:0] sent;
+  logic [LANES-1:0] marking;
+
+  assign marking = {LANES{advance}} & (stage_new | ~lane_fault);
 
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
@@ -599,8 +606,8 @@ module dcu_request_former
       done_tail <= '0;
       lane_sent <= '0;
     end else begin
-      done_head <= (done_head & ~cleared) | ({LANES{advance}} & stage_head);
-      done_tail <= (done_tail & ~cleared) | ({LANES{advance}} & stage_tail);
+      done_head <= (done_head & ~cleared) | (marking & stage_head);
+      done_tail <= (done_tail & ~cleared) | (marking & stage_tail);
       lane_sent <= (lane_sent & ~cleared) | sent;
     end
   end

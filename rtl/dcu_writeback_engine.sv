@@ -202,8 +202,9 @@ module dcu_writeback_engine
   // Each bank offers its lowest ready entry, the two lowest banks with an
   // offer are read, and every ready entry that shares a slot with a read
   // one is served by the same pass. A group completes only once all its
-  // lanes are loaded. When the last lanes bring no sector after the others
-  // were served, an empty pass carries the completion.
+  // lanes are loaded. When the last lanes bring no sector, the group is
+  // closed as it is loaded (below), and an empty pass carries the completion
+  // only if the group's last sectors were read in that same cycle.
   logic [GROUPS-1:0]                       group_work;
   logic [GROUPS-1:0]                       group_completes;
   logic [GROUPS-1:0][BANKS-1:0]            group_bank_x;
@@ -483,6 +484,42 @@ module dcu_writeback_engine
 
   assign lookup_slot = arriving_slot;
 
+  // Group closed by its final write
+  // A final write whose new lanes are all faulted or inactive brings no sector. Once the group's
+  // other sectors are served, it completes here, four cycles sooner than an empty pass would.
+  // If a pass of the group is still in the crossbar, the completion rides with the youngest one,
+  // so that the beat never leaves ahead of that pass's bytes.
+  logic [1:0]          flight_q;
+  logic [ENTRIES-1:0]  closing_context_pending;
+  logic [ENTRIES-1:0]  closing_context_ready;
+  logic [GROUPS-1:0]   closing_context_started;
+  logic [GROUPS-1:0]   closing_context_finished;
+  logic [GROUPS-1:0]   closing_group;
+  logic                closing;
+  logic [1:0]          closing_flight;
+  logic                closing_now;
+  logic [1:0]          closing_attach;
+
+  assign closing_context_pending = pending_q[load2_context_q];
+  assign closing_context_ready = ready_q[load2_context_q];
+  assign closing_context_started = started_q[load2_context_q];
+  assign closing_context_finished = finished_q[load2_context_q];
+  assign closing_group = GROUPS'(1) << load2_group_q;
+  assign closing = load2_valid_q
+                   && &load2_lanes_q
+                   && (arriving_live & arriving_entry_new) == '0
+                   && (closing_context_started & ~closing_context_finished & closing_group) != '0
+                   && closing_context_pending[{load2_group_q, 3'b000} +: GROUP_ENTRIES] == '0
+                   && closing_context_ready[{load2_group_q, 3'b000} +: GROUP_ENTRIES] == '0;
+
+  for (genvar k = 0; k < 2; k++) begin : g_closing_flight
+    assign closing_flight[k] = flight_q[k] && complete_group_q[k] == load2_group_q;
+  end
+
+  assign closing_now = closing && closing_flight == '0;
+  assign closing_attach[0] = closing && closing_flight[0];
+  assign closing_attach[1] = closing && closing_flight[1] && !closing_flight[0];
+
   // Group from the direct path
   // The front sends it in the cycle after the chunk that served it, and we register it here. Its
   // slots are the two of one pair whose requests left two cycles ago at the earliest. The L1
@@ -573,6 +610,7 @@ module dcu_writeback_engine
       for (int c = 0; c < CONTEXTS; c++) begin
         logic [GROUPS-1:0] loaded;
         logic [LANES-1:0] present;
+        logic [GROUPS-1:0] finished;
         if (assign_now && assign_target == c[0]) begin
           context_valid_q[c] <= 1'b1;
           need_q[c] <= peek_groups;
@@ -606,12 +644,17 @@ module dcu_writeback_engine
           end
           loaded_q[c] <= loaded;
           present_q[c] <= present;
+          finished = finished_q[c];
           if (pass_valid && selected == c[0]) begin
             started_q[c] <= started_q[c] | group_grant;
             if (chosen_completes) begin
-              finished_q[c] <= finished_q[c] | group_grant;
+              finished = finished | group_grant;
             end
           end
+          if (closing && load2_context_q == c[0]) begin
+            finished = finished | closing_group;
+          end
+          finished_q[c] <= finished;
         end
       end
     end
@@ -692,14 +735,19 @@ module dcu_writeback_engine
       complete_q <= '0;
       owner_q <= '0;
       complete_valid_q <= '0;
+      flight_q <= '0;
     end else begin
-      complete_valid_q <= {complete_valid_q[1:0], pass_valid & chosen_completes};
+      complete_valid_q <= {complete_valid_q[1] | closing_attach[1], complete_valid_q[0] | closing_attach[0], pass_valid & chosen_completes};
+      flight_q <= {flight_q[0], pass_valid};
       for (int g = 0; g < GROUPS; g++) begin
         if (group_grant[g] && !current_started[g]) begin
           busy_q[g] <= 1'b1;
           owner_q[g] <= context_id_q[selected];
         end
         if (complete_valid_q[2] && complete_group_q[2] == 3'(g)) begin
+          complete_q[g] <= 1'b1;
+        end
+        if (closing_now && load2_group_q == 3'(g)) begin
           complete_q[g] <= 1'b1;
         end
         if (booked && !candidate_zero_q && candidate_group_q == 3'(g)) begin
