@@ -419,3 +419,15 @@ Cells as synthesised         13,979.0 um2
 Macros                       5,056.1 um2
 Utilisation over the core    46.02%
 ============================ ===============================
+
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+============ ===================================================================== ===============================================
+Commit       Change                                                                Reason
+============ ===================================================================== ===============================================
+``1b4cfe0``  A group whose final lane-map write brings no sector is closed by      The bench's latency run failed the return-latency
+             that write, without an empty pass through the crossbar              goal at 13 cycles against 8 (review finding B2)
+============ ===================================================================== ===============================================
+
+The change is about 60 lines in three modules. The outline above comes from the RTL of ``41cc289``, and no synthesis of the changed RTL has been measured yet, so the next run gives its figures.
