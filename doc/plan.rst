@@ -430,4 +430,4 @@ Commit       Change                                                             
              that write, without an empty pass through the crossbar              goal at 13 cycles against 8 (review finding B2)
 ============ ===================================================================== ===============================================
 
-The change is about 60 lines in three modules. The outline above comes from the RTL of ``41cc289``, and no synthesis of the changed RTL has been measured yet, so the next run gives its figures.
+The change is about 60 lines in three modules. Synthesis of commit ``1b4cfe0`` gives 105,387 cells (356 more) and 13,992.2 um2 of cells, and the floorplan keeps the die of 260.064 x 162.540 um at 46.05%.
