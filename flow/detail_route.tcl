@@ -4,10 +4,9 @@ set ::clock_tree_built 1
 load_stage global_route
 
 clock_trunk_layers
-# The rounds are bounded so that the stage ends within the session. Run full-pass took
-# 2 h 20 min for rounds 0 to 12 at eight threads (76,018 violations after round 0, 938 after
-# round 12), and its later rounds took 15 minutes each in the writeback band. What is left
-# after the last round is in the DRC report, for the ECO stage and sign-off's drc.
+# Rounds 0 to 16 only, so that the stage ends within a working session. In run full-pass
+# rounds 0 to 15 took about 4 h 30 min at eight threads and left 740 violations, the rounds from 12
+# on taking 25 to 30 minutes each in the writeback band. What is left is in the DRC report.
 detailed_route -droute_end_iter 16 \
   -output_drc $flow_build/reports/detail_route_drc.rpt \
   -output_maze $flow_build/reports/detail_route_maze.log \
