@@ -5,7 +5,9 @@ load_stage detail_route
 
 # Decap cells placed after routing can break spacing to the wires, so the rows take plain
 # fillers only.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Every flavour in use needs fillers of its own implant. With LVT fillers alone the placer
+# stopped with DPL-0050 (no fillers for SLVTN) on the routed database of run full-pass.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
