@@ -5,7 +5,7 @@ load_stage global_route
 
 clock_trunk_layers
 # Rounds 0 to 16 only, so that the stage ends within a working session. In run full-pass
-# rounds 0 to 15 took about 4 h 30 min at eight threads and left 740 violations, the rounds from 12
+# the rounds took 5 h 4 min at eight threads and left 675 violations, the rounds from 12
 # on taking 25 to 30 minutes each in the writeback band. What is left is in the DRC report.
 detailed_route -droute_end_iter 16 \
   -output_drc $flow_build/reports/detail_route_drc.rpt \

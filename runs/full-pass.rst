@@ -1,7 +1,7 @@
 First full pass: the frozen RTL from synthesis to sign-off
 ==========================================================
 
-This run took the RTL of commit ``41cc289``, the first that Icarus elaborates and the one at which the RTL is frozen, from synthesis into detailed routing with the scripts of commit ``32df45c``. It is the first run with timing repair after the clock tree, hold repair and a global route with no overflow. It was meant to give every sign-off check a figure, and it did not get that far: detailed routing was still in its last round when this record was last written.
+This run took the RTL of commit ``41cc289``, the first that Icarus elaborates and the one at which the RTL is frozen, from synthesis into detailed routing with the scripts of commit ``32df45c``. It is the first run with timing repair after the clock tree, hold repair and a global route with no overflow. It was meant to give every sign-off check a figure, and it did not get that far: detailed routing ended with 675 violations, and fill, the stream and sign-off had not run when this record was last written.
 
 Synthesis and floorplan
 -----------------------
@@ -130,16 +130,17 @@ Round        Violations
 13           784
 14           763
 15           740
+16           675
 ============ ============
 
-A second detailed route of the same global route, bounded at rounds 0 to 16 by commit ``c25cb32``, repeated these counts exactly at eight threads. Its rounds from 12 on took 25 to 30 minutes each, with the machine's load below five, so one or two workers in the writeback band set the pace. Round 16 was still running when this record was last updated.
+A second detailed route of the same global route, bounded at rounds 0 to 16 by commit ``c25cb32``, repeated these counts exactly at eight threads. Its rounds from 12 on took 25 to 30 minutes each, with the machine's load below five, so one or two workers in the writeback band set the pace. Detailed routing ended after round 16 with 675 violations and no antenna violation (the kit's technology file has no antenna rules). The fill that followed stopped with DPL-0050, since only LVT fillers were named, and was run again with SLVT fillers added.
 
 After round 10 the markers were mostly end-of-line keep-outs (606), shorts (375), end-of-line spacing (138) and metal spacing (135), on M2 (663), M4 (290) and M3 (249). Nearly all lie in the writeback band between the macro rows, next to the middle macro pair (x = 100 to 140 um, y = 100 to 140 um, 1,103 of the 1,312), where the engine's cells, the tree's leaves and the hold buffers are densest. The next placement needs less density there.
 
 What was not run
 ----------------
 
-When this record was written, detailed routing had not ended, so fill, the stream, the views, ``make signoff``, the IR drop with ``power.macro_mw``, the rule report and the scan shift on the final netlist had not run. No figure here comes from extracted parasitics, and the sign-off timing of this design is not known.
+When this record was written, detailed routing had ended with 675 violations, but fill, the stream, the views, ``make signoff``, the IR drop with ``power.macro_mw``, the rule report and the scan shift on the final netlist had not run. No figure here comes from extracted parasitics, and the sign-off timing of this design is not known.
 
 .. image:: images/full_pass.png
    :width: 100%

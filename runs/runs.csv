@@ -2,5 +2,5 @@ run,commit,stage reached,WNS (ps),TNS (ns),hold WNS (ps),overflow,DRC count,cell
 trial-place,working tree of 03:31 (between 7117804 and 6638bdb),detailed placement and setup repair,-7.1,-0.066,not run,not routed,not run,15797,107351,trial-place.rst
 place-d8995c9,d8995c9,detailed placement and setup repair,0.0,0.0,not run,not routed,not run,16297,112580,trial-place.rst
 first-pass,90284a3 (RTL of d8995c9),global routing not converged; no timing repair after the tree,-132.5,-49.6,not repaired,not finished,not run,17145,117125,first-pass.rst
-full-pass,32df45c (RTL of 41cc289; detailed routing bounded by c25cb32),detailed routing in its last round at landing; setup repaired on placement parasitics only,-303.6,-226.7,-51.2 (no derates),0,740 after round 15 of 0 to 16,18999,134800,full-pass.rst
+full-pass,32df45c (RTL of 41cc289; detailed routing bounded by c25cb32),detailed routing ended (rounds 0 to 16); fill and sign-off not run; setup repaired on placement parasitics only,-303.6,-226.7,-51.2 (no derates),0,675 after round 16 (bounded),18999,134800,full-pass.rst
 relief-pass,64d98e9 (RTL of 41cc289),global routing after setup repair on global-route parasitics,-354.0,-204.2,-43.0 (with derates),0,not routed,24423 (design area),not read,relief-pass.rst

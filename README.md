@@ -10,7 +10,7 @@ Layout of run `relief-pass` after global routing: staging macros in two rows, la
 
 The design is **not signed off**, and no sign-off run of the layout has been made yet. Two runs stand behind the figures below.
 
-Run `full-pass` took the RTL of commit `41cc289` through timing repair after the clock tree, hold repair and a global route with no overflow, made with the scripts of commit `32df45c`. Its detailed routing, bounded at rounds 0 to 16 by commit `c25cb32`, had 740 violations after round 15 and was in its last round when this README was written, so fill, the stream and `make signoff` have not run on it.
+Run `full-pass` took the RTL of commit `41cc289` through timing repair after the clock tree, hold repair and a global route with no overflow, made with the scripts of commit `32df45c`. Its detailed routing, bounded at rounds 0 to 16 by commit `c25cb32`, ended with 675 violations. Fill stopped on the SLVT cells (DPL-0050) until commit `aaa93cc` named SLVT fillers too, so the stream and `make signoff` have not run on it.
 
 Run `relief-pass` took the same netlist from global placement to global routing with the scripts of commit `64d98e9`: lower placement density under the middle macro pair, cloned clock gates, leaf clusters of 16, and setup repair on global-route parasitics before a fresh route. It stopped after global routing because setup there is still 354 ps short. Its record is `runs/relief-pass.rst`.
 
@@ -23,7 +23,7 @@ After the freeze, commit `1b4cfe0` changed the RTL for a failing bench goal (rev
 | Setup after the tree and repair, placement parasitics | WNS >= 0 | -108.8 ps, end-point TNS -46.0 ns | `relief-pass` |
 | Hold at SS and FF after hold repair | WNS >= 0 | -43.0 ps, TNS -4.58 ns, read with derates on placement parasitics | `relief-pass` |
 | Global-route overflow | 0 | 0 | both runs |
-| Detailed-route violations | 0 | 740 after round 15 of 0 to 16 | `full-pass` |
+| Detailed-route violations | 0 | 675 after round 16 (rounds bounded at 0 to 16) | `full-pass` |
 | Setup and hold at sign-off (extracted, OCV, SS and FF) | >= 0 | not run | |
 | Warp interval, coalesced loads hitting the micro-TLB | <= 8 cycles | 8.0 | bench `test=workload`, `1b4cfe0` |
 | Address in to first sector request | <= 6 cycles | 5 | bench, worst over all runs, `1b4cfe0` |
