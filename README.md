@@ -10,7 +10,7 @@ Layout of run `relief-pass` after global routing: staging macros in two rows, la
 
 The design is **not signed off**, and no sign-off run of the layout has been made yet. Two runs stand behind the figures below.
 
-Run `full-pass` took the RTL of commit `41cc289` through timing repair after the clock tree, hold repair and a global route with no overflow, made with the scripts of commit `32df45c`. Its detailed routing, bounded at rounds 0 to 16 by commit `c25cb32`, ended with 675 violations. Fill stopped on the SLVT cells (DPL-0050) until commit `aaa93cc` named SLVT fillers too, so the stream and `make signoff` have not run on it.
+Run `full-pass` took the RTL of commit `41cc289` through timing repair after the clock tree, hold repair and a global route with no overflow, made with the scripts of commit `32df45c`. Its detailed routing, bounded at rounds 0 to 16 by commit `c25cb32`, ended with 675 violations. Fill stopped on the SLVT cells (DPL-0050) until commit `aaa93cc` named SLVT fillers too. With that, the final database was written, and sign-off's timing and layout groups were started on it but had not ended when this README was written, so no sign-off figure of this design is known yet, and the stream has not run.
 
 Run `relief-pass` took the same netlist from global placement to global routing with the scripts of commit `64d98e9`: lower placement density under the middle macro pair, cloned clock gates, leaf clusters of 16, and setup repair on global-route parasitics before a fresh route. It stopped after global routing because setup there is still 354 ps short. Its record is `runs/relief-pass.rst`.
 
