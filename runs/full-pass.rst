@@ -133,14 +133,22 @@ Round        Violations
 16           675
 ============ ============
 
-A second detailed route of the same global route, bounded at rounds 0 to 16 by commit ``c25cb32``, repeated these counts exactly at eight threads. Its rounds from 12 on took 25 to 30 minutes each, with the machine's load below five, so one or two workers in the writeback band set the pace. Detailed routing ended after round 16 with 675 violations, 669 of them in the same box (end-of-line keep-outs 278, shorts 220, metal spacing 76, end-of-line spacing 68; M2 337, M4 173, M3 125), and no antenna violation (the kit's technology file has no antenna rules). The fill that followed stopped with DPL-0050, since only LVT fillers were named, and was run again with SLVT fillers added (commit ``aaa93cc``), which placed 549,293 fillers and wrote the final database.
+A second detailed route of the same global route, bounded at rounds 0 to 16 by commit ``c25cb32``, repeated these counts exactly at eight threads. Its rounds from 12 on took 25 to 30 minutes each, with the machine's load below five, so one or two workers in the writeback band set the pace. Detailed routing ended after round 16 with 675 violations, 669 of them in the same box (end-of-line keep-outs 278, shorts 220, metal spacing 76, end-of-line spacing 68; M2 337, M4 173, M3 125), and no antenna violation (the kit's technology file has no antenna rules). The fill that followed stopped with DPL-0050, since only LVT fillers were named, and was run again with SLVT fillers added (commit ``aaa93cc``), which placed 549,293 fillers and wrote the final database. Sign-off's ``placement``, ``macros`` and ``grid`` checks pass on it. The rule report fails on one item, clock trunks below M6:
+
+.. code-block:: text
+
+   clock        nets       M1       M2       M3       M4       M5       M6       M7
+   trunk        1170      0.0    337.7    827.3    971.0   1084.8   8875.8   6951.4
+   clock_trunks       FAIL    1635 shapes
+
+The trunks are held to M6 and M7 in global routing only, and the detailed router leaves them where it finds room.
 
 After round 10 the markers were mostly end-of-line keep-outs (606), shorts (375), end-of-line spacing (138) and metal spacing (135), on M2 (663), M4 (290) and M3 (249). Nearly all lie in the writeback band between the macro rows, next to the middle macro pair (x = 100 to 140 um, y = 100 to 140 um, 1,103 of the 1,312), where the engine's cells, the tree's leaves and the hold buffers are densest. The next placement needs less density there.
 
 What was not run
 ----------------
 
-When this record was written, detailed routing had ended with 675 violations and fill had run, but the stream, the views, ``make signoff``, the IR drop with ``power.macro_mw``, the rule report and the scan shift on the final netlist had not run. No figure here comes from extracted parasitics, and the sign-off timing of this design is not known.
+When this record was written, detailed routing had ended with 675 violations and fill had run, but the stream, the views, ``make signoff``, the IR drop with ``power.macro_mw`` and the scan shift on the final netlist had not run. No figure here comes from extracted parasitics, and the sign-off timing of this design is not known.
 
 .. image:: images/full_pass.png
    :width: 100%

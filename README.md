@@ -10,7 +10,7 @@ Layout of run `relief-pass` after global routing: staging macros in two rows, la
 
 The design is **not signed off**, and no sign-off run of the layout has been made yet. Two runs stand behind the figures below.
 
-Run `full-pass` took the RTL of commit `41cc289` through timing repair after the clock tree, hold repair and a global route with no overflow, made with the scripts of commit `32df45c`. Its detailed routing, bounded at rounds 0 to 16 by commit `c25cb32`, ended with 675 violations. Fill stopped on the SLVT cells (DPL-0050) until commit `aaa93cc` named SLVT fillers too. With that, the final database was written, and sign-off's timing and layout groups were started on it but had not ended when this README was written, so no sign-off figure of this design is known yet, and the stream has not run.
+Run `full-pass` took the RTL of commit `41cc289` through timing repair after the clock tree, hold repair and a global route with no overflow, made with the scripts of commit `32df45c`. Its detailed routing, bounded at rounds 0 to 16 by commit `c25cb32`, ended with 675 violations. Fill stopped on the SLVT cells (DPL-0050) until commit `aaa93cc` named SLVT fillers too. With that, the final database was written, and sign-off's `placement`, `macros` and `grid` checks pass on it. Its timing group and the rest of the layout group had not ended when this README was written, so no sign-off timing of this design is known yet, and the stream has not run. The rule report on that database fails on clock trunks below M6 (1,635 shapes, most on M4 and M5).
 
 Run `relief-pass` took the same netlist from global placement to global routing with the scripts of commit `64d98e9`: lower placement density under the middle macro pair, cloned clock gates, leaf clusters of 16, and setup repair on global-route parasitics before a fresh route. It stopped after global routing because setup there is still 354 ps short. Its record is `runs/relief-pass.rst`.
 
@@ -32,7 +32,7 @@ After the freeze, commit `1b4cfe0` changed the RTL for a failing bench goal (rev
 | Utilisation at the floorplan | 46% | 46.02% (RTL of `41cc289`), 46.05% (RTL of `1b4cfe0`), die 260.064 x 162.540 um in both | floorplan |
 | SLVT share of cells | <= 28% | 15.35% (20,690 of 134,800 cells) | `full-pass`, global route, `make design-figures` |
 | Static IR drop per rail | <= 2% | not run | |
-| Routed-database rule report | clean | not run | |
+| Routed-database rule report | clean | fails on clock_trunks: 1,635 trunk shapes below M6; the other eight items pass | `full-pass`, final database |
 | Scan shift through all 17 chains | passes | passes on the stitched netlist | `full-pass` |
 | Four-state reset check (Icarus) | no unknown control output | passes, 369 core and 32 APB samples | RTL of `41cc289` |
 | Synthesised cells (specification's estimate 49,000 placed) | 1.5 x 98,000 | 105,031 (`41cc289`), 105,387 (`1b4cfe0`) | synthesis, sign-off `size` at `41cc289` |
