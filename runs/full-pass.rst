@@ -141,7 +141,7 @@ A second detailed route of the same global route, bounded at rounds 0 to 16 by c
    trunk        1170      0.0    337.7    827.3    971.0   1084.8   8875.8   6951.4
    clock_trunks       FAIL    1635 shapes
 
-The trunks are held to M6 and M7 in global routing only, and the detailed router leaves them where it finds room.
+Both routing stages set M6 to M7 for clock nets before they route, and the trunks still have these shapes lower down. The cause has not been found yet.
 
 After round 10 the markers were mostly end-of-line keep-outs (606), shorts (375), end-of-line spacing (138) and metal spacing (135), on M2 (663), M4 (290) and M3 (249). Nearly all lie in the writeback band between the macro rows, next to the middle macro pair (x = 100 to 140 um, y = 100 to 140 um, 1,103 of the 1,312), where the engine's cells, the tree's leaves and the hold buffers are densest. The next placement needs less density there.
 
