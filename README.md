@@ -8,7 +8,7 @@ Layout of run `relief-pass` after global routing: staging macros in two rows, la
 
 ## Status
 
-The design is **not signed off**, and no sign-off run of the layout has been made yet. Two runs stand behind the figures below.
+The design is **not signed off**, and no whole sign-off run of the layout has been made yet. Two runs stand behind the figures below.
 
 Run `full-pass` took the RTL of commit `41cc289` through timing repair after the clock tree, hold repair and a global route with no overflow, made with the scripts of commit `32df45c`. Its detailed routing, bounded at rounds 0 to 16 by commit `c25cb32`, ended with 675 violations. Fill stopped on the SLVT cells (DPL-0050) until commit `aaa93cc` named SLVT fillers too. With that, the final database was written, and sign-off's `placement`, `macros` and `grid` checks pass on it. Its timing group and the rest of the layout group had not ended when this README was written, so no sign-off timing of this design is known yet, and the stream has not run. The rule report on that database fails on clock trunks below M6 (1,635 shapes, most on M4 and M5).
 
