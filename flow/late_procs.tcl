@@ -32,16 +32,19 @@ proc writeback_relief_region {} {
   return [list $x0 $y0 $x1 $y1]
 }
 
-# Global-route reserves by layer, and more on M2 and M3 in the writeback relief region.
+# Global-route reserves by layer, and more on M2 in the writeback relief region.
 # Horizontal routes over the macro rows have only M6, since the register files block M1 to
 # M4, and the staging data crossing the middle pair of each row overflowed M4 and M6 at a
 # flat 0.25 (13,232 gcells after three rounds). The layer reserves below left 1,204 after
 # three rounds and none after thirteen.
+# The region's reserve on M3 took 29 gcell edges below zero, which the router then read as
+# 65,535 tracks (GRT-0114, "Underflow in reduce"), so that M3 counted 3,165,802 derated
+# resources against 1,676,885 before derating. Without it, M3 counts 1,275,344 and no edge
+# wraps, and a fresh route of run map-pass's repaired placement read -300.2 ps (TNS -224.0 ns)
+# and an overflow of 169, against -321.2 ps (TNS -306.1 ns) and 203 with it.
 proc routing_adjustments {} {
   foreach {layer reserve} {M2 0.2 M3 0.2 M4 0.05 M5 0.1 M6 0.0 M7 0.1} {
     set_global_routing_layer_adjustment $layer $reserve
   }
-  foreach layer {M2 M3} {
-    set_global_routing_region_adjustment [writeback_relief_region] -layer $layer -adjustment 0.35
-  }
+  set_global_routing_region_adjustment [writeback_relief_region] -layer M2 -adjustment 0.35
 }
