@@ -26,7 +26,7 @@ FLOW_SDC := constraints/daphnis_cu.flow.sdc constraints/daphnis_cu.func.sdc
 FLOW_COMMON := flow/setup.tcl flow/stage_procs.tcl flow/kit_rules.tcl $(FLOW_SDC)
 FLOW_LATE_COMMON := flow/setup.tcl flow/setup_corners.tcl flow/late_procs.tcl flow/stage_procs.tcl flow/kit_rules.tcl $(FLOW_SDC)
 
-.PHONY: synth floorplan pdn scan global_place detail_place place scan_stitch clock_tree clock_repair hold_repair route_repair global_route detail_route eco final gds views ci-flow check-constraints check-floorplan channel-cut flow-early clean-flow
+.PHONY: synth floorplan pdn scan global_place detail_place place scan_stitch clock_tree clock_repair hold_repair route_repair route_repair_2 global_route detail_route eco final gds views ci-flow check-constraints check-floorplan channel-cut flow-early clean-flow
 
 # Synthesis
 synth: $(FLOW_BUILD)/synth.odb
@@ -46,6 +46,7 @@ $(call FLOW_STAMP,clock_tree): STAMP_INPUTS = flow/clock_tree.tcl flow/repair_pr
 $(call FLOW_STAMP,clock_repair): STAMP_INPUTS = flow/clock_repair.tcl flow/repair_procs.tcl $(FLOW_LATE_COMMON)
 $(call FLOW_STAMP,hold_repair): STAMP_INPUTS = flow/hold_repair.tcl flow/repair_procs.tcl $(FLOW_LATE_COMMON)
 $(call FLOW_STAMP,route_repair): STAMP_INPUTS = flow/route_repair.tcl flow/repair_procs.tcl $(FLOW_LATE_COMMON)
+$(call FLOW_STAMP,route_repair_2): STAMP_INPUTS = flow/route_repair_2.tcl flow/route_repair.tcl flow/repair_procs.tcl $(FLOW_LATE_COMMON)
 $(call FLOW_STAMP,global_route): STAMP_INPUTS = flow/global_route.tcl $(FLOW_LATE_COMMON)
 $(call FLOW_STAMP,detail_route): STAMP_INPUTS = flow/detail_route.tcl $(FLOW_LATE_COMMON)
 $(call FLOW_STAMP,eco): STAMP_INPUTS = flow/eco.tcl flow/repair_procs.tcl $(FLOW_LATE_COMMON)
@@ -77,6 +78,7 @@ clock_tree: $(call FLOW_ODB,clock_tree)
 clock_repair: $(call FLOW_ODB,clock_repair)
 hold_repair: $(call FLOW_ODB,hold_repair)
 route_repair: $(call FLOW_ODB,route_repair)
+route_repair_2: $(call FLOW_ODB,route_repair_2)
 global_route: $(call FLOW_ODB,global_route)
 detail_route: $(call FLOW_ODB,detail_route)
 eco: $(call FLOW_ODB,eco)
@@ -92,7 +94,8 @@ $(call FLOW_ODB,clock_tree): $(call FLOW_ODB,scan_stitch) $(call FLOW_STAMP,cloc
 $(call FLOW_ODB,clock_repair): $(call FLOW_ODB,clock_tree) $(call FLOW_STAMP,clock_repair)
 $(call FLOW_ODB,hold_repair): $(call FLOW_ODB,clock_repair) $(call FLOW_STAMP,hold_repair)
 $(call FLOW_ODB,route_repair): $(call FLOW_ODB,hold_repair) $(call FLOW_STAMP,route_repair)
-$(call FLOW_ODB,global_route): $(call FLOW_ODB,route_repair) $(call FLOW_STAMP,global_route)
+$(call FLOW_ODB,route_repair_2): $(call FLOW_ODB,route_repair) $(call FLOW_STAMP,route_repair_2)
+$(call FLOW_ODB,global_route): $(call FLOW_ODB,route_repair_2) $(call FLOW_STAMP,global_route)
 $(call FLOW_ODB,detail_route): $(call FLOW_ODB,global_route) $(call FLOW_STAMP,detail_route)
 $(call FLOW_ODB,eco): $(call FLOW_ODB,detail_route) $(call FLOW_STAMP,eco)
 $(call FLOW_ODB,final): $(call FLOW_ODB,eco) $(call FLOW_STAMP,final)

@@ -7,7 +7,11 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] late_procs.tcl]
 source [file join [file dirname [info script]] repair_procs.tcl]
 set ::clock_tree_built 1
-load_stage hold_repair
+# Stage route_repair_2 runs this script again on this stage's database.
+if {![info exists route_repair_stages]} {
+  set route_repair_stages {hold_repair route_repair}
+}
+load_stage [lindex $route_repair_stages 0]
 flow_exceptions
 pad_wide_cells
 
@@ -43,5 +47,5 @@ detailed_placement
 optimize_mirroring
 global_connect
 check_placement -verbose
-write_db $flow_build/route_repair.odb
+write_db $flow_build/[lindex $route_repair_stages 1].odb
 report_design_area
