@@ -1,0 +1,82 @@
+Route study: where the fresh global route loses setup, and two fixes
+=====================================================================
+
+This record reads run ``map-pass``'s databases again to find why the fresh global route gives back the repair made on the first route, and tries four changes on them, each judged at global routing. It also tries the ECO stage on a routed database for the first time. Every trial ran on this machine from copies of run ``map-pass``'s build folder (RTL of ``d195242``, scripts of ``bcd812f``), with the scripts of commit ``2b29861`` unless a row says otherwise, on two to four threads beside the run of the next record. Slack is at SS in the functional mode.
+
+Where the fresh route loses
+---------------------------
+
+Run ``map-pass``'s fresh global-route database was read with its global-route parasitics (written as SPEF by the ECO trial of run ``map-pass``) and the flow's constraints and exceptions: -312.4 ps, TNS -279.5 ns, 2,876 failing endpoints of 20,243. Of the 2,090 endpoints below -50 ps, 1,143 are register-file pins in the staging buffer, 217 flops of the writeback engine, 192 of the micro-TLB, 127 of the coalescer, 117 of the L1 request port, 59 other flops and 235 clock-gate enables. The failing register-file pins are write data (1,024, worst -311.8 ps, mean -132.8 ps), read address (125, worst -312.4 ps), write address (112), write enable (16) and read enable (14).
+
+The register files' outputs have 250 to 587 ps of slack, and their clocks arrive between 508 and 613 ps against a mean of 519.6 ps at the 18,214 flops, so the misses lie in the paths into the macros, not in their clocks. The two worst paths carry slews far over the 320 ps limit on long wires:
+
+.. code-block:: text
+
+     5   31.8  412.7  216.2  796.7 ^ u_back.u_engine.loaded_q[7]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_L)
+     1   44.3  578.7  196.0 1270.3 ^ u_back.u_engine._29724_/Y (AO21x1_ASAP7_75t_L)
+               708.8  150.9 1421.1 ^ u_back.u_engine._29740_/B (AND5x1_ASAP7_75t_L)
+                            -312.4   slack (VIOLATED)   (to raddr_in[2] of g_bank[0].g_word[2])
+
+     3   46.2   60.8   38.9  694.2 v place15317/Y (BUFx5_ASAP7_75t_L)
+               419.3  139.6  833.8 v u_back.u_staging._1029_/C (OA211x2_ASAP7_75t_SL)
+     1   57.9  315.7   72.5 1476.5 ^ u_back.u_staging._4220_/Y (AO21x2_ASAP7_75t_SL)
+               555.9  239.2 1715.7 ^ u_back.u_staging.g_bank[0].g_word[1].u_ram.u_macro/wdata_in[19] (fakeregfile_128x64)
+                            -311.8   slack (VIOLATED)
+
+The second net runs from the AO21x2 at (129.7, 139.9) um to the macro's pin at (73.9, 140.0) um, a half-perimeter of 56.0 um across the north macro row. Its guides in the first route of route repair came to about 143 um, and in the fresh route to about 392 um: down the channel to y = 50 um and back. Over all nets, the guide length (each guide box counted as its length less one gcell) grew only 2%, from 2,073,166 um to 2,115,658 um against a half-perimeter total of 1,090,049 um, but the nets whose guides exceed three times their half-perimeter plus 20 um grew from 1,193 to 1,477, and their excess from 106,886 um to 138,297 um. The 15 nets that grew most grew by 207 to 383 um each, among them staging write data, register-file read data and return data. The fresh route thus loses setup on a small number of long detours that the repair had not seen.
+
+Trials judged at global routing
+-------------------------------
+
+Each trial took run ``map-pass``'s ``route_repair.odb`` (the first round's repaired placement) and routed it afresh with ``flow/global_route.tcl`` or a copy of it, unless the row says otherwise.
+
+=============================================== ============ ============ ============ ==========
+Fresh global route of the repaired placement     WNS          TNS          Overflow     Route time
+=============================================== ============ ============ ============ ==========
+Run ``map-pass`` as it ran                       -321.2 ps    -306.1 ns    203          38 min
+``-critical_nets_percentage 10``                 -321.2 ps    -306.1 ns    203          29 min
+``-critical_nets_percentage 30``                 -404.2 ps    -343.0 ns    197          29 min
+Relief-region reserve on M2 only (``d354b39``)   -300.2 ps    -224.0 ns    169          33 min
+Second round of route repair (``508cf45``)       -217.3 ps    -164.5 ns    163          32 min
+=============================================== ============ ============ ============ ==========
+
+Timing-driven routing, which lets the worst nets go first in the congestion rounds, gave the same route at 10% and a worse one at 30%, so it is not used.
+
+Every global route of the flow since the writeback relief region got its extra reserve has printed GRT-0114 (``Underflow in reduce: cap, reducedCap: 0, 65535``) 29 times, and the router's resource table has read 3,165,802 derated M3 resources against 1,676,885 before derating (-88.79% of reduction). Starting the route with the layer reserves alone, with the region reserve on M2 alone and with it on M3 alone showed the wrap only with M3: 29 gcell edges on M3 were taken below zero and read as 65,535 tracks. With the reserve on M2 alone, M3 reads 1,275,344 derated resources and no edge wraps. Commit ``d354b39`` keeps the region reserve to M2. Its effect on the detailed router's markers in the writeback band, which the reserve was made for, has not been judged.
+
+The second round ran ``flow/route_repair.tcl`` on run ``map-pass``'s global-route database (the first round's placement): its route read -321.2 ps as the fresh route had, slew repair inserted 267 buffers on 146 nets (-253.1 ps), setup repair inserted 237 buffers and resized 2,648 cells, 2,214 of them by threshold swap (-181.4 ps, TNS -136.7 ns), and the fresh route of its placement read -217.3 ps. Design area grew from 22,232 to 22,331 um2. Commit ``508cf45`` makes this round the stage ``route_repair_2``, between ``route_repair`` and ``global_route``. It ran with the region reserve on M2 and M3, so the two changes have not yet been tried together.
+
+A wall of buffers at the coalescer region's edges
+-------------------------------------------------
+
+On run ``map-pass``'s global-route database, a strip 2 um wide just outside the coalescer region's west edge (x = 115.7 to 117.7 um, over the region's height) holds 344 buffers and 51.8 um2 of cells, where a strip of the same size 8 um further west holds 30 buffers among 425 cells. The strip along the east edge holds 275 buffers. 297 of the west strip's cells are ``place*`` buffers that ``repair_design`` in ``flow/global_place.tcl`` inserts right after global placement, while the region still stands. The trial of dropping the region before that repair (a worktree of ``2b29861`` with the drop moved from ``flow/detail_place.tcl`` to ``flow/global_place.tcl``) gave the same 297 buffers in the strip and the same figures as the run of the next record at every stage to clock repair (-356.9 ps and -21.4 ps at detailed placement, -36.7 ps after clock repair), so the region does not place them there, and the trial was stopped and not kept. Where the repair puts these buffers, and whether they feed the overflow at the west edge, is still open.
+
+ECO stage on a routed database
+------------------------------
+
+A routed database was made from run ``map-pass``'s global-route database by detailed routing bounded at rounds 0 and 1 (four threads, 79 minutes, 25,528 markers left), and ``flow/eco.tcl`` of ``2b29861`` ran on it with four threads:
+
+============================================= ======================
+ECO step, four threads                        Figure
+============================================= ======================
+Extraction                                    150 s
+After extraction                              -397.5 ps, TNS -514.1 ns, hold TNS -18.8 ns, 673 slew and 2 capacitance violations, 144 unannotated drivers
+Clock-slew sizing                             54 drivers sized up
+Slew repair                                   144 buffers on 252 nets, 25 cells resized: -331.0 ps, 226 slew violations
+Setup repair (sizing and swaps, 60 rounds)    3,000 cells resized (538 up, 2,462 threshold swaps), 394 pin swaps: -167.7 ps on Steiner estimates of the changed nets
+Hold repair, two passes                       333 and 17 buffers
+Legalization, wire removal                    2,418 cells new, resized or moved; wires of 3,396 of 5,349 nets removed
+Detailed routing, round 0                     2,356,394 markers after 30% of the round, 29 GB on four threads
+============================================= ======================
+
+The round was stopped there, since it would have taken the machine's memory. A second trial set aside the guides of the 110,833 nets that keep their wires before detailed routing, so that the router read 184,189 guides in place of 1,438,680 and assigned tracks to 77,860 vertical wires in place of 627,638. It reached 2,359,302 markers after 30% of round 0 at 30 GB all the same and was stopped too, so the change was not kept. The router's own code runs rounds 0 to 2 of a design with wires in its incremental mode, which leaves nets with wires alone, so the markers do not come from rerouting the old nets. Their cause is not found. This routed database was itself far from clean, and the trial says nothing yet of a database after 20 rounds. Until the stage has routed once without this, the ECO stage is an open item, and a run must be watched when it reaches the stage's detailed routing.
+
+What was not run or not checked
+-------------------------------
+
+Every trial was judged at global routing or earlier, on run ``map-pass``'s placement; none of the two commits has yet run in a whole flow, and their effect after detailed routing and extraction is not known. The detour figures count guide boxes, not routed wire. The markers of the ECO trial were not read, since the router writes its marker report only at the end of a round.
+
+.. image:: images/map_pass.png
+   :width: 100%
+
+Placement of run ``map-pass`` after the fresh global route (the picture of that record). The grey columns along the west and east edges of the coalescer region (red) are the buffers counted above; the register-file macros are the dark boxes in two rows, and the write-data detour described above runs from the north row down the channel at x = 76 to 113 um.
