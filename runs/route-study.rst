@@ -69,7 +69,7 @@ Legalization, wire removal                    2,418 cells new, resized or moved;
 Detailed routing, round 0                     2,356,394 markers after 30% of the round, 29 GB on four threads
 ============================================= ======================
 
-The round was stopped there, since it would have taken the machine's memory. A second trial set aside the guides of the 110,833 nets that keep their wires before detailed routing, so that the router read 184,189 guides in place of 1,438,680 and assigned tracks to 77,860 vertical wires in place of 627,638. It reached 2,359,302 markers after 30% of round 0 at 30 GB all the same and was stopped too, so the change was not kept. The router's own code runs rounds 0 to 2 of a design with wires in its incremental mode, which leaves nets with wires alone, so the markers do not come from rerouting the old nets. Their cause is not found. This routed database was itself far from clean, and the trial says nothing yet of a database after 20 rounds. Until the stage has routed once without this, the ECO stage is an open item, and a run must be watched when it reaches the stage's detailed routing.
+The round was stopped there, since it would have taken the machine's memory. A second trial set aside the guides of the 110,833 nets that keep their wires before detailed routing, so that the router read 184,189 guides in place of 1,438,680 and assigned tracks to 77,860 vertical wires in place of 627,638. It reached 2,359,302 markers after 30% of round 0 at 30 GB all the same and was stopped too, so the change was not kept. The router's own code runs rounds 0 to 2 of a design with wires in its incremental mode, which leaves nets with wires alone, so the markers do not come from rerouting the old nets. Their cause is not found. This routed database was itself far from clean, and the trial says nothing yet of a database after 20 rounds. For comparison, the flow scripts' own ``gcd`` design on ASAP7 (routed clean by the platform's flow on two threads) was read back and routed again for rounds 0 to 2 without any change: the router reported 4 markers after round 0 and still 4 after round 2. Since rounds 0 to 2 leave nets with wires alone, markers between old wires are not repaired before round 3, and the ECO stage, bounded at rounds 0 to 2, cannot repair them. Until the stage has routed once without this, the ECO stage is an open item, and a run must be watched when it reaches the stage's detailed routing.
 
 What was not run or not checked
 -------------------------------
