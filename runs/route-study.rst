@@ -42,7 +42,7 @@ Second round of route repair (``508cf45``)       -217.3 ps    -164.5 ns    163  
 
 Timing-driven routing, which lets the worst nets go first in the congestion rounds, gave the same route at 10% and a worse one at 30%, so it is not used.
 
-Every global route of the flow since the writeback relief region got its extra reserve has printed GRT-0114 (``Underflow in reduce: cap, reducedCap: 0, 65535``) 29 times, and the router's resource table has read 3,165,802 derated M3 resources against 1,676,885 before derating (-88.79% of reduction). Starting the route with the layer reserves alone, with the region reserve on M2 alone and with it on M3 alone showed the wrap only with M3: 29 gcell edges on M3 were taken below zero and read as 65,535 tracks. With the reserve on M2 alone, M3 reads 1,275,344 derated resources and no edge wraps. Commit ``d354b39`` keeps the region reserve to M2. Its effect on the detailed router's markers in the writeback band, which the reserve was made for, has not been judged.
+Every global route of the flow since the writeback relief region got its extra reserve has printed GRT-0114 (``Underflow in reduce: cap, reducedCap: 0, 65535``) 29 times, and the router's resource table has read 3,165,802 derated M3 resources against 1,676,885 before derating (-88.79% of reduction). Starting the route with the layer reserves alone, with the region reserve on M2 alone and with it on M3 alone showed the wrap only with M3: 29 gcell edges on M3 were taken below zero and read as 65,535 tracks. With the reserve on M2 alone, M3 reads 1,275,344 derated resources and no edge wraps. Commit ``d354b39`` keeps the region reserve to M2. On a second placement the change read worse: the first route of route repair in the run at ``508cf45`` (the placement of run ``clean-pass``, which was the same up to hold repair) read -507.6 ps (TNS -638.3 ns) and an overflow of 166, where run ``clean-pass``'s first route with the M3 reserve read -387.0 ps (TNS -418.9 ns) and 168. So the timing effect of the change is not settled by two trials, though the router's capacities are now true. Its effect on the detailed router's markers in the writeback band, which the reserve was made for, has not been judged.
 
 The second round ran ``flow/route_repair.tcl`` on run ``map-pass``'s global-route database (the first round's placement): its route read -321.2 ps as the fresh route had, slew repair inserted 267 buffers on 146 nets (-253.1 ps), setup repair inserted 237 buffers and resized 2,648 cells, 2,214 of them by threshold swap (-181.4 ps, TNS -136.7 ns), and the fresh route of its placement read -217.3 ps. Design area grew from 22,232 to 22,331 um2. Commit ``508cf45`` makes this round the stage ``route_repair_2``, between ``route_repair`` and ``global_route``. It ran with the region reserve on M2 and M3, so the two changes have not yet been tried together.
 
