@@ -1,7 +1,7 @@
 Clean pass: ``make signoff`` from a clean checkout, first part
 ================================================================
 
-This run is ``make signoff SIGNOFF_THREADS=8`` on a worktree of commit ``2b29861`` whose build folder started empty (a link to an empty cache folder), on eight flow threads. It is the first run with the power grid of ``f2c39ee``, the clock-driver sizing of ``3f4ca75`` and the ECO stage of ``3d7c151`` together, and the first ``make signoff`` of this RTL (``d195242`` with the array mapping of ``3a0ab2a``). The working session ended before the run reached the ECO stage's end, GDS and sign-off, so this record gives the stages that finished. The stage databases stay in the run's build folder, so ``make signoff`` at the same commit continues from the last finished stage.
+This run is ``make signoff SIGNOFF_THREADS=8``, started at 19:07 UTC, on a worktree of commit ``2b29861`` whose build folder started empty (a link to an empty cache folder), on eight flow threads. It is the first run with the power grid of ``f2c39ee``, the clock-driver sizing of ``3f4ca75`` and the ECO stage of ``3d7c151`` together, and the first ``make signoff`` of this RTL (``d195242`` with the array mapping of ``3a0ab2a``). The working session closed while the run was in round 14 of detailed routing, so this record gives the stages that finished. The stage databases stay in the run's build folder, so ``make signoff`` at the same commit continues from the last finished stage.
 
 Stages
 ------
@@ -55,9 +55,13 @@ Round   Markers      Time
 7       2,990        3 min
 8       2,664        4 min
 9       2,308        6 min
+10      1,615        8 min
+11      1,488        11 min
+12      1,117        14 min
+13      965          20 min
 ======= ============ =========
 
-The rounds after round 9, the ECO stage, the stream and the sign-off run had not ended when the working session closed; see the end of this record.
+The late rounds grew slower again, from 3 minutes for round 6 to 20 minutes for round 13, where run ``tree-pass``'s late rounds took about 4 minutes each. Round 14 was running when the working session closed, so the rounds after it, the ECO stage, the stream and the sign-off run had not run.
 
 What was not run or not checked
 -------------------------------

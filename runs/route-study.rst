@@ -42,7 +42,7 @@ Second round of route repair (``508cf45``)       -217.3 ps    -164.5 ns    163  
 
 Timing-driven routing, which lets the worst nets go first in the congestion rounds, gave the same route at 10% and a worse one at 30%, so it is not used.
 
-Every global route of the flow since the writeback relief region got its extra reserve has printed GRT-0114 (``Underflow in reduce: cap, reducedCap: 0, 65535``) 29 times, and the router's resource table has read 3,165,802 derated M3 resources against 1,676,885 before derating (-88.79% of reduction). Starting the route with the layer reserves alone, with the region reserve on M2 alone and with it on M3 alone showed the wrap only with M3: 29 gcell edges on M3 were taken below zero and read as 65,535 tracks. With the reserve on M2 alone, M3 reads 1,275,344 derated resources and no edge wraps. Commit ``d354b39`` keeps the region reserve to M2. On a second placement the change read worse: the first route of route repair in the run at ``508cf45`` (the placement of run ``clean-pass``, which was the same up to hold repair) read -507.6 ps (TNS -638.3 ns) and an overflow of 166, where run ``clean-pass``'s first route with the M3 reserve read -387.0 ps (TNS -418.9 ns) and 168. So the timing effect of the change is not settled by two trials, though the router's capacities are now true. Its effect on the detailed router's markers in the writeback band, which the reserve was made for, has not been judged.
+Every global route of the flow since the writeback relief region got its extra reserve has printed GRT-0114 (``Underflow in reduce: cap, reducedCap: 0, 65535``) 29 times, and the router's resource table has read 3,165,802 derated M3 resources against 1,676,885 before derating (-88.79% of reduction). Starting the route with the layer reserves alone, with the region reserve on M2 alone and with it on M3 alone showed the wrap only with M3: 29 gcell edges on M3 were taken below zero and read as 65,535 tracks. With the reserve on M2 alone, M3 reads 1,275,344 derated resources and no edge wraps. Commit ``d354b39`` keeps the region reserve to M2. On a second placement the change read worse: the first route of route repair in run ``repair2-pass`` (``make global_route`` at ``508cf45`` from global placement, with run ``clean-pass``'s stages up to scan reused, and the same placement as run ``clean-pass`` up to hold repair) read -507.6 ps (TNS -638.3 ns) and an overflow of 166, where run ``clean-pass``'s first route with the M3 reserve read -387.0 ps (TNS -418.9 ns) and 168. In the same run, the route of the first round's repaired placement that opens stage ``route_repair_2`` read -257.3 ps (TNS -252.4 ns) with an overflow of 198, where run ``clean-pass``'s fresh route of its nearly equal placement (-201.6 ps against -200.7 ps after the first round) read -405.1 ps (TNS -327.2 ns) with 170. So the timing effect of the change is not settled by these trials, though the router's capacities are now true. Routes of the same placement also differ by about 100 ps after small changes (-285.0 ps in run ``map-pass`` against -387.0 ps in run ``clean-pass`` on the same placement, with the grid's M7 straps the only difference), so one trial at global routing is weak evidence. Its effect on the detailed router's markers in the writeback band, which the reserve was made for, has not been judged.
 
 The second round ran ``flow/route_repair.tcl`` on run ``map-pass``'s global-route database (the first round's placement): its route read -321.2 ps as the fresh route had, slew repair inserted 267 buffers on 146 nets (-253.1 ps), setup repair inserted 237 buffers and resized 2,648 cells, 2,214 of them by threshold swap (-181.4 ps, TNS -136.7 ns), and the fresh route of its placement read -217.3 ps. Design area grew from 22,232 to 22,331 um2. Commit ``508cf45`` makes this round the stage ``route_repair_2``, between ``route_repair`` and ``global_route``. It ran with the region reserve on M2 and M3, so the two changes have not yet been tried together.
 

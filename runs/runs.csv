@@ -9,3 +9,5 @@ freeze-pass,6ac0c82 (RTL of d195242),global routing; detailed routing stopped af
 map-pass,bcd812f (RTL of d195242 with the array mapping of 3a0ab2a),global routing; detailed routing stopped in round 1 (overflow and setup),-321.2 (global route),-306.1 (global route),-97.3 (global route; 0.8 after hold repair),203 in 11 gcells,36020 at the stop in round 1,22232 (design area after route repair),not read,map-pass.rst
 grid-study,f2c39ee (grid variants on the placement of map-pass),static drop model (psm) only; no stage after the grid rerun,not run,not run,not run,not routed,not run,not changed,not changed,grid-study.rst
 route-study,2b29861 to 508cf45 (trials on the placement and global-route database of map-pass),fresh global routes of the first round's repaired placement; ECO on a database routed for two rounds (stopped in round 0),-217.3 (global route; second round of route repair); -300.2 with the relief reserve on M2 only,-164.5 (global route; second round),not read,163 (second round); 169 (M2 only),25528 after round 1 of the trial database; 2359302 after 30% of the ECO's round 0 (stopped),22331 (design area after the second round),not read,route-study.rst
+clean-pass,2b29861 (make signoff from an empty build folder),detailed routing round 14 of 20 at the session's close (ECO; stream and sign-off not run),-405.1 (global route),-327.2 (global route),2.1 (hold repair),170,965 after round 13,22222 (design area after route repair),not read,clean-pass.rst
+repair2-pass,508cf45 (stages to scan of clean-pass reused),second round of route repair at the session's close,-257.3 (route of the first round's placement); -200.7 after the first round,-252.4 (same route),not read,198,not routed,22209 (design area after the first round),not read,route-study.rst
