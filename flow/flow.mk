@@ -6,6 +6,9 @@ SIGNOFF_CONFIG ?= signoff/daphnis_cu.toml
 
 # Runs repeat exactly only at a fixed thread count.
 FLOW_THREADS := 8
+# Detailed routing is most of a run from an empty folder and the only stage that uses
+# every thread, so it runs alone at a thread count of its own, with a core left free.
+DETAIL_ROUTE_THREADS := 14
 
 FLOW_ODB = $(FLOW_BUILD)/$(1).odb
 
@@ -26,7 +29,7 @@ FLOW_SDC := constraints/daphnis_cu.flow.sdc constraints/daphnis_cu.func.sdc
 FLOW_COMMON := flow/setup.tcl flow/stage_procs.tcl flow/kit_rules.tcl $(FLOW_SDC)
 FLOW_LATE_COMMON := flow/setup.tcl flow/setup_corners.tcl flow/late_procs.tcl flow/stage_procs.tcl flow/kit_rules.tcl $(FLOW_SDC)
 
-.PHONY: synth floorplan pdn scan global_place detail_place place scan_stitch clock_tree clock_repair hold_repair route_repair route_repair_2 global_route detail_route eco final gds views ci-flow check-constraints check-floorplan channel-cut flow-early clean-flow
+.PHONY: synth floorplan pdn scan global_place detail_place place scan_stitch clock_tree clock_repair hold_repair route_repair route_repair_2 global_route detail_route eco eco_reroute final gds views ci-flow check-constraints check-floorplan channel-cut flow-early clean-flow
 
 # Synthesis
 synth: $(FLOW_BUILD)/synth.odb
@@ -50,6 +53,7 @@ $(call FLOW_STAMP,route_repair_2): STAMP_INPUTS = flow/route_repair_2.tcl flow/r
 $(call FLOW_STAMP,global_route): STAMP_INPUTS = flow/global_route.tcl $(FLOW_LATE_COMMON)
 $(call FLOW_STAMP,detail_route): STAMP_INPUTS = flow/detail_route.tcl $(FLOW_LATE_COMMON)
 $(call FLOW_STAMP,eco): STAMP_INPUTS = flow/eco.tcl flow/repair_procs.tcl $(FLOW_LATE_COMMON)
+$(call FLOW_STAMP,eco_reroute): STAMP_INPUTS = flow/eco_reroute.tcl flow/repair_procs.tcl $(FLOW_LATE_COMMON)
 $(call FLOW_STAMP,final): STAMP_INPUTS = flow/final.tcl $(FLOW_LATE_COMMON)
 
 $(FLOW_BUILD)/stamps/%.stamp: FORCE
@@ -82,6 +86,7 @@ route_repair_2: $(call FLOW_ODB,route_repair_2)
 global_route: $(call FLOW_ODB,global_route)
 detail_route: $(call FLOW_ODB,detail_route)
 eco: $(call FLOW_ODB,eco)
+eco_reroute: $(call FLOW_ODB,eco_reroute)
 final: $(call FLOW_ODB,final)
 
 $(call FLOW_ODB,floorplan): $(FLOW_BUILD)/synth.odb $(call FLOW_STAMP,floorplan)
@@ -95,9 +100,15 @@ $(call FLOW_ODB,clock_repair): $(call FLOW_ODB,clock_tree) $(call FLOW_STAMP,clo
 $(call FLOW_ODB,hold_repair): $(call FLOW_ODB,clock_repair) $(call FLOW_STAMP,hold_repair)
 $(call FLOW_ODB,route_repair): $(call FLOW_ODB,hold_repair) $(call FLOW_STAMP,route_repair)
 $(call FLOW_ODB,route_repair_2): $(call FLOW_ODB,route_repair) $(call FLOW_STAMP,route_repair_2)
-$(call FLOW_ODB,global_route): $(call FLOW_ODB,route_repair_2) $(call FLOW_STAMP,global_route)
+# Stage route_repair_2 is a trial outside the chain: a second round of route repair gained
+# about 100 ps at the fresh global route (route study), but it runs the route_repair script
+# again, which took 88 minutes in run clean-pass, and with it a run from an empty folder does
+# not reach a sign-off verdict within a working session.
+$(call FLOW_ODB,global_route): $(call FLOW_ODB,route_repair) $(call FLOW_STAMP,global_route)
 $(call FLOW_ODB,detail_route): $(call FLOW_ODB,global_route) $(call FLOW_STAMP,detail_route)
+$(call FLOW_ODB,detail_route): private FLOW_THREADS = $(DETAIL_ROUTE_THREADS)
 $(call FLOW_ODB,eco): $(call FLOW_ODB,detail_route) $(call FLOW_STAMP,eco)
+$(call FLOW_ODB,eco_reroute): $(call FLOW_ODB,detail_route) $(call FLOW_STAMP,eco_reroute)
 $(call FLOW_ODB,final): $(call FLOW_ODB,eco) $(call FLOW_STAMP,final)
 
 $(FLOW_BUILD)/%.odb:

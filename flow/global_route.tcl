@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] late_procs.tcl]
 set ::clock_tree_built 1
-load_stage route_repair_2
+load_stage route_repair
 flow_exceptions
 pad_wide_cells
 
@@ -19,8 +19,7 @@ global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $flow_build/reports/global_route_congestion.rpt \
   -verbose
 
-# Setup was repaired on the parasitics of the routes before this one (stages route_repair
-# and route_repair_2).
+# Setup was repaired on the parasitics of the route before this one (stage route_repair).
 # This route is not repaired again, so the database it writes carries the routes that
 # detailed routing follows.
 estimate_parasitics -global_routing
