@@ -1,8 +1,10 @@
 # Setup repair on global-route parasitics at the slow corner
-# The incremental route that should follow a repair after global routing stopped with
-# GRT-0228 (an edge usage of 65535, the counter wrapping below zero) in run full-pass. This
-# stage therefore routes, repairs on that route's parasitics and legalizes, and the
-# global_route stage after it routes the repaired placement afresh.
+# The repairs' changes are routed incrementally and the stage ends with the whole global
+# route of the repaired placement. A fresh route of that placement gave back much of the
+# repair (run clean-pass: -201.6 ps after repair, -405.1 ps on the fresh route), while the
+# incremental route of the same repairs kept it (route study: -200.9 ps after repair,
+# -205.6 ps once the incremental route ended, on the hold-repaired database of run
+# verdict-pass). The incremental route also takes minutes where a fresh one took 35.
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] late_procs.tcl]
 source [file join [file dirname [info script]] repair_procs.tcl]
@@ -25,12 +27,13 @@ estimate_parasitics -global_routing
 report_wns -digits 1
 report_tns -digits 1
 
+global_route -start_incremental -allow_congestion
+
 # Slew and capacitance on the routed wire lengths. Nothing repaired them after global
 # routing in run tree-pass, whose sign-off found 1,121 pins over the 320 ps slew limit
 # at SS. The margins leave room for the difference between these estimates and the
 # extracted parasitics.
 repair_design -slew_margin 10 -cap_margin 10
-estimate_parasitics -global_routing
 report_wns -digits 1
 report_tns -digits 1
 
@@ -39,12 +42,18 @@ report_tns -digits 1
 clock_derates_off
 repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization 70
 restore_derates
-estimate_parasitics -global_routing
 report_wns -digits 1
 report_tns -digits 1
 
 detailed_placement
 optimize_mirroring
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $flow_build/reports/[lindex $route_repair_stages 1]_congestion.rpt
+estimate_parasitics -global_routing
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
 global_connect
 check_placement -verbose
 write_db $flow_build/[lindex $route_repair_stages 1].odb
