@@ -4,12 +4,12 @@ set ::clock_tree_built 1
 load_stage global_route
 
 clock_trunk_layers
-# Eight rounds at most (0 to 7). In run clean-pass the rounds took 19, 17, 14, 9, 4, 4, 3
-# and 3 minutes at eight threads and left 2,990 markers after round 7; the next six took
-# 63 minutes more for 965 left after round 13, the late rounds growing slower. A run from
-# an empty folder must reach its sign-off verdict, of about 85 minutes, within a working
-# session, so the rounds after 7 are left out until the stages before routing take less
-# time. What is left is in the DRC report and in sign-off's drc check.
+# Rounds 0 to 8 at most (-droute_end_iter 8 runs nine). In run verdict-pass they took 67
+# minutes on 14 threads and left 2,387 markers, nearly all at the coalescer region's west
+# edge. In run clean-pass rounds 9 to 13 took 59 minutes more on eight threads for 965
+# left after round 13, the late rounds growing slower. A run from an empty folder must
+# reach its sign-off verdict, of about 85 minutes, within a working session, so later
+# rounds wait until the stages before routing take less time.
 detailed_route -droute_end_iter 8 \
   -output_drc $flow_build/reports/detail_route_drc.rpt \
   -output_maze $flow_build/reports/detail_route_maze.log \

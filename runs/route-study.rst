@@ -71,6 +71,27 @@ Detailed routing, round 0                     2,356,394 markers after 30% of the
 
 The round was stopped there, since it would have taken the machine's memory. A second trial set aside the guides of the 110,833 nets that keep their wires before detailed routing, so that the router read 184,189 guides in place of 1,438,680 and assigned tracks to 77,860 vertical wires in place of 627,638. It reached 2,359,302 markers after 30% of round 0 at 30 GB all the same and was stopped too, so the change was not kept. The router's own code runs rounds 0 to 2 of a design with wires in its incremental mode, which leaves nets with wires alone, so the markers do not come from rerouting the old nets. Their cause is not found. This routed database was itself far from clean, and the trial says nothing yet of a database after 20 rounds. For comparison, the flow scripts' own ``gcd`` design on ASAP7 (routed clean by the platform's flow on two threads) was read back and routed again for rounds 0 to 2 without any change: the router reported 4 markers after round 0 and still 4 after round 2. Since rounds 0 to 2 leave nets with wires alone, markers between old wires are not repaired before round 3, and the ECO stage, bounded at rounds 0 to 2, cannot repair them. Until the stage has routed once without this, the ECO stage is an open item, and a run must be watched when it reaches the stage's detailed routing.
 
+Incremental routing of the repairs
+----------------------------------
+
+Stage ``route_repair`` routed afresh after its repairs because an incremental route had stopped with GRT-0228 (an edge usage of 65,535) in run ``full-pass``. The M3 reserve that wrapped gcell edges to 65,535 tracks is gone since ``d354b39``, so the incremental route was tried again, on run ``verdict-pass``'s hold-repaired database with the scripts of ``4da8b6c`` on six threads: the same first route, ``global_route -start_incremental`` before slew repair, the same repairs, legalization, and ``global_route -end_incremental``.
+
+=============================================== ================================ ================================
+Route repair of one hold-repaired database       Fresh route (run verdict-pass)   Incremental route (trial)
+=============================================== ================================ ================================
+First route                                      -507.6 ps                        -507.6 ps
+After slew repair                                -314.7 ps                        -314.7 ps
+After setup repair                               -200.7 ps, TNS -147.6 ns         -200.9 ps, TNS -159.3 ns
+Whole route of the repaired placement            -257.3 ps, TNS -252.4 ns         -205.6 ps, TNS -134.1 ns
+Time of that route                               43 min (whole stage)             139 s
+Slew and capacitance violations on that route    not read                         30 and 1
+Nets with route guides                           every net                        every net (119,005)
+=============================================== ================================ ================================
+
+The incremental route keeps what the repair gained, so commit ``50945b1`` makes it the chain's: route repair ends with the incremental route, and stage ``global_route`` reads its guides (a test read -205.6 ps from the trial's database in two minutes) and stops with FLW-0122 if a net has none. Detailed routing has not yet run on such a route.
+
+The trial's route also reads hold at SS: -154.1 ps (TNS -8.86 ns), at the input port register ``u_back.u_l1_return.return_data[231]``, whose clock arrives at 629.3 ps against 406.7 ps at the registers that set the port's budget. Its clock passes a leaf buffer with 146.6 ps of delay and a cloned clock gate (``clock_gate_2_clone_10``) that drives 22 flops over 41.8 fF, and arrives with a slew of 252.8 ps. On that route 908 clock pins are over 75 ps of slew at SS and 60 over 120 ps (worst 395.7 ps at ``u_back.u_crossbar.sector_y_q[249]``), where clock repair had left none over 75 ps on placement parasitics. A second trial on two threads, with both corners loaded, sized up 59 clock drivers on the first route (853 clock pins over 75 ps before, 19 after, hold -85.5 to -44.5 ps), and then stopped in slew repair with EST-0104 (inconsistent parasitics state), since the sizing ran after the incremental route had started with no estimate after it. Clock-driver sizing on global-route parasitics is therefore the next change to the route repair.
+
 What was not run or not checked
 -------------------------------
 

@@ -1,0 +1,81 @@
+Verdict pass: ``make signoff`` from an empty build folder to GDS and a sign-off verdict
+======================================================================================
+
+This run is ``make signoff SIGNOFF_THREADS=14`` on a worktree of commit ``4da8b6c`` whose build folder started empty, on a machine that held no earlier build. Synthesis to hold repair ran first under ``make hold_repair`` at ``ab9c3f1``, whose inputs to those stages are byte for byte those of ``4da8b6c``, so the stage stamps matched and ``make signoff`` went on from hold repair without redoing them. Commit ``4da8b6c`` takes the second round of route repair out of the chain, bounds detailed routing on 14 threads, and makes the ECO stage swap cells to SLVT only, because with the flow of ``ab9c3f1`` a run from an empty folder would not reach its verdict within a working session. The RTL is that of ``d195242`` with the array mapping of ``3a0ab2a``.
+
+Stages
+------
+
+=============================================== ================= ==========================
+SS, placement parasitics unless stated           clean-pass        verdict-pass
+=============================================== ================= ==========================
+Synthesised cells                                105,609           105,609
+After clock repair                               -36.7 ps          -36.7 ps
+Design area after hold repair                    22,073 um2        22,073 um2
+Route repair, first route                        -387.0 ps         -507.6 ps (TNS -638.3 ns)
+After slew repair                                -304.0 ps         -314.7 ps (463 buffers)
+After setup repair                               -201.6 ps         -200.7 ps (TNS -147.6 ns)
+Fresh global route                               -405.1 ps         -257.3 ps (TNS -252.4 ns)
+Fresh route's overflow                           170               198 (M6 192)
+Design area after route repair                   22,222 um2        22,209 um2
+=============================================== ================= ==========================
+
+Synthesis and the stages to hold repair repeated run ``clean-pass`` exactly (50 minutes from floorplan to hold repair). The first route of route repair read -507.6 ps, as in run ``repair2-pass``, since both carry the M2-only relief reserve of ``d354b39``, and the repairs after it ended as in that run. The fresh route of the repaired placement read -257.3 ps with an overflow of 198, the same figures as the route that opened run ``repair2-pass``'s second round on the same placement. By stage database times, synthesis took 5 minutes, floorplan to hold repair 47, route repair 101, the fresh route stage 43, detailed routing 73 (pin access included), the ECO 6, and fill with the stream 6.
+
+The overflow lies in horizontal gcell edges along x = 117.4 um, from y = 2 to 26 um, which is the coalescer region's west edge, and the nets over capacity there are the coalescer's chunk head and tail buses:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+     srcs: net:net10145 ... net:u_front.chunk_head\[324\] ... net:u_front.chunk_tail\[278\] ...
+     comment: capacity:30 usage:31 overflow:1
+     bbox = (117.4200, 19.3800) - (117.9900, 19.9500) on Layer -
+
+Detailed routing
+----------------
+
+Detailed routing ran rounds 0 to 8 (``-droute_end_iter 8`` gives nine rounds, one more than the comment of ``4da8b6c`` says) on 14 threads in 67 minutes after pin access, with a peak of 24.0 GB:
+
+======= ============ =========
+Round   Markers      Time
+======= ============ =========
+0       74,448       13.5 min
+1       25,551       13.3 min
+2       25,022       12.5 min
+3       6,776        8.0 min
+4       4,488        4.1 min
+5       3,524        3.2 min
+6       3,173        3.5 min
+7       2,795        3.1 min
+8       2,387        5.6 min
+======= ============ =========
+
+Of the 2,387 markers left, 2,353 lie in one box at x = 104 to 126 um and y = 0 to 60 um, around the same region edge and the LSU request ports on the south edge. By type they are end-of-line keep-outs 960, shorts 804, end-of-line spacing 228, metal spacing 225, cut spacing 116 and cut shorts 45, and by layer M2 931, M4 630, M3 563, V3 74 and M5 66.
+
+ECO
+---
+
+The ECO stage extracted the routed wires and swapped cells to SLVT on those parasitics:
+
+=============================================== ============================ ============================
+SS and FF, extracted                             Before the swaps             After the swaps
+=============================================== ============================ ============================
+Setup WNS, TNS                                   -350.9 ps, -450.7 ns         -351.0 ps, -359.4 ns
+Hold WNS, TNS                                    -69.1 ps, -6.24 ns           -69.1 ps, -6.24 ns
+Pins over their slew limit                       602                          597
+SLVT cells                                       22,754 of 121,537            25,588 (21.05%)
+=============================================== ============================ ============================
+
+The 2,834 swaps took 92 seconds and gained 91 ns of TNS but nothing at the worst path, which runs from the split unit through the coalescer into the micro-TLB and meets a capture clock 105 ps earlier than its launch clock:
+
+.. code-block:: text
+
+                      504.6  504.6   clock network delay (propagated)
+     2    2.7   46.0   82.5  587.0 ^ u_front.u_split.crosses[6]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     1    1.3   31.9  176.8  809.7 v u_front.u_coalescer._78925_/Y (AO33x2_ASAP7_75t_SL)
+     5   38.0  102.3  124.1 1262.0 ^ u_front.u_coalescer._81220_/Y (INVx13_ASAP7_75t_SL)
+                11.6    0.1 1664.5 ^ u_front.u_tlb.out_new_lanes[9]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                      399.5 1342.5   clock network delay (propagated)
+                            -351.0   slack (VIOLATED)
+
+The stage's check that every cell keeps its footprint was seen to fail once on a bad input: a copy of the stage on the hold-repaired database that also allowed sizing stopped with FLW-0120 on 38 resized cells.
