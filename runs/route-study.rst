@@ -90,7 +90,7 @@ Nets with route guides                           every net                      
 
 The incremental route keeps what the repair gained, so commit ``50945b1`` makes it the chain's: route repair ends with the incremental route, and stage ``global_route`` reads its guides (a test read -205.6 ps from the trial's database in two minutes) and stops with FLW-0122 if a net has none. Detailed routing has not yet run on such a route.
 
-The trial's route also reads hold at SS: -154.1 ps (TNS -8.86 ns), at the input port register ``u_back.u_l1_return.return_data[231]``, whose clock arrives at 629.3 ps against 406.7 ps at the registers that set the port's budget. Its clock passes a leaf buffer with 146.6 ps of delay and a cloned clock gate (``clock_gate_2_clone_10``) that drives 22 flops over 41.8 fF, and arrives with a slew of 252.8 ps. On that route 908 clock pins are over 75 ps of slew at SS and 60 over 120 ps (worst 395.7 ps at ``u_back.u_crossbar.sector_y_q[249]``), where clock repair had left none over 75 ps on placement parasitics. A second trial on two threads, with both corners loaded, sized up 59 clock drivers on the first route (853 clock pins over 75 ps before, 19 after, hold -85.5 to -44.5 ps), and then stopped in slew repair with EST-0104 (inconsistent parasitics state), since the sizing ran after the incremental route had started with no estimate after it. Clock-driver sizing on global-route parasitics is therefore the next change to the route repair.
+The trial's route also reads hold at SS: -154.1 ps (TNS -8.86 ns), at the input port register ``u_back.u_l1_return.return_data[231]``, whose clock arrives at 629.3 ps against 406.7 ps at the registers that set the port's budget. Its clock passes a leaf buffer with 146.6 ps of delay and a cloned clock gate (``clock_gate_2_clone_10``) that drives 22 flops over 41.8 fF, and arrives with a slew of 252.8 ps. On that route 908 clock pins are over 75 ps of slew at SS and 60 over 120 ps (worst 395.7 ps at ``u_back.u_crossbar.sector_y_q[249]``), where clock repair had left none over 75 ps on placement parasitics. A second trial on two threads, with both corners loaded, sized up 59 clock drivers on the first route (853 clock pins over 75 ps before, 19 after, hold -85.5 to -44.5 ps), and then stopped in slew repair with EST-0104 (inconsistent parasitics state). The sizing ran after the incremental route had started; a repeat with ``estimate_parasitics -global_routing`` right after the sizing (one thread, 21 pins over 75 ps after 59 drivers sized) stopped with EST-0104 at that estimate. Clock-driver sizing on global-route parasitics is therefore the next change to the route repair, before the incremental route starts.
 
 What was not run or not checked
 -------------------------------

@@ -11,3 +11,5 @@ grid-study,f2c39ee (grid variants on the placement of map-pass),static drop mode
 route-study,2b29861 to 508cf45 (trials on the placement and global-route database of map-pass),fresh global routes of the first round's repaired placement; ECO on a database routed for two rounds (stopped in round 0),-217.3 (global route; second round of route repair); -300.2 with the relief reserve on M2 only,-164.5 (global route; second round),not read,163 (second round); 169 (M2 only),25528 after round 1 of the trial database; 2359302 after 30% of the ECO's round 0 (stopped),22331 (design area after the second round),not read,route-study.rst
 clean-pass,2b29861 (make signoff from an empty build folder),detailed routing round 14 of 20 at the session's close (ECO; stream and sign-off not run),-405.1 (global route),-327.2 (global route),2.1 (hold repair),170,965 after round 13,22222 (design area after route repair),not read,clean-pass.rst
 repair2-pass,508cf45 (stages to scan of clean-pass reused),second round of route repair at the session's close,-257.3 (route of the first round's placement); -200.7 after the first round,-252.4 (same route),not read,198,not routed,22209 (design area after the first round),not read,route-study.rst
+verdict-pass,4da8b6c (make signoff from an empty build folder; stages to hold repair run at ab9c3f1 with equal inputs),GDS; sign-off run not ended at the session's close (port audit of the functional mode); detailed routing rounds 0 to 8; ECO swaps to SLVT only,-351.0 (extracted after the ECO),-359.4 (extracted after the ECO),-69.1 (extracted after the ECO),198,2387 after round 8 (bounded),22209 (design area after route repair),121537 (before fill),verdict-pass.rst
+route-inc,4da8b6c (trial on the hold-repaired database of verdict-pass),incremental route of the route repair's changes (basis of 50945b1),-205.6 (global route),-134.1 (global route),-154.1 (SS; global route),166 (first route),not routed,22214 (design area),not read,route-study.rst

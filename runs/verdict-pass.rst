@@ -1,7 +1,7 @@
-Verdict pass: ``make signoff`` from an empty build folder to GDS and a sign-off verdict
-======================================================================================
+Verdict pass: ``make signoff`` from an empty build folder to GDS and most of sign-off
+=====================================================================================
 
-This run is ``make signoff SIGNOFF_THREADS=14`` on a worktree of commit ``4da8b6c`` whose build folder started empty, on a machine that held no earlier build. Synthesis to hold repair ran first under ``make hold_repair`` at ``ab9c3f1``, whose inputs to those stages are byte for byte those of ``4da8b6c``, so the stage stamps matched and ``make signoff`` went on from hold repair without redoing them. Commit ``4da8b6c`` takes the second round of route repair out of the chain, bounds detailed routing on 14 threads, and makes the ECO stage swap cells to SLVT only, because with the flow of ``ab9c3f1`` a run from an empty folder would not reach its verdict within a working session. The RTL is that of ``d195242`` with the array mapping of ``3a0ab2a``.
+This run is ``make signoff SIGNOFF_THREADS=14`` on a worktree of commit ``4da8b6c`` whose build folder started empty, on a machine that held no earlier build. Synthesis to hold repair ran first under ``make hold_repair`` at ``ab9c3f1``, whose inputs to those stages are byte for byte those of ``4da8b6c``, so the stage stamps matched and ``make signoff`` went on from hold repair without redoing them. Commit ``4da8b6c`` takes the second round of route repair out of the chain, bounds detailed routing on 14 threads, and makes the ECO stage swap cells to SLVT only, because with the flow of ``ab9c3f1`` a run from an empty folder would not fit a working session. The RTL is that of ``d195242`` with the array mapping of ``3a0ab2a``.
 
 Stages
 ------
@@ -79,3 +79,68 @@ The 2,834 swaps took 92 seconds and gained 91 ns of TNS but nothing at the worst
                             -351.0   slack (VIOLATED)
 
 The stage's check that every cell keeps its footprint was seen to fail once on a bad input: a copy of the stage on the hold-repaired database that also allowed sizing stopped with FLW-0120 on 38 resized cells.
+
+Sign-off
+--------
+
+``signoff run signoff/daphnis_cu.toml -j 14 --record`` started on the final database and GDS at 06:03 UTC. When the working session closed at 08:11 it had not ended, so there is no verdict line, no ``report.json`` and no record in ``runs/signoff.csv`` from this run. It ran the port audit of the two modes one after the other on one thread each: the shift mode's took 66 minutes (06:50 to 07:56), and the functional mode's was 15 minutes in. Run ``tree-pass``'s whole sign-off run took about 85 minutes. The checks that had printed their result by then:
+
+=============== ======= ==========================================================
+Check           Verdict Result
+=============== ======= ==========================================================
+rebuilt         N/A     no [[rebuilt]] view is listed
+lock            PASS    2 of 2 items passed, 0 s
+frozen          N/A     the configuration freezes nothing
+size            PASS    2 of 2 items passed, 49 s
+antenna         N/A     the kit has no antenna rules
+structure       PASS    7 of 7 items passed, 84 s
+design          PASS    14 of 14 items passed, 100 s
+bench           PASS    16 of 16 items passed, 121 s
+coverage        PASS    3 of 3 items passed, 121 s
+placement       PASS    4 of 4 items passed, 170 s
+equiv           PASS    6 of 6 items passed, 242 s
+mutants         PASS    2 of 2 items passed, 471 s
+rtl             FAIL    6 of 7 items passed, 513 s
+gatesim         PASS    24 of 24 items passed, 560 s
+crossings       PASS    8 of 8 items passed, 746 s
+drc             OPEN    2 of 16 items passed, 863 s
+grid            PASS    7 of 7 items passed, 1954 s
+lvs             OPEN    5 of 7 items passed, 2375 s
+macros          PASS    7 of 7 items passed, 2382 s
+electrical      OPEN    7 of 13 items passed, 2776 s
+parasitics      PASS    3 of 3 items passed, 2776 s
+slack           OPEN    28 of 36 items passed, 2782 s
+corners         PASS    11 of 11 items passed, 2782 s
+=============== ======= ==========================================================
+
+Not finished at the close: ``routing``, ``power``, ``ir``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``levels``, ``goals``, ``faults`` and ``record``. The routing check had run three of its tiles.
+
+The worst setup path at SS is the one that the ECO read. Hold misses lie on scan hops between units, the worst from ``u_back.u_engine.direct_offset_q[7]`` to the scan input of ``u_front.u_former.lm_direct_offset[20]``. The slew misses are worst on staging-buffer gates (1.249 ns at ``u_back.u_staging._4811_/A``). Route repair repairs slew on its first route only, and the fresh route and detailed routing come after it. The ``rtl`` check failed only because its pending row had nothing left under it: with the array mapping of ``3a0ab2a`` the final netlist now matches the RTL, and the row is removed.
+
+The DRC deck ran on 92 of the die's 459 windows. Beside the router's markers it found the database's wires missing from the GDS at 10 places on M2, and 22,772 V1.M2.EN.2 markers spread over every window (372 in the 10 um square at x = 140 um, y = 0 um, the most in one square), which run ``tree-pass`` did not show; their cause is not found. The swaps to SLVT do not explain them, since the kit's LVT and SLVT abstracts differ only in their implant layers.
+
+Own checks
+----------
+
+``make -k own-checks`` on the final database, run beside the sign-off run with the same inputs:
+
+=============================== ======= =====================================================
+Check                           Verdict Figures
+=============================== ======= =====================================================
+Four-state reset (Icarus)       PASS    369 core and 32 APB samples, no control output unknown
+Scan shift                      PASS    17 chains, 18,196 scan flops, 4,600 shift cycles
+Rule report                     FAIL    clock_trunks: 59 trunk shapes below M6; eight items pass
+Design figures                  PASS    SLVT 22.11% (25,588 of 115,720), utilization 53.28%
+=============================== ======= =====================================================
+
+The clock trunks carry 6.4 um on M2, 26.3 um on M3, 40.8 um on M4 and 25.5 um on M5, against 1,365.6 um on M6 and 1,822.1 um on M7, for example an M3 segment of 1.35 um on ``clknet_leaf_28_clk`` at (54.3, 119.6) um.
+
+What was not run or not checked
+-------------------------------
+
+The sign-off run did not end within the working session, so the checks listed above as not finished have no figure from this run, and the latest figures for routing, power, IR drop and clocks are still those of run ``tree-pass``. Detailed routing stopped at its bound of round 8, so the routing, DRC and LVS figures are those of an unfinished route. The ECO repaired no slew, clock slew or hold. The hand-off views (``make views``) were not written from this run. The DRC deck ran on a sample of windows, as sign-off draws it.
+
+.. image:: images/verdict_pass.png
+   :width: 100%
+
+Final database of run ``verdict-pass``, drawn by ``make layout-image LAYOUT_ODB=<run's build folder>/flow/final.odb LAYOUT_IMAGE=runs/images/verdict_pass.png``. The routing markers and the overflow lie at the coalescer region's (red) west edge, from the south edge up to y = 60 um.
