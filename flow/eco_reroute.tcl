@@ -7,32 +7,7 @@ source [file join [file dirname [info script]] setup_corners.tcl]
 source [file join [file dirname [info script]] repair_procs.tcl]
 set ::clock_tree_built 1
 
-set step_start [clock seconds]
-proc step_done {step} {
-  global step_start
-  set now [clock seconds]
-  utl::info FLW 90 [format "Step %s took %d s." $step [expr {$now - $step_start}]]
-  set step_start $now
-}
-
-# Parasitics of the routed wires, read at both corners
-proc extract_routed {spef} {
-  global platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
-
-# As sign-off reads them, with the constraints' derates and pessimism removal on
-proc report_routed_timing {} {
-  report_wns -digits 1
-  report_tns -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -min -digits 1
-  utl::info FLW 97 "[sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations."
-}
+source [file join [file dirname [info script]] eco_procs.tcl]
 
 load_stage detail_route
 flow_exceptions
@@ -62,22 +37,8 @@ report_parasitic_annotation
 report_routed_timing
 step_done report
 
-# repair_timing switches to global-route estimates by itself while every net has wires,
-# so its check for wires is bypassed while it runs.
-proc repair_timing_on_steiner {args} {
-  rename ::design_is_routed ::design_is_routed_checked
-  proc ::design_is_routed {args} { return 0 }
-  catch {repair_timing {*}$args} result options
-  rename ::design_is_routed {}
-  rename ::design_is_routed_checked ::design_is_routed
-  return -options $options $result
-}
-
 # Cells and connections before repair, to find what it changed. The LVT and SLVT cells
 # of one function share their layout, so a swap between them keeps the wires.
-proc footprint {inst} {
-  return [list [regsub {_ASAP7_75t_S?L$} [[$inst getMaster] getName] ""] [$inst getLocation] [$inst getOrient]]
-}
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {

@@ -52,8 +52,8 @@ $(call FLOW_STAMP,route_repair): STAMP_INPUTS = flow/route_repair.tcl flow/repai
 $(call FLOW_STAMP,route_repair_2): STAMP_INPUTS = flow/route_repair_2.tcl flow/route_repair.tcl flow/repair_procs.tcl $(FLOW_LATE_COMMON)
 $(call FLOW_STAMP,global_route): STAMP_INPUTS = flow/global_route.tcl $(FLOW_LATE_COMMON)
 $(call FLOW_STAMP,detail_route): STAMP_INPUTS = flow/detail_route.tcl $(FLOW_LATE_COMMON)
-$(call FLOW_STAMP,eco): STAMP_INPUTS = flow/eco.tcl flow/repair_procs.tcl $(FLOW_LATE_COMMON)
-$(call FLOW_STAMP,eco_reroute): STAMP_INPUTS = flow/eco_reroute.tcl flow/repair_procs.tcl $(FLOW_LATE_COMMON)
+$(call FLOW_STAMP,eco): STAMP_INPUTS = flow/eco.tcl flow/eco_apply.tcl flow/eco_procs.tcl flow/repair_procs.tcl $(FLOW_LATE_COMMON)
+$(call FLOW_STAMP,eco_reroute): STAMP_INPUTS = flow/eco_reroute.tcl flow/eco_procs.tcl flow/repair_procs.tcl $(FLOW_LATE_COMMON)
 $(call FLOW_STAMP,final): STAMP_INPUTS = flow/final.tcl $(FLOW_LATE_COMMON)
 
 $(FLOW_BUILD)/stamps/%.stamp: FORCE
@@ -110,6 +110,16 @@ $(call FLOW_ODB,detail_route): private FLOW_THREADS = $(DETAIL_ROUTE_THREADS)
 $(call FLOW_ODB,eco): $(call FLOW_ODB,detail_route) $(call FLOW_STAMP,eco)
 $(call FLOW_ODB,eco_reroute): $(call FLOW_ODB,detail_route) $(call FLOW_STAMP,eco_reroute)
 $(call FLOW_ODB,final): $(call FLOW_ODB,eco) $(call FLOW_STAMP,final)
+
+# The ECO chooses its swaps on extracted parasitics (eco.tcl) and makes them on the routed
+# database in a session of its own (eco_apply.tcl), since extraction drops the router's
+# patches from the wires of the session that runs it.
+$(call FLOW_ODB,eco):
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	rm -f $@ $(FLOW_BUILD)/eco_swaps.txt
+	$(OPENROAD_STAGE) flow/eco.tcl > $(FLOW_BUILD)/logs/eco.log 2>&1 || { tail -30 $(FLOW_BUILD)/logs/eco.log; exit 1; }
+	$(OPENROAD_STAGE) flow/eco_apply.tcl > $(FLOW_BUILD)/logs/eco_apply.log 2>&1 || { tail -30 $(FLOW_BUILD)/logs/eco_apply.log; exit 1; }
+	@test -f $@
 
 $(FLOW_BUILD)/%.odb:
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
