@@ -322,25 +322,26 @@ foreach inst [$block getInsts] {
 
 # Coalescer loop
 # The loop closes in one cycle only if its cells sit together. They are held in a region
-# just above the middle of the split unit, which runs along the LSU pins. By our count the
+# above the middle of the split unit, which runs along the LSU pins. By our count the
 # loop fills 30% of the region. The global placer counts about half as much again and
 # stalls near 0.5 overflow when a region is filled close to its target density, and the
-# buffers that repair adds join no group. Where the room under the staging buffer is
-# short, the region moves down over the split unit, though never over the input
-# registers, and then grows flatter.
+# buffers that repair adds join no group.
+# The region stands on the split unit's band and grows flatter to fit under the staging
+# buffer, so that the chunk buses enter it across its south edge. When it reached 12.9 um
+# down into the band (run verdict-pass), the split cells moved out beside it and the
+# buses entered across its west edge, where the first global route of route repair left
+# an overflow of 166 (M6 153) and read -507.6 ps; with the region on the band, the same
+# route of a trial left none and read -279.3 ps, though placement read -103.8 ps against
+# -21.4 ps (route study).
 set lsu_middle [expr {($writeback_x1 + $die_width - $corner) / 2.0}]
 set lsu_length [expr {$die_width - $corner - $writeback_x1}]
-set input_band [expr {[placed_area {u_front.u_input.}] / $place_density / $lsu_length}]
 set split_band [expr {[placed_area {u_front.u_input. u_front.u_split.}] / $place_density / $lsu_length}]
 set loop_area [placed_area {u_front.u_coalescer.}]
 set loop_needed [expr {max(900.0, $loop_area / 0.3)}]
 set loop_top [expr {$row2_y - $halo}]
-set loop_y0 [expr {max($core_y0 + $input_band, min($core_y0 + $split_band, $loop_top - sqrt($loop_needed)))}]
+set loop_y0 [expr {$core_y0 + $split_band}]
 set loop_height [expr {min(sqrt($loop_needed), $loop_top - $loop_y0)}]
 set loop_width [expr {$loop_needed / $loop_height}]
-if {$loop_y0 < $core_y0 + $split_band} {
-  utl::warn FLW 14 [format "The coalescer region reaches %.1f um into the split unit's band." [expr {$core_y0 + $split_band - $loop_y0}]]
-}
 if {$loop_width > 2 * $loop_height} {
   utl::warn FLW 19 [format "The coalescer region is %.1f by %.1f um, no longer a cluster." $loop_width $loop_height]
 }
