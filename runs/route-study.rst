@@ -92,6 +92,35 @@ The incremental route keeps what the repair gained, so commit ``50945b1`` makes 
 
 The trial's route also reads hold at SS: -154.1 ps (TNS -8.86 ns), at the input port register ``u_back.u_l1_return.return_data[231]``, whose clock arrives at 629.3 ps against 406.7 ps at the registers that set the port's budget. Its clock passes a leaf buffer with 146.6 ps of delay and a cloned clock gate (``clock_gate_2_clone_10``) that drives 22 flops over 41.8 fF, and arrives with a slew of 252.8 ps. On that route 908 clock pins are over 75 ps of slew at SS and 60 over 120 ps (worst 395.7 ps at ``u_back.u_crossbar.sector_y_q[249]``), where clock repair had left none over 75 ps on placement parasitics. A second trial on two threads, with both corners loaded, sized up 59 clock drivers on the first route (853 clock pins over 75 ps before, 19 after, hold -85.5 to -44.5 ps), and then stopped in slew repair with EST-0104 (inconsistent parasitics state). The sizing ran after the incremental route had started; a repeat with ``estimate_parasitics -global_routing`` right after the sizing (one thread, 21 pins over 75 ps after 59 drivers sized) stopped with EST-0104 at that estimate. Clock-driver sizing on global-route parasitics is therefore the next change to the route repair, before the incremental route starts.
 
+The coalescer region on the split unit's band
+---------------------------------------------
+
+In run ``verdict-pass`` the coalescer region reached 12.9 um down into the split unit's band (warning FLW-0014), since the floorplan let it move down when the room under the staging buffer was short. The split cells then sat beside the region, and the chunk head and tail buses entered it across its west edge, where the first route of route repair left its overflow. The same first route of run ``verdict-pass``'s detailed-placement database, before scan stitching and the tree, left no overflow, so the edge overflows only once the tree, the chains and the repairs are in.
+
+The trial stood the region on the band (``loop_y0`` at the band's top) in a worktree of ``34f62e2``, ran floorplan to hold repair on four threads from run ``verdict-pass``'s synthesis, and then the route repair's first route (its script up to ``global_route`` and the estimate after it) on two threads:
+
+=============================================== ================================ ================================
+SS, functional mode                              Run verdict-pass, eight threads   Region on the band (trial)
+=============================================== ================================ ================================
+Coalescer region                                 65.8 x 56.5 um at (117.7, 6.1)   85.2 x 43.7 um at (108.0, 19.0)
+Detailed placement, after setup repair           -21.4 ps                         -103.8 ps
+After clock repair                               -36.7 ps                         -86.6 ps
+Hold after hold repair                           2.1 ps                           1.7 ps
+First route of route repair                      -507.6 ps, TNS -638.3 ns         -279.3 ps, TNS -181.9 ns
+Its overflow                                     166 (M6 153)                     0
+Its wire length                                  1,580,963 um                     1,552,644 um
+Floorplan, ``check-floorplan``, ``channel-cut``  pass                             pass
+=============================================== ================================ ================================
+
+The wider region costs placement timing, but the first route, which the repairs start from, gains 228 ps and has no overflow. Its worst paths run from the writeback engine's ``need_q`` to the crossbar's clock-gate enables (-279.3 ps) and from the coalescer's ``served_head`` to the micro-TLB (-274.6 ps). Commit ``f9de1cb`` makes the change. Run ``verdict-pass``'s figures are from eight threads and the trial's from four and two, so they differ by thread count as well. No whole run has used it yet.
+
+Patches lost in the ECO stage
+-----------------------------
+
+Sign-off's routing check reads the wires back from the final database and runs the router's checker in strips. In run ``verdict-pass``'s sign-off run it counted 10,000 Min Area markers in each strip (the checker stops counting there), 8,618 of them on M2 in the first strip, and thousands of corner-spacing markers on M2 and M3, although detailed routing had left 2,387 markers. ``flow/eco.tcl`` had written its database after ``extract_parasitics``, which rewrites the routed wires without the router's patches: the DEF of that ``eco.odb`` holds 1,027 ``RECT`` statements, where the database that ``flow/eco_apply.tcl`` writes from the same 2,834 swaps holds 241,030, with the same extracted figures (-351.0 ps, TNS -359.4 ns). Commit ``34f62e2`` chooses the swaps in one session and makes them on the routed database in another. The DRC deck's 22,772 V1.M2.EN.2 markers, spread over every window, are enclosures of V1 by M2, which is what those patches give; whether they go away is read in run ``patch-pass``.
+
+The ECO trial above also extracted before it routed, so its router started from wires without their patches. That may explain its 2.36 million markers, but it has not been tried.
+
 What was not run or not checked
 -------------------------------
 
