@@ -132,8 +132,10 @@ $(FLOW_BUILD)/%.odb:
 # register-file macro is an abstract with no layout, so its cell may stay empty.
 gds: $(FLOW_BUILD)/final.gds
 
+# The platform's stream step writes its log under the flow scripts' log folder, which only
+# their synthesis makes, so a build folder that took its synthesis from elsewhere lacks it.
 $(FLOW_BUILD)/final.gds: $(call FLOW_ODB,final)
-	@mkdir -p $(ORFS_RESULTS)
+	@mkdir -p $(ORFS_RESULTS) $(FLOW_BUILD)/logs/asap7/daphnis_cu/base
 	cp $(FLOW_BUILD)/final.def $(ORFS_RESULTS)/6_final.def
 	rm -f $(ORFS_RESULTS)/6_1_merged.gds $(ORFS_RESULTS)/6_final.gds
 	$(ORFS) GDS_ALLOW_EMPTY='fakeregfile_.*' do-gds > $(FLOW_BUILD)/logs/gds.log 2>&1 || { tail -30 $(FLOW_BUILD)/logs/gds.log; exit 1; }
