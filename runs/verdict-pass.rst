@@ -1,5 +1,5 @@
-Verdict pass: ``make signoff`` from an empty build folder to GDS and most of sign-off
-=====================================================================================
+Verdict pass: ``make signoff`` from an empty build folder to GDS and its sign-off verdict
+=========================================================================================
 
 This run is ``make signoff SIGNOFF_THREADS=14`` on a worktree of commit ``4da8b6c`` whose build folder started empty, on a machine that held no earlier build. Synthesis to hold repair ran first under ``make hold_repair`` at ``ab9c3f1``, whose inputs to those stages are byte for byte those of ``4da8b6c``, so the stage stamps matched and ``make signoff`` went on from hold repair without redoing them. Commit ``4da8b6c`` takes the second round of route repair out of the chain, bounds detailed routing on 14 threads, and makes the ECO stage swap cells to SLVT only, because with the flow of ``ab9c3f1`` a run from an empty folder would not fit a working session. The RTL is that of ``d195242`` with the array mapping of ``3a0ab2a``.
 
@@ -119,6 +119,41 @@ The worst setup path at SS is the one that the ECO read. Hold misses lie on scan
 
 The DRC deck ran on 92 of the die's 459 windows. Beside the router's markers it found the database's wires missing from the GDS at 10 places on M2, and 22,772 V1.M2.EN.2 markers spread over every window (372 in the 10 um square at x = 140 um, y = 0 um, the most in one square), which run ``tree-pass`` did not show; their cause is not found. The swaps to SLVT do not explain them, since the kit's LVT and SLVT abstracts differ only in their implant layers.
 
+Sign-off run to its verdict
+---------------------------
+
+The sign-off run was started again in the next working session, as ``make signoff SIGNOFF_THREADS=7`` on the same worktree of ``4da8b6c`` and the same build folder. Every flow stage was up to date, so make ran only the sign-off run and the own checks. It took 2 hours 48 minutes and ended with a verdict:
+
+.. code-block:: text
+
+   OPEN  routing      4 of 44 items passed, 10052 s
+           note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+   FAIL  ir           2 of 3 items passed, 9224 s
+           fail pending/*: nothing fails under the pending row daphnis_cu:ir: remove the row
+   SIGNOFF FAIL daphnis_cu (not signed off): 21 passed; failed: rtl, ir; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, record
+
+Its 18 figures are in ``runs/signoff.csv`` (``--record``). The checks that had not ended in the first session gave:
+
+=============== ======= ==========================================================
+Check           Verdict Result
+=============== ======= ==========================================================
+power           PASS    115.4 mW in the workload at SS (74.6 mW of it in the macros, with ``power.macro_mw``)
+sdc             PASS    21 of 21 items
+constrained     PASS    19 of 19 items
+exceptions      PASS    3 of 3 items
+clocks          OPEN    slew 80.7 ps at TT on 32 of 18,196 clock pins (at most 60), worst ``u_back.u_staging.arrived_q[151]``; port skew 54.6 ps at SS on 23 of 2,812 port registers (at most 47.2)
+ir              FAIL    1.06% on VDD (7.4 mV) and 1.01% on VSS (at most 2%), worst at a staging macro; fails only on its pending row, which had nothing left under it
+routing         OPEN    66,745 markers, 729 shorts, no open net of 119,042
+levels          N/A     no macro is a hardened block
+goals           PASS    3 of 3 items
+faults          PASS    1 of 1 items
+record          N/A     18 figures written
+=============== ======= ==========================================================
+
+The routing check reads the wires back from the final database and runs the router's checker on them. Of its 66,745 markers, 39,465 are Min Area (30,535 on M2) and 24,865 corner spacing (14,970 on M3), spread over the whole die, against 2,387 markers that detailed routing left. The check's note gives the cause: the ECO stage wrote its database after ``extract_parasitics``, which rewrote the wires without the router's patches. The route study's section on it gives the count of patches before and after, and commit ``34f62e2`` makes the swaps on the routed database in a session of its own. The DRC deck's V1.M2.EN.2 markers are plausibly the same patches missing from the GDS. The IR-drop check passes with the grid of ``f2c39ee``, so its pending row is removed. The ``rtl`` check failed again only on its stale pending row, which ``c944a3b`` has already removed.
+
+The run's wall time was spent on one tool run at a time: sign-off sizes each OpenROAD run's memory at 22 times the database and its own at 60 times, and this final database was 452 MB (96 MB of it parasitics from the extraction, and about 137 MB the fill cells), so no two runs fitted the machine's 47 GB together. The port audits took 54 minutes for the shift mode and about an hour for the functional mode.
+
 Own checks
 ----------
 
@@ -138,7 +173,7 @@ The clock trunks carry 6.4 um on M2, 26.3 um on M3, 40.8 um on M4 and 25.5 um on
 What was not run or not checked
 -------------------------------
 
-The sign-off run did not end within the working session, so the checks listed above as not finished have no figure from this run, and the latest figures for routing, power, IR drop and clocks are still those of run ``tree-pass``. Detailed routing stopped at its bound of round 8, so the routing, DRC and LVS figures are those of an unfinished route. The ECO repaired no slew, clock slew or hold. The hand-off views (``make views``) were not written from this run. The DRC deck ran on a sample of windows, as sign-off draws it.
+The sign-off run did not end within the first working session, and was run again to its verdict in the next one on the same build folder. Detailed routing stopped at its bound of round 8, so the routing, DRC and LVS figures are those of an unfinished route. The ECO repaired no slew, clock slew or hold. The hand-off views (``make views``) were not written from this run. The DRC deck ran on a sample of windows, as sign-off draws it.
 
 .. image:: images/verdict_pass.png
    :width: 100%
