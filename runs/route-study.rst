@@ -114,6 +114,11 @@ Floorplan, ``check-floorplan``, ``channel-cut``  pass                           
 
 The wider region costs placement timing, but the first route, which the repairs start from, gains 228 ps and has no overflow. Its worst paths run from the writeback engine's ``need_q`` to the crossbar's clock-gate enables (-279.3 ps) and from the coalescer's ``served_head`` to the micro-TLB (-274.6 ps). Commit ``f9de1cb`` makes the change. Run ``verdict-pass``'s figures are from eight threads and the trial's from four and two, so they differ by thread count as well. No whole run has used it yet.
 
+.. image:: images/region_trial.png
+   :width: 100%
+
+The trial's hold-repaired database, drawn by ``make layout-image``: the coalescer (red) stands on the split unit's band (pink) and spans 85 um, where run ``verdict-pass``'s region reached down into the band (picture of ``runs/patch-pass.rst``).
+
 Patches lost in the ECO stage
 -----------------------------
 

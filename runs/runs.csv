@@ -13,3 +13,5 @@ clean-pass,2b29861 (make signoff from an empty build folder),detailed routing ro
 repair2-pass,508cf45 (stages to scan of clean-pass reused),second round of route repair at the session's close,-257.3 (route of the first round's placement); -200.7 after the first round,-252.4 (same route),not read,198,not routed,22209 (design area after the first round),not read,route-study.rst
 verdict-pass,4da8b6c (make signoff from an empty build folder; stages to hold repair run at ab9c3f1 with equal inputs),GDS; sign-off run not ended at the session's close (port audit of the functional mode); detailed routing rounds 0 to 8; ECO swaps to SLVT only,-351.0 (extracted after the ECO),-359.4 (extracted after the ECO),-69.1 (extracted after the ECO),198,2387 after round 8 (bounded),22209 (design area after route repair),121537 (before fill),verdict-pass.rst
 route-inc,4da8b6c (trial on the hold-repaired database of verdict-pass),incremental route of the route repair's changes (basis of 50945b1),-205.6 (global route),-134.1 (global route),-154.1 (SS; global route),166 (first route),not routed,22214 (design area),not read,route-study.rst
+patch-pass,c944a3b to detailed routing; ECO and fill at 34f62e2 (stages to hold repair reused from verdict-pass with equal inputs),GDS; sign-off checks by group (routing DRC LVS; timing; power IR); detailed routing rounds 0 to 8; ECO swaps to SLVT only,-288.0 (sign-off; extracted),-209.8 (sign-off),-188.9 (sign-off SS),166 (first route); congestion left on the incremental route,2475 after round 8 (bounded); 2489 at the routing check; 73 at the DRC deck,22214 (design area after the ECO),121562 (before fill),patch-pass.rst
+region-trial,worktree of 34f62e2 with the region of f9de1cb (floorplan to hold repair on four threads),first global route of route repair on the hold-repaired database,-279.3 (first route),-181.9 (first route),-53.8 (first route; SS),0 (first route),not routed,22246 (design area after hold repair),not read,route-study.rst
