@@ -3,7 +3,7 @@ Patch pass: the incremental route and the ECO that keeps the router's patches, t
 
 This run is the first to GDS with commit ``50945b1`` (the route repair's changes routed incrementally) and commit ``34f62e2`` (the ECO's swaps made on the routed database, which keeps the router's patches). Its build folder took the stages from synthesis to hold repair from run ``verdict-pass``'s, whose inputs are byte for byte those of the later commits, so the stage stamps matched. ``make detail_route`` ran on a worktree of ``c944a3b`` (route repair, the global-route stage and detailed routing), and ``make gds`` on the same worktree checked out at ``34f62e2`` (ECO, fill and stream); the commits between change no input of the earlier stages. The first ``make gds`` stopped on a missing log folder of the platform's stream step, which this build folder lacked since it had not run the flow scripts' synthesis; the folder was made by hand and ``make gds`` run again, and commit ``ea0c400`` makes it in the flow. The RTL is that of ``d195242`` with the array mapping of ``3a0ab2a``.
 
-There was no whole sign-off run, because a working session could not hold one after the flow. Three runs of ``signoff run signoff/daphnis_cu.toml -j 4 --only`` ran side by side on the final database and GDS, each with its own output folder: ``routing,drc,lvs``, ``slack,electrical,clocks,parasitics,corners`` and ``power,ir``.
+There was no whole sign-off run, because a working session could not hold one after the flow. Three runs of ``signoff run signoff/daphnis_cu.toml -j 4 --only`` ran side by side (the routing group took 24 minutes, the DRC deck 29, power and IR drop 15, and the timing group 70, most of it the port audits of the two modes, which ran side by side) on the final database and GDS, each with its own output folder: ``routing,drc,lvs``, ``slack,electrical,clocks,parasitics,corners`` and ``power,ir``.
 
 Stages
 ------
@@ -59,14 +59,14 @@ slack           OPEN    setup func SS -288.0 ps (2,413 of 38,909 endpoints, TNS 
 electrical      OPEN    slew over 320 ps on 295 pins at SS, 118 at TT and 147 at FF (run verdict-pass: 577, 206, 192), worst 881 ps at ``u_back.u_staging._3440_/D``; one pin over its capacitance (57.6 fF against 46.1 fF, ``u_back.u_staging._3439_/Y``)
 parasitics      PASS    3 of 3 items
 corners         PASS    11 of 11 items
-clocks          --      not ended when this record was written (it waits on the port audits of both modes)
+clocks          OPEN    slew 360.4 ps at TT on 99 of 18,196 clock pins (at most 60), worst ``u_back.u_crossbar.sector_y_q[249]``; port skew 188.6 ps at SS on 103 of 2,812 port registers (at most 47.2), worst ``u_back.u_l1_return.return_data[232]`` at 614.8 ps against a mean of 426.2 ps (run verdict-pass: 80.7 ps on 32 pins, 54.6 ps on 23 registers)
 power           PASS    115.4 mW in the workload at SS (74.6 mW in the macros)
 ir              FAIL    1.06% on VDD (7.4 mV) and 1.01% on VSS (at most 2%); fails only on the pending row of the worktree's commit, which had nothing left under it
 =============== ======= ==========================================================
 
 With the patches kept, the routing check reads what detailed routing left: 2,489 markers, nearly all at the coalescer region's west edge, where the first route's overflow lies. The DRC deck's V1.M2.EN.2, M2.S.6 and M3.S.6 markers and the ten M2 wires missing from the GDS are gone, so they came from the missing patches. What is left at the deck (M4 and M5 spacing, M4 bends) lies at x = 115 to 121 um, y = 39 to 47 um, in the same place, with 12 M4.S.1 markers at (201.2, 76.7) um.
 
-The incremental route gained setup after extraction as it did at global routing: -288.0 ps against -351.0 ps, TNS -209.8 ns against -359.2 ns, and half the slew misses. Hold got worse, from -69.1 ps to -188.9 ps at SS. The worst hold path is the one that the route-study trial read on the incremental route: the input port register ``u_back.u_l1_return.return_data[231]``, whose clock passes a cloned clock gate and arrives late against the registers that set the port's budget, so that the input's minimum delay no longer covers it. Of the 244 endpoints with negative hold slack at SS in the functional mode in sign-off's timing facts (``sta.tsv``; the check counts 248), 136 are inputs into the L1 return port's registers, 53 other paths into the staging buffer, 33 scan inputs and 22 others; 1,238 endpoints miss at FF. The incremental route keeps the first route's clock wires, which the fresh route of run ``verdict-pass`` routed anew; that difference is the likely cause but has not been checked net by net.
+The incremental route gained setup after extraction as it did at global routing: -288.0 ps against -351.0 ps, TNS -209.8 ns against -359.2 ns, and half the slew misses. Hold got worse, from -69.1 ps to -188.9 ps at SS. The worst hold path is the one that the route-study trial read on the incremental route: the input port register ``u_back.u_l1_return.return_data[231]``, whose clock passes a cloned clock gate and arrives late against the registers that set the port's budget, so that the input's minimum delay no longer covers it. Of the 244 endpoints with negative hold slack at SS in the functional mode in sign-off's timing facts (``sta.tsv``; the check counts 248), 136 are inputs into the L1 return port's registers, 53 other paths into the staging buffer, 33 scan inputs and 22 others; 1,238 endpoints miss at FF. The clocks check shows the same: port-register skew of 188.6 ps and clock slew of 360.4 ps at TT, at ``u_back.u_crossbar.sector_y_q[249]``, the pin that the route-study trial read at 395.7 ps on the incremental route. The incremental route keeps the first route's clock wires, which the fresh route of run ``verdict-pass`` routed anew; that difference is the likely cause, but it has not been checked net by net. So the incremental route gains setup and loses the clock tree, and the chain needs both: clock wires routed afresh, or clock drivers sized on the first route before the incremental route starts.
 
 What was not run or not checked
 -------------------------------

@@ -12,7 +12,7 @@ The design is **not signed off**. Two runs give the figures below, each named in
 
 Run `verdict-pass` is `make signoff` at commit `4da8b6c` from an empty build folder: the RTL of `d195242` with the array mapping of `3a0ab2a`, taken to GDS, with a whole sign-off run in both modes. Its sign-off run ended in the next working session on the same build folder with `SIGNOFF FAIL`: 21 checks pass, `routing`, `drc`, `lvs`, `slack`, `clocks` and `electrical` are open, and `rtl` and `ir` fail only because their pending rows had nothing left under them (both rows are now removed). Its figures are in `runs/signoff.csv`. Its routing check counted 66,745 markers over the whole die, and noted that no wire had a patch: the ECO stage wrote its database after extraction, which drops the detailed router's patches. Record `runs/verdict-pass.rst`.
 
-Run `patch-pass` is the first run to GDS with commit `50945b1` (route repair routes its changes incrementally and keeps that route) and commit `34f62e2` (the ECO chooses its swaps on extracted parasitics and makes them on the routed database in a session of its own, keeping the patches; the final stage drops the route guides). It reused run `verdict-pass`'s stages to hold repair, whose inputs are unchanged. Sign-off ran on it as three `--only` runs side by side (routing, DRC and LVS; timing; power and IR drop), not as a whole run, so it has no verdict line. With the patches kept, the routing check reads 2,489 markers where it read 66,745, the DRC deck 73 markers where it read 27,386, and every database wire is in the GDS; setup at SS improved from -351.0 ps to -288.0 ps, but hold got worse, from -69.1 ps to -188.9 ps, mostly at the L1 return port's input registers, whose clocks arrive late. Record `runs/patch-pass.rst`.
+Run `patch-pass` is the first run to GDS with commit `50945b1` (route repair routes its changes incrementally and keeps that route) and commit `34f62e2` (the ECO chooses its swaps on extracted parasitics and makes them on the routed database in a session of its own, keeping the patches; the final stage drops the route guides). It reused run `verdict-pass`'s stages to hold repair, whose inputs are unchanged. Sign-off ran on it as three `--only` runs side by side (routing, DRC and LVS; timing; power and IR drop), not as a whole run, so it has no verdict line. With the patches kept, the routing check reads 2,489 markers where it read 66,745, the DRC deck 73 markers where it read 27,386, and every database wire is in the GDS; setup at SS improved from -351.0 ps to -288.0 ps, but hold got worse, from -69.1 ps to -188.9 ps, mostly at the L1 return port's input registers, whose clocks arrive late, and clock slew at TT rose from 80.7 ps to 360.4 ps: the incremental route keeps the first route's clock wires. Record `runs/patch-pass.rst`.
 
 Commit `f9de1cb`, after both runs, stands the coalescer region on the split unit's band. In a trial to the route repair's first route, that route left no overflow and read -279.3 ps, against an overflow of 166 and -507.6 ps with the old region (record `runs/route-study.rst`). No whole run has used it yet.
 
@@ -26,7 +26,7 @@ Commit `f9de1cb`, after both runs, stands the coalescer region on the split unit
 | Setup on the global route of the repaired placement, SS | WNS >= 0 | -205.6 ps, TNS -134.1 ns (incremental route); -257.3 ps on the fresh route of `verdict-pass` | `patch-pass` |
 | Detailed-route markers | 0 | 2,475 after round 8 (bounded), 2,423 of them at the coalescer region's west edge (x = 104 to 126 um, y = 0 to 60 um) | `patch-pass` |
 | Routing check, DRC deck, LVS | clean | router check 2,489 markers and 781 shorts, no open net; DRC deck in 92 of 459 windows: 73 markers in 5 rules (M4 and M5 spacing, M4 bends), at the same region edge but 12; LVS 206 shorts, no database wire missing from the GDS | `patch-pass`, sign-off |
-| Clock slew at TT, port-register skew | 60 ps; 5% of the period | 80.7 ps on 32 of 18,196 clock pins; port skew 54.6 ps at SS on 23 of 2,812 port registers | `verdict-pass`, sign-off `clocks` |
+| Clock slew at TT, port-register skew | 60 ps; 5% of the period | 360.4 ps on 99 of 18,196 clock pins; port skew 188.6 ps at SS on 103 of 2,812 port registers (the incremental route keeps the first route's clock wires); 80.7 ps on 32 pins and 54.6 ps on 23 registers in `verdict-pass` | `patch-pass`, sign-off `clocks` |
 | Power in the workload, SS | none | 115.4 mW with `power.macro_mw` (74.6 mW in the macros) | `patch-pass` and `verdict-pass`, sign-off `power` |
 | Static IR drop per rail | <= 2% | 1.06% on VDD (7.4 mV) and 1.01% on VSS, with `power.macro_mw` bringing each staging macro to at least 4 mW (review finding R9), worst at a staging macro | `patch-pass` and `verdict-pass`, sign-off `ir` |
 | Warp interval, coalesced loads hitting the micro-TLB | <= 8 cycles | 8.0 | bench `test=workload`, `verdict-pass` |
@@ -42,9 +42,9 @@ Commit `f9de1cb`, after both runs, stands the coalescer region on the split unit
 
 Closed: the full-size RTL and its freeze, the reference model and the self-checking bench (12 runs, all passing), coverage (100% of lines and branches, in CI), the mutant check (29 of 30 and 20 of 20 caught), the Murphi protocol models, the constraints by mode, every flow stage from synthesis to GDS, scan stitched by location and reordered by leaf after the tree, one clock tree to gates and cluster buffers with trunks routed on M6 and M7, hold repair at SS and FF, the stream through the platform's layer map, and `make signoff` from a clean checkout to GDS with a whole sign-off run in both modes to its verdict and its figures recorded (run `verdict-pass`), with the project's own checks run on its final database (four-state reset, scan shift, rule report, design figures), each seen to fail on a planted fault. In that run lock, size, structure, design, bench, coverage, placement, equiv, mutants, gatesim, crossings, grid, macros, parasitics, corners, power, sdc, constrained, exceptions, goals and faults pass. IR drop passes with the grid of `f2c39ee` (1.06% and 1.01%). The ECO no longer drops the router's patches (`34f62e2`). The final database is 318.7 MB in place of 452.5 MB, so by sign-off's own memory sizing two of its tool runs fit side by side where one did; no whole sign-off run has used it yet.
 
-Open: setup (-288.0 ps at SS) and hold (-188.9 ps at SS, -172.3 ps at FF) at sign-off, 136 of the hold misses at SS on the L1 return port's input registers, whose clocks arrive late; slew after routing (295 pins over at SS), which the chain's ECO does not repair; the 2,475 routing markers and the 781 shorts at the coalescer region's west edge, with the DRC markers and the 206 LVS shorts there; clock slew at TT and port-register skew; the clock-trunk wire below M6; the rerouting ECO (trial stage `eco_reroute`); a whole run of `f9de1cb`; and the items in `signoff/pending`. One mutant survives (the staging arrived-bit clear with a full pair ring).
+Open: setup (-288.0 ps at SS) and hold (-188.9 ps at SS, -172.3 ps at FF) at sign-off, 136 of the hold misses at SS on the L1 return port's input registers, whose clocks arrive late; slew after routing (295 pins over at SS), which the chain's ECO does not repair; the 2,475 routing markers and the 781 shorts at the coalescer region's west edge, with the DRC markers and the 206 LVS shorts there; clock slew at TT and port-register skew, both far worse on the incremental route (360.4 ps and 188.6 ps); the clock-trunk wire below M6; the rerouting ECO (trial stage `eco_reroute`); a whole run of `f9de1cb`; and the items in `signoff/pending`. One mutant survives (the staging arrived-bit clear with a full pair ring).
 
-Next: `make signoff` on commit `f9de1cb` or later; then the late clocks of the input-port registers (hold), clock drivers sized on the first route's parasitics before the incremental route starts, and the rerouting ECO tried again now that the patches are kept (its 2.36 million markers came after an extraction that dropped them).
+Next: clock wires routed afresh at the end of route repair, or clock drivers sized on the first route's parasitics before the incremental route starts, since the incremental route kept the first route's clock wires and with them 360.4 ps of clock slew and the late clocks that fail hold at the L1 return port; `make signoff` on commit `f9de1cb` or later; and the rerouting ECO tried again now that the patches are kept (its 2.36 million markers came after an extraction that dropped them).
 
 Flat timing across a hierarchy does not apply, since the block is flat and has no partitions. The SDC sets no slew limit on clock paths, so no clock-pin slew script of our own is needed. Sign-off's `clocks` check holds every clock pin to 60 ps at typical.
 
