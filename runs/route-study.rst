@@ -126,6 +126,25 @@ Sign-off's routing check reads the wires back from the final database and runs t
 
 The ECO trial above also extracted before it routed, so its router started from wires without their patches. That may explain its 2.36 million markers, but it has not been tried.
 
+Route repair with the region on the band
+----------------------------------------
+
+``make global_route`` ran on a worktree of ``f9de1cb`` at eight threads, from run ``verdict-pass``'s synthesis (run ``region-pass``, stopped after the global-route stage). Its stages repeated the trial above exactly to the first route of route repair, and its route repair then read:
+
+=============================================== ================================ ================================
+SS, functional mode, global-route parasitics     Run patch-pass                   Run region-pass (f9de1cb)
+=============================================== ================================ ================================
+First route                                      -507.6 ps, overflow 166          -279.3 ps, overflow 0
+After slew repair                                -314.7 ps                        -274.6 ps
+After setup repair                               -200.9 ps, TNS -159.3 ns         -150.1 ps, TNS -57.2 ns
+Incremental route of the repaired placement      -205.6 ps, TNS -134.1 ns         -208.3 ps, TNS -76.4 ns
+Hold on it                                       -154.1 ps, TNS -8.86 ns          -66.2 ps, TNS -1.09 ns
+Clock pins over 75 ps of slew, over 120 ps       908, 60                          989, 7
+Worst clock-pin slew                             395.7 ps (crossbar flop)         273.1 ps (L1 return clock gate)
+=============================================== ================================ ================================
+
+The clock-pin figures come from a probe that reads each stage's ``global_route.odb`` with global-route parasitics. The region gains little at the worst path after repair but halves TNS, takes hold from -154.1 ps to -66.2 ps and leaves 7 clock pins over 120 ps where there were 60. Nearly a thousand clock pins are still over 75 ps on the route, so the clock wires of the incremental route are still the next item. Detailed routing has not run on this route.
+
 What was not run or not checked
 -------------------------------
 

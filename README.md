@@ -14,7 +14,7 @@ Run `verdict-pass` is `make signoff` at commit `4da8b6c` from an empty build fol
 
 Run `patch-pass` is the first run to GDS with commit `50945b1` (route repair routes its changes incrementally and keeps that route) and commit `34f62e2` (the ECO chooses its swaps on extracted parasitics and makes them on the routed database in a session of its own, keeping the patches; the final stage drops the route guides). It reused run `verdict-pass`'s stages to hold repair, whose inputs are unchanged. Sign-off ran on it as three `--only` runs side by side (routing, DRC and LVS; timing; power and IR drop), not as a whole run, so it has no verdict line. With the patches kept, the routing check reads 2,489 markers where it read 66,745, the DRC deck 73 markers where it read 27,386, and every database wire is in the GDS; setup at SS improved from -351.0 ps to -288.0 ps, but hold got worse, from -69.1 ps to -188.9 ps, mostly at the L1 return port's input registers, whose clocks arrive late, and clock slew at TT rose from 80.7 ps to 360.4 ps: the incremental route keeps the first route's clock wires. Record `runs/patch-pass.rst`.
 
-Commit `f9de1cb`, after both runs, stands the coalescer region on the split unit's band. In a trial to the route repair's first route, that route left no overflow and read -279.3 ps, against an overflow of 166 and -507.6 ps with the old region (record `runs/route-study.rst`). No whole run has used it yet.
+Commit `f9de1cb`, after both runs, stands the coalescer region on the split unit's band. Run `region-pass` is `make global_route` on it: the route repair's first route left no overflow and read -279.3 ps, against an overflow of 166 and -507.6 ps with the old region, and after repair the incremental route read -208.3 ps (TNS -76.4 ns) and hold -66.2 ps, against -205.6 ps (TNS -134.1 ns) and -154.1 ps in run `patch-pass`; 989 clock pins are still over 75 ps of slew on that route (record `runs/route-study.rst`). It has not been routed in detail yet.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -22,8 +22,8 @@ Commit `f9de1cb`, after both runs, stands the coalescer region on the split unit
 | Hold at SS, TT and FF, both modes | WNS >= 0 | -188.9 ps at SS (248 endpoints), -172.3 ps at FF (1,238 endpoints, TNS -29.53 ns), worst at the input port register `u_back.u_l1_return.return_data[231]`; -69.1 ps at SS in `verdict-pass` | `patch-pass`, sign-off `slack` |
 | Slew and capacitance | Liberty's limits | 295 pins over 320 ps at SS, worst 881 ps; one pin at 57.6 fF against 46.1 fF | `patch-pass`, sign-off `electrical` |
 | Setup after the tree and repair, placement parasitics | WNS >= 0 | -36.7 ps, TNS -0.77 ns (RTL of `d195242` with the array mapping); -86.6 ps with the region of `f9de1cb` (trial) | `verdict-pass`; route study |
-| Setup on the route repair's first global route, SS | WNS >= 0 | -507.6 ps, overflow 166; -279.3 ps, overflow 0 with the region of `f9de1cb` (trial) | `patch-pass`; route study |
-| Setup on the global route of the repaired placement, SS | WNS >= 0 | -205.6 ps, TNS -134.1 ns (incremental route); -257.3 ps on the fresh route of `verdict-pass` | `patch-pass` |
+| Setup on the route repair's first global route, SS | WNS >= 0 | -279.3 ps, overflow 0 (region of `f9de1cb`); -507.6 ps, overflow 166 | `region-pass`; `patch-pass` |
+| Setup on the global route of the repaired placement, SS | WNS >= 0 | -208.3 ps, TNS -76.4 ns, hold -66.2 ps (region of `f9de1cb`); -205.6 ps, TNS -134.1 ns, hold -154.1 ps (incremental route); -257.3 ps on the fresh route of `verdict-pass` | `region-pass`; `patch-pass` |
 | Detailed-route markers | 0 | 2,475 after round 8 (bounded), 2,423 of them at the coalescer region's west edge (x = 104 to 126 um, y = 0 to 60 um) | `patch-pass` |
 | Routing check, DRC deck, LVS | clean | router check 2,489 markers and 781 shorts, no open net; DRC deck in 92 of 459 windows: 73 markers in 5 rules (M4 and M5 spacing, M4 bends), at the same region edge but 12; LVS 206 shorts, no database wire missing from the GDS | `patch-pass`, sign-off |
 | Clock slew at TT, port-register skew | 60 ps; 5% of the period | 360.4 ps on 99 of 18,196 clock pins; port skew 188.6 ps at SS on 103 of 2,812 port registers (the incremental route keeps the first route's clock wires); 80.7 ps on 32 pins and 54.6 ps on 23 registers in `verdict-pass` | `patch-pass`, sign-off `clocks` |
@@ -42,7 +42,7 @@ Commit `f9de1cb`, after both runs, stands the coalescer region on the split unit
 
 Closed: the full-size RTL and its freeze, the reference model and the self-checking bench (12 runs, all passing), coverage (100% of lines and branches, in CI), the mutant check (29 of 30 and 20 of 20 caught), the Murphi protocol models, the constraints by mode, every flow stage from synthesis to GDS, scan stitched by location and reordered by leaf after the tree, one clock tree to gates and cluster buffers with trunks routed on M6 and M7, hold repair at SS and FF, the stream through the platform's layer map, and `make signoff` from a clean checkout to GDS with a whole sign-off run in both modes to its verdict and its figures recorded (run `verdict-pass`), with the project's own checks run on its final database (four-state reset, scan shift, rule report, design figures), each seen to fail on a planted fault. In that run lock, size, structure, design, bench, coverage, placement, equiv, mutants, gatesim, crossings, grid, macros, parasitics, corners, power, sdc, constrained, exceptions, goals and faults pass. IR drop passes with the grid of `f2c39ee` (1.06% and 1.01%). The ECO no longer drops the router's patches (`34f62e2`). The final database is 318.7 MB in place of 452.5 MB, so by sign-off's own memory sizing two of its tool runs fit side by side where one did; no whole sign-off run has used it yet.
 
-Open: setup (-288.0 ps at SS) and hold (-188.9 ps at SS, -172.3 ps at FF) at sign-off, 136 of the hold misses at SS on the L1 return port's input registers, whose clocks arrive late; slew after routing (295 pins over at SS), which the chain's ECO does not repair; the 2,475 routing markers and the 781 shorts at the coalescer region's west edge, with the DRC markers and the 206 LVS shorts there; clock slew at TT and port-register skew, both far worse on the incremental route (360.4 ps and 188.6 ps); the clock-trunk wire below M6; the rerouting ECO (trial stage `eco_reroute`); a whole run of `f9de1cb`; and the items in `signoff/pending`. One mutant survives (the staging arrived-bit clear with a full pair ring).
+Open: setup (-288.0 ps at SS) and hold (-188.9 ps at SS, -172.3 ps at FF) at sign-off, 136 of the hold misses at SS on the L1 return port's input registers, whose clocks arrive late; slew after routing (295 pins over at SS), which the chain's ECO does not repair; the 2,475 routing markers and the 781 shorts at the coalescer region's west edge, with the DRC markers and the 206 LVS shorts there; clock slew at TT and port-register skew, both far worse on the incremental route (360.4 ps and 188.6 ps); the clock-trunk wire below M6; the rerouting ECO (trial stage `eco_reroute`); detailed routing and a whole sign-off run of `f9de1cb`; and the items in `signoff/pending`. One mutant survives (the staging arrived-bit clear with a full pair ring).
 
 Next: clock wires routed afresh at the end of route repair, or clock drivers sized on the first route's parasitics before the incremental route starts, since the incremental route kept the first route's clock wires and with them 360.4 ps of clock slew and the late clocks that fail hold at the L1 return port; `make signoff` on commit `f9de1cb` or later; and the rerouting ECO tried again now that the patches are kept (its 2.36 million markers came after an extraction that dropped them).
 
