@@ -8,7 +8,7 @@ Layout of run `patch-pass`'s final database: staging macros in two rows, lane-ma
 
 ## Status
 
-The design is **not signed off**. Two runs give the figures below, each named in the last column.
+The design is **not signed off**. Three runs give the figures below, each named in the last column.
 
 Run `verdict-pass` is `make signoff` at commit `4da8b6c` from an empty build folder: the RTL of `d195242` with the array mapping of `3a0ab2a`, taken to GDS, with a whole sign-off run in both modes. Its sign-off run ended in the next working session on the same build folder with `SIGNOFF FAIL`: 21 checks pass, `routing`, `drc`, `lvs`, `slack`, `clocks` and `electrical` are open, and `rtl` and `ir` fail only because their pending rows had nothing left under them (both rows are now removed). Its figures are in `runs/signoff.csv`. Its routing check counted 66,745 markers over the whole die, and noted that no wire had a patch: the ECO stage wrote its database after extraction, which drops the detailed router's patches. Record `runs/verdict-pass.rst`.
 
