@@ -124,7 +124,22 @@ Patches lost in the ECO stage
 
 Sign-off's routing check reads the wires back from the final database and runs the router's checker in strips. In run ``verdict-pass``'s sign-off run it counted 10,000 Min Area markers in each strip (the checker stops counting there), 8,618 of them on M2 in the first strip, and thousands of corner-spacing markers on M2 and M3, although detailed routing had left 2,387 markers. ``flow/eco.tcl`` had written its database after ``extract_parasitics``, which rewrites the routed wires without the router's patches: the DEF of that ``eco.odb`` holds 1,027 ``RECT`` statements, where the database that ``flow/eco_apply.tcl`` writes from the same 2,834 swaps holds 241,030, with the same extracted figures (-351.0 ps, TNS -359.4 ns). Commit ``34f62e2`` chooses the swaps in one session and makes them on the routed database in another. The DRC deck's 22,772 V1.M2.EN.2 markers, spread over every window, are enclosures of V1 by M2, which is what those patches give; whether they go away is read in run ``patch-pass``.
 
-The ECO trial above also extracted before it routed, so its router started from wires without their patches. That may explain its 2.36 million markers, but it has not been tried.
+The ECO trial above also extracted before it routed, so its router started from wires without their patches. A copy of ``flow/eco_reroute.tcl`` that reads run ``patch-pass``'s SPEF (extracted by its ECO stage in another session) in place of extracting ran on that run's routed database with six threads:
+
+============================================= ======================
+Rerouting ECO, patches kept, six threads      Figure
+============================================= ======================
+Read from the SPEF                            -288.1 ps, TNS -266.8 ns, hold -177.3 ps, 326 slew violations
+Clock-slew sizing                             49 drivers sized up
+Slew repair                                   104 buffers on 146 nets: 65 slew violations
+Setup repair (sizing and swaps, 60 rounds)    2,515 cells resized (440 up, 2,075 threshold swaps), 441 pin swaps: -143.8 ps on Steiner estimates of the changed nets
+Hold repair, two passes                       770 and 576 buffers: -37.0 ps, TNS -0.21 ns on those estimates
+Legalization, wire removal                    1,975 cells new, resized or moved; wires of 2,877 of 4,472 nets removed
+Detailed routing, rounds 0 to 2               68,429, 21,146 and 17,442 markers, 49 minutes, about 26 GB
+Extracted after the ECO                       -476.8 ps, TNS -340.9 ns, hold -132.7 ps, TNS -30.98 ns, 345 slew and 25 capacitance violations
+============================================= ======================
+
+With the patches kept the router no longer counts millions of markers, so the patches explain the earlier trial's count. The ECO still routes its changed nets far longer than the estimates that chose them: setup went from -288.1 ps to -476.8 ps and hold TNS from -23.1 ns to -31.0 ns, and 17,442 markers are left. It is not yet an ECO that the chain can use, and the trial's script was not kept.
 
 Route repair with the region on the band
 ----------------------------------------

@@ -44,7 +44,7 @@ Closed: the full-size RTL and its freeze, the reference model and the self-check
 
 Open: setup (-288.0 ps at SS) and hold (-188.9 ps at SS, -172.3 ps at FF) at sign-off, 136 of the hold misses at SS on the L1 return port's input registers, whose clocks arrive late; slew after routing (295 pins over at SS), which the chain's ECO does not repair; the 2,475 routing markers and the 781 shorts at the coalescer region's west edge, with the DRC markers and the 206 LVS shorts there; clock slew at TT and port-register skew, both far worse on the incremental route (360.4 ps and 188.6 ps); the clock-trunk wire below M6; the rerouting ECO (trial stage `eco_reroute`); detailed routing and a whole sign-off run of `f9de1cb`; and the items in `signoff/pending`. One mutant survives (the staging arrived-bit clear with a full pair ring).
 
-Next: clock wires routed afresh at the end of route repair, or clock drivers sized on the first route's parasitics before the incremental route starts, since the incremental route kept the first route's clock wires and with them 360.4 ps of clock slew and the late clocks that fail hold at the L1 return port; `make signoff` on commit `f9de1cb` or later; and the rerouting ECO tried again now that the patches are kept (its 2.36 million markers came after an extraction that dropped them).
+Next: clock wires routed afresh at the end of route repair, or clock drivers sized on the first route's parasitics before the incremental route starts, since the incremental route kept the first route's clock wires and with them 360.4 ps of clock slew and the late clocks that fail hold at the L1 return port; `make signoff` on commit `f9de1cb` or later; and an ECO that repairs hold and slew after routing: the rerouting ECO, tried again with the patches kept, routed without the millions of markers of its first trial but left 17,442 and read -476.8 ps after extraction (record `runs/route-study.rst`).
 
 Flat timing across a hierarchy does not apply, since the block is flat and has no partitions. The SDC sets no slew limit on clock paths, so no clock-pin slew script of our own is needed. Sign-off's `clocks` check holds every clock pin to 60 ps at typical.
 
