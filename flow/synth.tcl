@@ -28,8 +28,11 @@ opt -purge
 
 # Clock gates
 # Registers that share an enable get one gate. Its test enable is tied low here and
-# moved to scan_en once the netlist is flat.
-clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+# moved to scan_en once the netlist is flat. The port registers keep their enables as
+# multiplexers and take the clock straight from the tree, so that a gate's delay does
+# not move them away from the mean arrival that the port budgets assume.
+clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS) \
+  * dcu_input_reg %d dcu_l1_request_port %d dcu_l1_return_port %d dcu_writeback_port %d
 
 # Flop names
 # Each flop is named after the register bit that it holds, which keeps equivalence simple.

@@ -1,8 +1,9 @@
 // Byte crossbar: moves the two sectors of a pass into the lanes of one group's assembly register.
-// The bank select registers the two sectors next to the staging banks, the word select picks the
-// two 64-bit words that hold each lane's bytes, and the byte rotate writes every byte that the pass
-// serves under byte enables. A group's first pass also clears the rest of its register, which gives
-// the zero extension and the zero lanes. The output select reads one register for the port.
+// The pass is registered first, one cycle ahead of the staging read, then the bank select
+// registers the two sectors next to the staging banks. The last stage picks the two 64-bit words
+// that hold each lane's bytes, rotates them and writes every byte that the pass serves under byte
+// enables. A group's first pass also clears the rest of its register, which gives the zero
+// extension and the zero lanes. The output select reads one register for the port.
 module dcu_crossbar
   import dcu_pkg::*;
 #(
@@ -35,8 +36,41 @@ module dcu_crossbar
   localparam int WINDOW_BYTES = 2 * LANE_BYTES;
   localparam int GROUP_BYTES = LANES_PER_GROUP * LANE_BYTES;
 
-  // Every select below is decoded one stage ahead and registered, so each
-  // data stage is a single AND-OR level.
+  // Every select below is decoded one stage ahead and registered, so the
+  // data stages are AND-OR levels only.
+
+  // Pass registers
+  // The pass comes from the writeback engine's choice, so it is registered
+  // before it drives any clock gate or the long wires into the band.
+  logic                                  pass_valid_q;
+  logic [BANKS-1:0]                      pass_x_q;
+  logic [BANKS-1:0]                      pass_y_q;
+  logic [2:0]                            pass_group_q;
+  logic                                  pass_first_q;
+  logic [2:0]                            pass_size_q;
+  logic [LANES_PER_GROUP*5-1:0]          pass_offset_q;
+  logic [LANES_PER_GROUP-1:0]            pass_first_served_q;
+  logic [LANES_PER_GROUP-1:0]            pass_first_from_y_q;
+  logic [LANES_PER_GROUP-1:0]            pass_second_served_q;
+  logic [LANES_PER_GROUP-1:0]            pass_second_from_y_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pass_valid_q <= 1'b0;
+    end else begin
+      pass_valid_q <= pass_valid;
+    end
+    pass_x_q <= pass_bank_x;
+    pass_y_q <= pass_bank_y;
+    pass_group_q <= pass_group;
+    pass_first_q <= pass_first;
+    pass_size_q <= pass_size;
+    pass_offset_q <= pass_offset;
+    pass_first_served_q <= pass_first_served;
+    pass_first_from_y_q <= pass_first_from_y;
+    pass_second_served_q <= pass_second_served;
+    pass_second_from_y_q <= pass_second_from_y;
+  end
 
   // Bank select
   logic                                  bank_valid_q;
@@ -58,19 +92,19 @@ module dcu_crossbar
     if (reset) begin
       bank_valid_q <= 1'b0;
     end else begin
-      bank_valid_q <= pass_valid;
+      bank_valid_q <= pass_valid_q;
     end
-    if (pass_valid) begin
-      bank_x_q <= pass_bank_x;
-      bank_y_q <= pass_bank_y;
-      bank_group_q <= pass_group;
-      bank_first_q <= pass_first;
-      bank_size_q <= pass_size;
-      bank_offset_q <= pass_offset;
-      bank_first_served_q <= pass_first_served;
-      bank_first_from_y_q <= pass_first_from_y;
-      bank_second_served_q <= pass_second_served;
-      bank_second_from_y_q <= pass_second_from_y;
+    if (pass_valid_q) begin
+      bank_x_q <= pass_x_q;
+      bank_y_q <= pass_y_q;
+      bank_group_q <= pass_group_q;
+      bank_first_q <= pass_first_q;
+      bank_size_q <= pass_size_q;
+      bank_offset_q <= pass_offset_q;
+      bank_first_served_q <= pass_first_served_q;
+      bank_first_from_y_q <= pass_first_from_y_q;
+      bank_second_served_q <= pass_second_served_q;
+      bank_second_from_y_q <= pass_second_from_y_q;
     end
   end
 
@@ -78,6 +112,8 @@ module dcu_crossbar
   logic [SECTOR_BITS-1:0]                              sector_y;
   logic [LANES_PER_GROUP-1:0][2*WORDS-1:0]             low_select;
   logic [LANES_PER_GROUP-1:0][2*WORDS-1:0]             high_select;
+  logic [LANES_PER_GROUP-1:0][LANE_BYTES-1:0]          rotate_select;
+  logic [GROUP_BYTES-1:0]                              take;
 
   always_comb begin
     sector_x = '0;
@@ -106,20 +142,32 @@ module dcu_crossbar
       low_select[k] = low;
       high_select[k] = high;
     end
+
+    // Byte j of a lane is window byte offset[2:0] + j. A byte is taken when
+    // it lies within the access size and this pass serves its sector.
+    for (int k = 0; k < LANES_PER_GROUP; k++) begin
+      logic [4:0] offset;
+      offset = bank_offset_q[k];
+      rotate_select[k] = LANE_BYTES'(1) << offset[2:0];
+      for (int j = 0; j < LANE_BYTES; j++) begin
+        logic in_first;
+        in_first = offset[4:3] != 2'd3 || {1'b0, offset[2:0]} + 4'(j) < 4'd8;
+        take[LANE_BYTES*k + j] = 3'(j) <= bank_size_q
+                                 && (in_first ? bank_first_served_q[k] : bank_second_served_q[k]);
+      end
+    end
   end
 
-  // Word select
+  // Sector registers
   logic                                          word_valid_q;
   logic [SECTOR_BITS-1:0]                        sector_x_q;
   logic [SECTOR_BITS-1:0]                        sector_y_q;
   logic [LANES_PER_GROUP-1:0][2*WORDS-1:0]       low_select_q;
   logic [LANES_PER_GROUP-1:0][2*WORDS-1:0]       high_select_q;
-  logic [2:0]                                    word_group_q;
+  logic [GROUPS-1:0]                             word_group_q;
   logic                                          word_first_q;
-  logic [2:0]                                    word_size_q;
-  logic [LANES_PER_GROUP-1:0][4:0]               word_offset_q;
-  logic [LANES_PER_GROUP-1:0]                    word_first_served_q;
-  logic [LANES_PER_GROUP-1:0]                    word_second_served_q;
+  logic [LANES_PER_GROUP-1:0][LANE_BYTES-1:0]    rotate_select_q;
+  logic [GROUP_BYTES-1:0]                        take_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -132,19 +180,16 @@ module dcu_crossbar
       sector_y_q <= sector_y;
       low_select_q <= low_select;
       high_select_q <= high_select;
-      word_group_q <= bank_group_q;
+      word_group_q <= GROUPS'(1) << bank_group_q;
       word_first_q <= bank_first_q;
-      word_size_q <= bank_size_q;
-      word_offset_q <= bank_offset_q;
-      word_first_served_q <= bank_first_served_q;
-      word_second_served_q <= bank_second_served_q;
+      rotate_select_q <= rotate_select;
+      take_q <= take;
     end
   end
 
-  logic [2*WORDS-1:0][LANE_BITS-1:0]                   word_choice;
-  logic [LANES_PER_GROUP-1:0][WINDOW_BYTES-1:0][7:0]   window;
-  logic [LANES_PER_GROUP-1:0][LANE_BYTES-1:0]          rotate_select;
-  logic [GROUP_BYTES-1:0]                              take;
+  // Word select and byte rotate
+  logic [2*WORDS-1:0][LANE_BITS-1:0]   word_choice;
+  logic [GROUP_BYTES-1:0][7:0]         rotated;
 
   always_comb begin
     word_choice = {sector_y_q, sector_x_q};
@@ -153,6 +198,8 @@ module dcu_crossbar
       logic [2*WORDS-1:0] high_select_k;
       logic [LANE_BITS-1:0] low;
       logic [LANE_BITS-1:0] high;
+      logic [WINDOW_BYTES-1:0][7:0] window;
+      logic [LANE_BYTES-1:0] select;
       low_select_k = low_select_q[k];
       high_select_k = high_select_q[k];
       low = '0;
@@ -161,60 +208,13 @@ module dcu_crossbar
         low = low | ({LANE_BITS{low_select_k[w]}} & word_choice[w]);
         high = high | ({LANE_BITS{high_select_k[w]}} & word_choice[w]);
       end
-      window[k] = {high, low};
-    end
-
-    // Byte j of a lane is window byte offset[2:0] + j. A byte is taken when
-    // it lies within the access size and this pass serves its sector.
-    for (int k = 0; k < LANES_PER_GROUP; k++) begin
-      logic [4:0] offset;
-      offset = word_offset_q[k];
-      rotate_select[k] = LANE_BYTES'(1) << offset[2:0];
-      for (int j = 0; j < LANE_BYTES; j++) begin
-        logic in_first;
-        in_first = offset[4:3] != 2'd3 || {1'b0, offset[2:0]} + 4'(j) < 4'd8;
-        take[LANE_BYTES*k + j] = 3'(j) <= word_size_q
-                                 && (in_first ? word_first_served_q[k] : word_second_served_q[k]);
-      end
-    end
-  end
-
-  // Byte rotate
-  logic                                                rotate_valid_q;
-  logic [GROUPS-1:0]                                   rotate_group_q;
-  logic                                                rotate_first_q;
-  logic [LANES_PER_GROUP-1:0][WINDOW_BYTES-1:0][7:0]   window_q;
-  logic [LANES_PER_GROUP-1:0][LANE_BYTES-1:0]          rotate_select_q;
-  logic [GROUP_BYTES-1:0]                              take_q;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      rotate_valid_q <= 1'b0;
-    end else begin
-      rotate_valid_q <= word_valid_q;
-    end
-    if (word_valid_q) begin
-      rotate_group_q <= GROUPS'(1) << word_group_q;
-      rotate_first_q <= word_first_q;
-      window_q <= window;
-      rotate_select_q <= rotate_select;
-      take_q <= take;
-    end
-  end
-
-  logic [GROUP_BYTES-1:0][7:0] rotated;
-
-  always_comb begin
-    for (int k = 0; k < LANES_PER_GROUP; k++) begin
-      logic [LANE_BYTES-1:0] select;
-      logic [WINDOW_BYTES-1:0][7:0] window_k;
+      window = {high, low};
       select = rotate_select_q[k];
-      window_k = window_q[k];
       for (int j = 0; j < LANE_BYTES; j++) begin
         logic [7:0] value;
         value = '0;
         for (int r = 0; r < LANE_BYTES; r++) begin
-          value = value | ({8{select[r]}} & window_k[r + j]);
+          value = value | ({8{select[r]}} & window[r + j]);
         end
         rotated[LANE_BYTES*k + j] = value & {8{take_q[LANE_BYTES*k + j]}};
       end
@@ -227,7 +227,7 @@ module dcu_crossbar
   for (genvar g = 0; g < GROUPS; g++) begin : g_assembly
     always_ff @(posedge clk) begin
       for (int b = 0; b < GROUP_BYTES; b++) begin
-        if (rotate_valid_q && rotate_group_q[g] && (rotate_first_q || take_q[b])) begin
+        if (word_valid_q && word_group_q[g] && (word_first_q || take_q[b])) begin
           assembly_q[g][b] <= rotated[b];
         end
       end

@@ -2,6 +2,7 @@
 // Slot s lives in bank s[1:0] at address s[8:2], and each bank is four 128x64 macros side by side.
 // A return is written one cycle after capture unless it is stray, and its arrived bit is set with
 // the write. The arrived bits of a pair are cleared when the front gives the pair out again.
+// Reads are registered in each bank's channel and reach the macros one cycle after the pass.
 module dcu_staging
   import dcu_pkg::*;
 #(
@@ -83,6 +84,19 @@ module dcu_staging
     assign lookup_arrived[i] = arrived_q[lookup_slot[i*SLOT_WIDTH +: SLOT_WIDTH]];
   end
 
+  // Read registers
+  logic [BANKS-1:0]              read_enable_q;
+  logic [BANKS*ADDR_WIDTH-1:0]   read_addr_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_enable_q <= '0;
+    end else begin
+      read_enable_q <= read_enable;
+    end
+    read_addr_q <= read_addr;
+  end
+
   // Banks
   // Both channels of one cycle never name the same bank, because the return
   // port holds channel 1 back for a cycle on a clash.
@@ -103,8 +117,8 @@ module dcu_staging
       dcu_sram_128x64 u_ram (
         .clk          (clk),
         .test_enable  (scan_en),
-        .read_enable  (read_enable[b]),
-        .read_addr    (read_addr[b*ADDR_WIDTH +: ADDR_WIDTH]),
+        .read_enable  (read_enable_q[b]),
+        .read_addr    (read_addr_q[b*ADDR_WIDTH +: ADDR_WIDTH]),
         .read_data    (read_data[b*SECTOR_BITS + w*64 +: 64]),
         .write_enable (write_enable),
         .write_addr   (write_addr),
