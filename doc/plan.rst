@@ -20,7 +20,7 @@ Setup and hold corner                      SS, 0.63 V, 100 C, 5%    hold also at
                                            OCV
 SLVT cells                                 at most 28%              only where a path needs it, mainly the loop
 Static IR drop                             2% per rail              M8 and M9 mesh, supply pins on M9
-Address latency                            6 cycles                 5 cycles
+Address latency                            6 cycles                 6 cycles
 Return latency                             8 cycles                 7 cycles, 8 on a bank clash
 Warp interval (coalesced, TLB hits)        8 cycles                 8 cycles, set by the writeback port
 Routed-database rule report                clean                    reserved M7 tracks, clock trunk layers,
@@ -44,16 +44,20 @@ Cycle Unit                  Work
 1     split unit            each lane's first and last sector, chunk and page crossing, byte offset and overflow
                             past the 48-bit space are found and registered
 2     coalescer             the chunk with the lowest-numbered unserved need (or the next chunk of a chain) is
-                            chosen and every need in it is marked served
-3     micro-TLB             port 0 translates the chunk's page, and port 1 the neighbouring page when a lane in
+                            chosen, every need in it is marked served, and the chunk is registered in the
+                            coalescer's output register
+3     micro-TLB             the chunk crosses to the micro-TLB's stage register
+4     micro-TLB             port 0 translates the chunk's page, and port 1 the neighbouring page when a lane in
                             the chunk crosses into it
-4     request former        the fault of every lane first served here is decided, faulted bytes are removed,
+5     request former        the fault of every lane first served here is decided, faulted bytes are removed,
                             byte and lane masks are formed and a slot pair is given out. With the sector
                             request queue empty, the result goes straight into the L1 request port register
-5     L1 request port       ``l1_req_valid`` is high
+6     L1 request port       ``l1_req_valid`` is high
 ===== ===================== ===================================================================================
 
-So the first request leaves 5 cycles after acceptance, one inside the specification's limit of 6. The bypass around the sector request queue is what saves the sixth cycle. When the queue already holds older chunks, the new chunk waits behind them, which counts as contention.
+So the first request leaves 6 cycles after acceptance, which is the specification's limit. The bypass around the sector request queue is what keeps it there. When the queue already holds older chunks, the new chunk waits behind them, which counts as contention.
+
+The coalescer's output register was added after the RTL freeze (see Changes after the freeze). Without it, the loop's compare drove the micro-TLB's stage registers directly, and on a global route that path missed by 275 ps, because the loop is held in its cluster on the split unit's band while the micro-TLB stands in the east column. The register sits inside the cluster and carries the split unit's crossing flags with the chunk, since the next warp may load into the split registers while a chunk waits for the micro-TLB.
 
 Needs are numbered lane 0 first sector, lane 0 last sector, lane 1 first sector and so on. The coalescer loop (priority encode over 64 needs, 64:1 chunk select of 42 bits, broadcast to 64 comparators, served-mask update and the chain decision) must close in one cycle. A misaligned warp of 8-byte lanes touches 9 sectors in 5 chunks, and a two-cycle loop would need 10 cycles for it, which is more than the warp interval of 8.
 
@@ -78,15 +82,19 @@ Cycle Unit                  Work
 0     L1 return port        the sector is captured in the port register next to the north pins
 1     staging               the sector is written into its bank and its arrived bit is set. The slot compare
                             against both engine contexts is registered
-2     writeback engine      the pass is chosen and the macro read is issued
-3     crossbar              read data is registered after the 4:1 bank select
-4     crossbar              word select
-5     crossbar              byte rotate, zero extension and fault masking into the group's assembly register
+2     writeback engine      the pass is chosen and registered, in each bank's read register and in the
+                            crossbar's pass register
+3     staging               the read registers drive the macros' read address and read clock gate
+4     crossbar              read data is registered after the 4:1 bank select
+5     crossbar              word select, byte rotate, zero extension and fault masking into the group's
+                            assembly register
 6     output select         the complete beat is chosen and written into the writeback port register
 7     writeback port        ``wb_valid`` is high
 ===== ===================== ===================================================================================
 
 So a beat leaves 7 cycles after its last sector. The writeback port register is a stage of its own because the assembly registers sit between the two macro rows in the north half, while the writeback pins are at the west end of the south edge. The 8:1 output select of 256 bits and a wire of about 180 um (Manhattan, on the floorplan below) do not fit into cycle 5 together with the rotate.
+
+The pass is registered before it reaches the macros. The pass choice reads the engine's state of 128 lane sectors, and on a global route its path into the macros' read address and clock gate enables and into the crossbar's clock gates missed by 279 ps, since the 16 macros spread over the full width of the staging block. The cycle that the read registers take is won back in the crossbar, where word select and byte rotate share cycle 5. Both are AND-OR levels on registered selects, eight inputs each, so the stage is about six gate levels with the byte enables.
 
 Each bank writes one sector per cycle. When both channels return into one bank in the same cycle (slot bits [1:0] equal), channel 1 is written one cycle later from a hold register, and ``l1_rsp_ready`` is low in the next cycle. The hold register therefore never holds more than one sector, and no sector is delayed by more than one cycle. The worst case without contention is 8 cycles, which is the specification's limit.
 
@@ -209,7 +217,7 @@ Every control register lives in the core domain. The APB domain holds only the b
 
 Both resets are synchronised inside their own domain and used synchronously, because ASAP7 scan flops have no asynchronous reset. The core reset is also synchronised into the APB domain, so that an APB access during a core reset ends with ``apb_pslverr``. What each reset clears and its minimum length are in the Daphnis-CU interface, section "Resets".
 
-Full scan uses 16 chains in the core domain and one in the APB domain, stitched by location after placement. Flops are swapped to ``SDFHx*`` by an odb script because ``scan_replace`` fails on ASAP7, and no chain ends on a synchroniser's first stage. Clock gates are ``ICGx*`` cells behind the ``dcu_clock_gate`` wrapper, with the test enable on ``scan_en``. They are inserted by Yosys ``clockgate`` in the synthesis script and by hand in the macro wrappers. The flow's SDC leaves ``scan_en`` free so that shift paths through the clock gates get hold repair, and the sign-off modes set it by case analysis.
+Full scan uses 16 chains in the core domain and one in the APB domain, stitched by location after placement. Flops are swapped to ``SDFHx*`` by an odb script because ``scan_replace`` fails on ASAP7, and no chain ends on a synchroniser's first stage. Clock gates are ``ICGx*`` cells behind the ``dcu_clock_gate`` wrapper, with the test enable on ``scan_en``. They are inserted by Yosys ``clockgate`` in the synthesis script and by hand in the macro wrappers. The port modules (input register, L1 request and return ports, writeback port) get no gates, and their registers hold through a multiplexer instead. A gate, and the copies that the tree makes of it, would put its own delay on those registers' clocks, and sign-off holds every port register within 5% of the period of the mean arrival. The flow's SDC leaves ``scan_en`` free so that shift paths through the clock gates get hold repair, and the sign-off modes set it by case analysis.
 
 Floorplan
 ---------
@@ -289,7 +297,7 @@ Coalescer loop
     About 18 gate stages (720 ps at SS), 103 ps in the flop and, if the loop were spread along the 190 um of LSU pins, about 150 ps of buffered wire to cross 2 x 95 um. That is 973 ps before the 5% derate and about 1,020 ps with it, roughly 100 ps short. Clustered about 30 um across, the wire falls to about 150 x 30 / 190 = 24 ps, and (720 + 24) x 1.05 + 103 = 884 ps leaves about 30 ps. Loop cells are mapped to SLVT where they need it.
 
 Staging read
-    Macro clock to output is 218 ps typical, 240 ps with the 10% derate of a typical-only view. A 4:1 bank select of about two gate stages and up to 100 um of buffered wire add about 160 ps, so the read path ends near 400 ps and has several hundred picoseconds of slack. The read registers sit in the macro channels.
+    Macro clock to output is 218 ps typical, 240 ps with the 10% derate of a typical-only view. A 4:1 bank select of about two gate stages and up to 100 um of buffered wire add about 160 ps, so the read path ends near 400 ps and has several hundred picoseconds of slack. The read registers sit in the macro channels, and so do the registers that drive each bank's read address and enable.
 
 Return comparators
     Two slot tags against 128 lane sectors (two contexts of 32 lanes and two sectors each), feeding pass selection. The compare is registered in cycle 1 before the pass is chosen in cycle 2.
@@ -437,6 +445,15 @@ Changes after the freeze
    * - ``d195242``
      - The writeback engine chooses each context's pass from that context's own registers and selects the result last, instead of selecting the context's registers first
      - Run ``tree-pass``: the worst setup path after detailed placement was -100.2 ps, 22 stages from the engine's ``pending_q`` through the pass choice to the staging macros' read address
+   * - ``236608d``
+     - The coalescer emits each chunk through an output register in its cluster (address latency 6 cycles)
+     - Run ``region-pass``: -274.6 ps on the first global route of route repair, from the split registers through the coalescer into the micro-TLB's stage registers
+   * - ``236608d``
+     - The pass is registered in each bank's read register and in the crossbar's pass register before it drives a macro or a clock gate, and the crossbar's word select and byte rotate share one stage (return latency unchanged)
+     - Run ``region-pass``: -279.3 ps on the same route, from the engine's pass choice into the crossbar's clock-gate enables and the staging macros' read ports
+   * - ``236608d``
+     - Synthesis inserts no clock gates in the four port modules (a flow change, the RTL is the same)
+     - Run ``patch-pass``: port-register skew of 188.6 ps at sign-off, with the L1 return port's capture registers clocked through cloned gates
 
 The change is about 60 lines in three modules. Synthesis of commit ``1b4cfe0`` gives 105,387 cells (356 more) and 13,992.2 um2 of cells, and the floorplan keeps the die of 260.064 x 162.540 um at 46.05%.
 
