@@ -333,13 +333,19 @@ foreach inst [$block getInsts] {
 # an overflow of 166 (M6 153) and read -507.6 ps; with the region on the band, the same
 # route of a trial left none and read -279.3 ps, though placement read -103.8 ps against
 # -21.4 ps (route study).
+# The split registers that the loop reads (chunk numbers, needs and crossings) join the
+# region, which then reaches down to the input register's band. On run region-pass's
+# global route the loop missed by 187 ps from those registers, which the placer had
+# spread along the band. Registers fill the region at 60% and the loop's logic at 30%.
 set lsu_middle [expr {($writeback_x1 + $die_width - $corner) / 2.0}]
 set lsu_length [expr {$die_width - $corner - $writeback_x1}]
-set split_band [expr {[placed_area {u_front.u_input. u_front.u_split.}] / $place_density / $lsu_length}]
+set input_band [expr {[placed_area {u_front.u_input.}] / $place_density / $lsu_length}]
+set loop_registers {u_front.u_split.chunk_head u_front.u_split.chunk_tail u_front.u_split.needs u_front.u_split.crosses}
 set loop_area [placed_area {u_front.u_coalescer.}]
-set loop_needed [expr {max(900.0, $loop_area / 0.3)}]
+set loop_register_area [placed_area $loop_registers]
+set loop_needed [expr {max(900.0, $loop_area / 0.3 + $loop_register_area / 0.6)}]
 set loop_top [expr {$row2_y - $halo}]
-set loop_y0 [expr {$core_y0 + $split_band}]
+set loop_y0 [expr {$core_y0 + $input_band}]
 set loop_height [expr {min(sqrt($loop_needed), $loop_top - $loop_y0)}]
 set loop_width [expr {$loop_needed / $loop_height}]
 if {$loop_width > 2 * $loop_height} {
@@ -353,12 +359,17 @@ $region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region coalescer_loop]
 set members 0
 foreach inst [$block getInsts] {
-  if {[string first u_front.u_coalescer. [$inst getName]] == 0} {
-    $group addInst $inst
-    incr members
+  set name [$inst getName]
+  foreach prefix [list u_front.u_coalescer. {*}$loop_registers] {
+    if {[string first $prefix $name] == 0} {
+      $group addInst $inst
+      incr members
+      break
+    }
   }
 }
 utl::info FLW 22 [format "Coalescer region %.1f by %.1f um at (%.1f, %.1f) holds %d cells of %.1f um2." \
-  $loop_width $loop_height [expr {[lindex $loop_box 0] / double($dbu)}] [expr {[lindex $loop_box 1] / double($dbu)}] $members $loop_area]
+  $loop_width $loop_height [expr {[lindex $loop_box 0] / double($dbu)}] [expr {[lindex $loop_box 1] / double($dbu)}] \
+  $members [expr {$loop_area + $loop_register_area}]]
 
 write_db $flow_build/floorplan.odb
