@@ -372,4 +372,30 @@ utl::info FLW 22 [format "Coalescer region %.1f by %.1f um at (%.1f, %.1f) holds
   $loop_width $loop_height [expr {[lindex $loop_box 0] / double($dbu)}] [expr {[lindex $loop_box 1] / double($dbu)}] \
   $members [expr {$loop_area + $loop_register_area}]]
 
+# Micro-TLB
+# The loop's chunk and lane masks go straight into the micro-TLB's stage registers, and the
+# stage's lookup decides in the same cycle whether the loop may go on. With the micro-TLB
+# in the east column that path missed by 274.6 ps on run region-pass's first global route of
+# route repair. A register between the two would cost the address path its last cycle, so
+# the micro-TLB is held in a region of its own against the loop region's east edge. Its
+# port registers come along, and their wires to the east pins take a cycle of their own.
+set tlb_area [placed_area {u_front.u_tlb.}]
+set tlb_width [expr {$tlb_area / 0.4 / $loop_height}]
+set tlb_box [list [lindex $loop_box 2] [lindex $loop_box 1] \
+  [expr {[lindex $loop_box 2] + round($tlb_width * $dbu)}] [lindex $loop_box 3]]
+set region [odb::dbRegion_create $block micro_tlb]
+odb::dbBox_create $region {*}$tlb_box
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region micro_tlb]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string first u_front.u_tlb. [$inst getName]] == 0} {
+    $group addInst $inst
+    incr members
+  }
+}
+utl::info FLW 23 [format "Micro-TLB region %.1f by %.1f um at (%.1f, %.1f) holds %d cells of %.1f um2." \
+  $tlb_width $loop_height [expr {[lindex $tlb_box 0] / double($dbu)}] [expr {[lindex $tlb_box 1] / double($dbu)}] \
+  $members $tlb_area]
+
 write_db $flow_build/floorplan.odb
