@@ -169,3 +169,63 @@ These came from the bench runs, not from a review of the plan. The change that f
      - serious
      - The interface counts the latency from the later of the last sector and the last fill of the group's pages. Measured that way, the beat left 12 cycles after the fill, and 13 when the lane crosses into the faulting page. A faulted lane now counts as complete at its first chunk, the engine closes a group whose final write brings no sector instead of sending an empty pass through the crossbar, and the instruction queue takes the final flag of the same edge. Both cases read 8.
      - latency (covered, passes at 8)
+
+Review of the changes after the freeze
+--------------------------------------
+
+Commit ``236608d`` changed the architecture after the freeze: an output register at the coalescer, the registered pass with the staging reads one cycle after it and the crossbar's last two stages merged, and port modules without clock gates. The plan was then read again by a reviewer who had no part in the change and who had only the specification and the changed plan. The review ran no tool. Its figures are estimates from the plan's own numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - T1
+     - A store whose first chunk holds only lane 0, on a page that the micro-TLB holds as read-only, while lanes 1 to 31 hit a writable page in the next chunks. The first chunk loses every byte to the fault and sends no request, so with the coalescer's output register the first request left in cycle 7.
+     - serious
+     - The output register is taken out again and the micro-TLB is placed in a region against the loop's region, so that the loop's wires into its stage registers stay short (implementation plan, Load path). The case then reads 6 cycles. A store lane that crosses from a writable page into a read-only one, alone in both of its chunks, leaves two empty chunks and reads 7 cycles with or without the register. That case is open.
+     - address latency in the bench (planned for both cases)
+   * - T2
+     - The pass registers were said to sit in the macro channels. The path from the pass choice would then still cross the staging block's full width in one cycle.
+     - serious
+     - The plan no longer places them. Each register splits the path into the pass choice and a cycle of wire, and the placer puts it where the two halves balance.
+     - global route of the next run (planned)
+   * - T3
+     - The shared-TLB port's miss register (``tlb_miss_vpn``, loaded on an enable) lies in the micro-TLB module, which still gets clock gates, so one port keeps a gated register.
+     - serious
+     - Open. The fill registers load every cycle and have no gate. The miss register's gate is on its 32 flops, and sign-off's port skew figure will show whether it matters.
+     - sign-off ``clocks`` port skew (planned)
+   * - T4
+     - The next instruction's pass for group g could overwrite assembly register g before the oldest instruction's beat g has left.
+     - serious in the plan, not in the design
+     - The writeback engine already holds such a pass until the beat has been taken by the port register (a busy flag for each assembly register). The plan now says so.
+     - loads, workload (covered, passes)
+   * - T5
+     - A store whose last chunk has every lane faulted sends no request marked ``l1_req_last`` and never completes.
+     - serious in the plan, not in the design
+     - The design sends an empty last request in that case (finding R4). The plan now says so.
+     - stores, faults (covered, passes)
+   * - T6
+     - The plan did not say how a micro-TLB miss stalls the loop at full rate, and used "read register" for two different registers.
+     - minor
+     - The plan names the skid register whose ready the loop sees, and calls the new registers read address registers.
+     - none needed (document)
+   * - T7
+     - The output register carried only the crossing flags, while the request former also reads split registers after the next warp may have loaded.
+     - minor
+     - Void once the output register is taken out. The former copies the split registers when it takes an instruction's first chunk, before the coalescer may load the next warp.
+     - none needed
+   * - T8
+     - The change had no synthesis or placement figures in the plan, and the port multiplexers were estimated to add about 2,650 cells.
+     - minor
+     - Synthesis of ``236608d`` gives 104,647 cells, 962 fewer than before, because the merged crossbar stage drops 512 window flops and the port registers lose their gates. Placement figures come with the next run.
+     - synthesis (covered)
+   * - T9
+     - The frozen outline's core of 41,339 um2 should be 41,381 um2 (13,979.0 + 5,056.1 um2 at 46%).
+     - minor
+     - Corrected.
+     - none needed (document)

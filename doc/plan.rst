@@ -20,7 +20,7 @@ Setup and hold corner                      SS, 0.63 V, 100 C, 5%    hold also at
                                            OCV
 SLVT cells                                 at most 28%              only where a path needs it, mainly the loop
 Static IR drop                             2% per rail              M8 and M9 mesh, supply pins on M9
-Address latency                            6 cycles                 6 cycles
+Address latency                            6 cycles                 5 cycles
 Return latency                             8 cycles                 7 cycles, 8 on a bank clash
 Warp interval (coalesced, TLB hits)        8 cycles                 8 cycles, set by the writeback port
 Routed-database rule report                clean                    reserved M7 tracks, clock trunk layers,
@@ -44,28 +44,26 @@ Cycle Unit                  Work
 1     split unit            each lane's first and last sector, chunk and page crossing, byte offset and overflow
                             past the 48-bit space are found and registered
 2     coalescer             the chunk with the lowest-numbered unserved need (or the next chunk of a chain) is
-                            chosen, every need in it is marked served, and the chunk is registered in the
-                            coalescer's output register
-3     micro-TLB             the chunk crosses to the micro-TLB's stage register
-4     micro-TLB             port 0 translates the chunk's page, and port 1 the neighbouring page when a lane in
+                            chosen and every need in it is marked served
+3     micro-TLB             port 0 translates the chunk's page, and port 1 the neighbouring page when a lane in
                             the chunk crosses into it
-5     request former        the fault of every lane first served here is decided, faulted bytes are removed,
+4     request former        the fault of every lane first served here is decided, faulted bytes are removed,
                             byte and lane masks are formed and a slot pair is given out. With the sector
                             request queue empty, the result goes straight into the L1 request port register
-6     L1 request port       ``l1_req_valid`` is high
+5     L1 request port       ``l1_req_valid`` is high
 ===== ===================== ===================================================================================
 
-So the first request leaves 6 cycles after acceptance, which is the specification's limit. The bypass around the sector request queue is what keeps it there. When the queue already holds older chunks, the new chunk waits behind them, which counts as contention.
+So the first request leaves 5 cycles after acceptance, one inside the specification's limit of 6. The bypass around the sector request queue is what saves the sixth cycle. When the queue already holds older chunks, the new chunk waits behind them, which counts as contention.
 
-The coalescer's output register was added after the RTL freeze (see Changes after the freeze). Without it, the loop's compare drove the micro-TLB's stage registers directly, and on a global route that path missed by 275 ps, because the loop is held in its cluster on the split unit's band while the micro-TLB stands in the east column. The register sits inside the cluster and carries the split unit's crossing flags with the chunk, since the next warp may load into the split registers while a chunk waits for the micro-TLB.
+The loop's chunk and lane masks go straight into the micro-TLB's stage registers in cycle 2, and the stage's lookup decides in cycle 3 whether the chunk goes on. With the micro-TLB in the east column, the path from the loop into the stage registers missed by 275 ps on a global route, because the loop is held in its cluster on the split unit's band. An output register at the loop would cost the sixth cycle, and a warp whose first chunk loses every byte to a fault on a micro-TLB hit would then send its first request in cycle 7. So the micro-TLB is placed against the loop's cluster instead (see Floorplan).
 
 Needs are numbered lane 0 first sector, lane 0 last sector, lane 1 first sector and so on. The coalescer loop (priority encode over 64 needs, 64:1 chunk select of 42 bits, broadcast to 64 comparators, served-mask update and the chain decision) must close in one cycle. A misaligned warp of 8-byte lanes touches 9 sectors in 5 chunks, and a two-cycle loop would need 10 cycles for it, which is more than the warp interval of 8.
 
 A lane that crosses a chunk boundary has one need in each of two adjacent chunks. Its fault is decided once, from the translations of both of its pages, and its other chunk is served immediately afterwards with the same translations. The exact order and the way a flush waits for the end of such a chain are given in the Daphnis-CU interface, sections "Chunk order and held translations" and "Flush". This keeps a lane from getting some bytes and then a fault, and keeps an instruction's slots from being freed while one of its requests is outstanding.
 
-On a micro-TLB miss the chunk waits in cycle 3 and the coalescer stalls behind it. Only one miss is outstanding on the shared-TLB port, and a fill is used only when its VPN matches that miss. A lane faults when either of its pages has no translation, when a store meets a page without write permission, or when its last byte would pass the top of the 48-bit space. Its bytes then leave every byte mask, and a sector with no bytes left is not requested.
+On a micro-TLB miss the chunk waits in cycle 3 and the coalescer stalls behind it. The micro-TLB takes the next chunk into a skid register and offers the loop a ready that comes from that register, so the stall reaches the loop from a flop. Only one miss is outstanding on the shared-TLB port, and a fill is used only when its VPN matches that miss. A lane faults when either of its pages has no translation, when a store meets a page without write permission, or when its last byte would pass the top of the 48-bit space. Its bytes then leave every byte mask, and a sector with no bytes left is not requested.
 
-Stores go through the same stages. Their requests carry ``l1_req_store``, the instruction's tag in the slot field and the lanes whose bytes each sector takes. Every store ends with exactly one request marked ``l1_req_last``, and the store completes with one writeback beat once the L1 has accepted that request.
+Stores go through the same stages. Their requests carry ``l1_req_store``, the instruction's tag in the slot field and the lanes whose bytes each sector takes. Every store ends with exactly one request marked ``l1_req_last``, with an empty byte mask when the last chunk has nothing left to write, and the store completes with one writeback beat once the L1 has accepted that request.
 
 Return path
 -----------
@@ -82,9 +80,9 @@ Cycle Unit                  Work
 0     L1 return port        the sector is captured in the port register next to the north pins
 1     staging               the sector is written into its bank and its arrived bit is set. The slot compare
                             against both engine contexts is registered
-2     writeback engine      the pass is chosen and registered, in each bank's read register and in the
-                            crossbar's pass register
-3     staging               the read registers drive the macros' read address and read clock gate
+2     writeback engine      the pass is chosen and registered, in each bank's read address register and in
+                            the crossbar's pass register
+3     staging               the read address registers drive the macros' read address and read clock gate
 4     crossbar              read data is registered after the 4:1 bank select
 5     crossbar              word select, byte rotate, zero extension and fault masking into the group's
                             assembly register
@@ -94,7 +92,9 @@ Cycle Unit                  Work
 
 So a beat leaves 7 cycles after its last sector. The writeback port register is a stage of its own because the assembly registers sit between the two macro rows in the north half, while the writeback pins are at the west end of the south edge. The 8:1 output select of 256 bits and a wire of about 180 um (Manhattan, on the floorplan below) do not fit into cycle 5 together with the rotate.
 
-The pass is registered before it reaches the macros. The pass choice reads the engine's state of 128 lane sectors, and on a global route its path into the macros' read address and clock gate enables and into the crossbar's clock gates missed by 279 ps, since the 16 macros spread over the full width of the staging block. The cycle that the read registers take is won back in the crossbar, where word select and byte rotate share cycle 5. Both are AND-OR levels on registered selects, eight inputs each, so the stage is about six gate levels with the byte enables.
+The pass is registered before it reaches the macros. The pass choice reads the engine's state of 128 lane sectors, and on a global route its path into the macros' read address and clock gate enables and into the crossbar's clock gates missed by 279 ps, since the 16 macros spread over the full width of the staging block. The registers split that path into the pass choice and a cycle of wire to the macros, and the placer puts each one where the two halves balance, which is nearer the engine for the far banks. The cycle that the read address registers take is won back in the crossbar, where word select and byte rotate share cycle 5. Both are AND-OR levels on registered selects, eight inputs each, so the stage is about six gate levels with the byte enables.
+
+An assembly register takes the next instruction's first pass only once the beat that it holds has left, so a pass for a group whose register still holds the oldest instruction's beat waits. At full rate the next instruction reaches that group a few cycles after the beat has gone, so the wait costs no throughput.
 
 Each bank writes one sector per cycle. When both channels return into one bank in the same cycle (slot bits [1:0] equal), channel 1 is written one cycle later from a hold register, and ``l1_rsp_ready`` is low in the next cycle. The hold register therefore never holds more than one sector, and no sector is delayed by more than one cycle. The worst case without contention is 8 cycles, which is the specification's limit.
 
@@ -240,7 +240,8 @@ The data flow runs from the LSU pins in the south up through the split unit, the
 - Crossbar band, between the two macro rows. It holds the bank select, the crossbar and the eight assembly registers.
 - West column. The two lane-map macros, the writeback engine, the output select and the writeback port register, with the writeback pins at the west end of the south edge.
 - South band. The input register and the split unit along the edge under the LSU pins, which take the rest of the south edge. The coalescer loop (64 chunk registers, served mask, encoder, comparators) is one cluster, held in a placement region that stands on the split unit's band above its middle. The region is about 85 by 44 um, three times the loop's cell area, so that the chunk buses from the split unit enter it across its south edge.
-- East column, below the keep-out. The micro-TLB, the request former, the sector request queue and L1 request port (next to the L1 request pins) and the instruction queue, with the TLB and APB pins on the east edge.
+- Micro-TLB, in a region of its own against the loop region's east edge, so that the loop's chunk and lane masks reach its stage registers in the same cycle (see Load path).
+- East column, below the keep-out. The request former, the sector request queue and L1 request port (next to the L1 request pins) and the instruction queue, with the TLB and APB pins on the east edge.
 - West edge. ``clk``, ``rst_n`` and the scan ports.
 
 Channels and bands
@@ -297,7 +298,7 @@ Coalescer loop
     About 18 gate stages (720 ps at SS), 103 ps in the flop and, if the loop were spread along the 190 um of LSU pins, about 150 ps of buffered wire to cross 2 x 95 um. That is 973 ps before the 5% derate and about 1,020 ps with it, roughly 100 ps short. Clustered about 30 um across, the wire falls to about 150 x 30 / 190 = 24 ps, and (720 + 24) x 1.05 + 103 = 884 ps leaves about 30 ps. Loop cells are mapped to SLVT where they need it.
 
 Staging read
-    Macro clock to output is 218 ps typical, 240 ps with the 10% derate of a typical-only view. A 4:1 bank select of about two gate stages and up to 100 um of buffered wire add about 160 ps, so the read path ends near 400 ps and has several hundred picoseconds of slack. The read registers sit in the macro channels, and so do the registers that drive each bank's read address and enable.
+    Macro clock to output is 218 ps typical, 240 ps with the 10% derate of a typical-only view. A 4:1 bank select of about two gate stages and up to 100 um of buffered wire add about 160 ps, so the read path ends near 400 ps and has several hundred picoseconds of slack. The read data registers sit in the macro channels.
 
 Return comparators
     Two slot tags against 128 lane sectors (two contexts of 32 lanes and two sectors each), feeding pass selection. The compare is registered in cycle 1 before the pass is chosen in cycle 2.
@@ -418,7 +419,7 @@ RTL freeze
 
 The RTL is frozen at commit ``41cc289``. From there on an RTL change needs a reason from a report, a review finding or a failing test, and its commit names that reason.
 
-The frozen RTL fixes the outline. Its synthesis (run ``full-pass``) gives 13,979.0 um2 of cells and 5,056.1 um2 of macros. The floorplan sizes the core on the synthesised cells, before the scan flop swap adds 1,326.6 um2. At 46% utilisation that asks for a core of 41,339 um2, and with the 1.6:1 ratio, the 1.08 um core margin and whole rows the floorplan makes the figures below.
+The frozen RTL fixes the outline. Its synthesis (run ``full-pass``) gives 13,979.0 um2 of cells and 5,056.1 um2 of macros. The floorplan sizes the core on the synthesised cells, before the scan flop swap adds 1,326.6 um2. At 46% utilisation that asks for a core of 41,381 um2, and with the 1.6:1 ratio, the 1.08 um core margin and whole rows the floorplan makes the figures below.
 
 ============================ ===============================
 Figure                       Frozen outline
@@ -446,7 +447,7 @@ Changes after the freeze
      - The writeback engine chooses each context's pass from that context's own registers and selects the result last, instead of selecting the context's registers first
      - Run ``tree-pass``: the worst setup path after detailed placement was -100.2 ps, 22 stages from the engine's ``pending_q`` through the pass choice to the staging macros' read address
    * - ``236608d``
-     - The coalescer emits each chunk through an output register in its cluster (address latency 6 cycles)
+     - The coalescer emits each chunk through an output register in its cluster (address latency 6 cycles). Withdrawn in the next change, because a warp whose first chunk loses every byte to a fault on a micro-TLB hit then sends its first request in cycle 7 (review finding T1); the micro-TLB is placed against the loop instead
      - Run ``region-pass``: -274.6 ps on the first global route of route repair, from the split registers through the coalescer into the micro-TLB's stage registers
    * - ``236608d``
      - The pass is registered in each bank's read register and in the crossbar's pass register before it drives a macro or a clock gate, and the crossbar's word select and byte rotate share one stage (return latency unchanged)
