@@ -379,8 +379,11 @@ utl::info FLW 22 [format "Coalescer region %.1f by %.1f um at (%.1f, %.1f) holds
 # route repair. A register between the two would cost the address path its last cycle, so
 # the micro-TLB is held in a region of its own against the loop region's east edge. Its
 # port registers come along, and their wires to the east pins take a cycle of their own.
+# The global placer charges every region with some 1,400 um2 of fixed cells (GPL-0017 in
+# the stage log), whatever its size, and stops once that puts a region over 100%. At 40% of
+# the area for the micro-TLB's cells it read 114%, so the region takes four times their area.
 set tlb_area [placed_area {u_front.u_tlb.}]
-set tlb_width [expr {$tlb_area / 0.4 / $loop_height}]
+set tlb_width [expr {$tlb_area / 0.25 / $loop_height}]
 set tlb_box [list [lindex $loop_box 2] [lindex $loop_box 1] \
   [expr {[lindex $loop_box 2] + round($tlb_width * $dbu)}] [lindex $loop_box 3]]
 set region [odb::dbRegion_create $block micro_tlb]
