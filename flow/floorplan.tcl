@@ -333,19 +333,17 @@ foreach inst [$block getInsts] {
 # an overflow of 166 (M6 153) and read -507.6 ps; with the region on the band, the same
 # route of a trial left none and read -279.3 ps, though placement read -103.8 ps against
 # -21.4 ps (route study).
-# The split registers that the loop reads (chunk numbers, needs and crossings) join the
-# region, which then reaches down to the input register's band. On run region-pass's
-# global route the loop missed by 187 ps from those registers, which the placer had
-# spread along the band. Registers fill the region at 60% and the loop's logic at 30%.
+# Holding the split registers that the loop reads in the region as well, with the region
+# reaching down to the input register's band, spread the loop over 95.8 by 59.2 um and
+# left it at -144.1 ps after placement and repair, against 0.0 ps without them (runs
+# splitreg-trial and outreg-trial).
 set lsu_middle [expr {($writeback_x1 + $die_width - $corner) / 2.0}]
 set lsu_length [expr {$die_width - $corner - $writeback_x1}]
-set input_band [expr {[placed_area {u_front.u_input.}] / $place_density / $lsu_length}]
-set loop_registers {u_front.u_split.chunk_head u_front.u_split.chunk_tail u_front.u_split.needs u_front.u_split.crosses}
+set split_band [expr {[placed_area {u_front.u_input. u_front.u_split.}] / $place_density / $lsu_length}]
 set loop_area [placed_area {u_front.u_coalescer.}]
-set loop_register_area [placed_area $loop_registers]
-set loop_needed [expr {max(900.0, $loop_area / 0.3 + $loop_register_area / 0.6)}]
+set loop_needed [expr {max(900.0, $loop_area / 0.3)}]
 set loop_top [expr {$row2_y - $halo}]
-set loop_y0 [expr {$core_y0 + $input_band}]
+set loop_y0 [expr {$core_y0 + $split_band}]
 set loop_height [expr {min(sqrt($loop_needed), $loop_top - $loop_y0)}]
 set loop_width [expr {$loop_needed / $loop_height}]
 if {$loop_width > 2 * $loop_height} {
@@ -359,18 +357,13 @@ $region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region coalescer_loop]
 set members 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  foreach prefix [list u_front.u_coalescer. {*}$loop_registers] {
-    if {[string first $prefix $name] == 0} {
-      $group addInst $inst
-      incr members
-      break
-    }
+  if {[string first u_front.u_coalescer. [$inst getName]] == 0} {
+    $group addInst $inst
+    incr members
   }
 }
 utl::info FLW 22 [format "Coalescer region %.1f by %.1f um at (%.1f, %.1f) holds %d cells of %.1f um2." \
-  $loop_width $loop_height [expr {[lindex $loop_box 0] / double($dbu)}] [expr {[lindex $loop_box 1] / double($dbu)}] \
-  $members [expr {$loop_area + $loop_register_area}]]
+  $loop_width $loop_height [expr {[lindex $loop_box 0] / double($dbu)}] [expr {[lindex $loop_box 1] / double($dbu)}] $members $loop_area]
 
 # Micro-TLB
 # The loop's chunk and lane masks go straight into the micro-TLB's stage registers, and the
@@ -382,9 +375,11 @@ utl::info FLW 22 [format "Coalescer region %.1f by %.1f um at (%.1f, %.1f) holds
 # The global placer charges every region with some 1,400 um2 of fixed cells (GPL-0017 in
 # the stage log), whatever its size, and stops once that puts a region over 100%. At 40% of
 # the area for the micro-TLB's cells it read 114%, so the region takes four times their area.
+# It reaches from the core's south edge to the loop region's top, beside the split band.
 set tlb_area [placed_area {u_front.u_tlb.}]
-set tlb_width [expr {$tlb_area / 0.25 / $loop_height}]
-set tlb_box [list [lindex $loop_box 2] [lindex $loop_box 1] \
+set tlb_height [expr {[lindex $loop_box 3] / double($dbu) - $core_y0}]
+set tlb_width [expr {$tlb_area / 0.25 / $tlb_height}]
+set tlb_box [list [lindex $loop_box 2] [expr {round($core_y0 * $dbu)}] \
   [expr {[lindex $loop_box 2] + round($tlb_width * $dbu)}] [lindex $loop_box 3]]
 set region [odb::dbRegion_create $block micro_tlb]
 odb::dbBox_create $region {*}$tlb_box
@@ -398,7 +393,7 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 23 [format "Micro-TLB region %.1f by %.1f um at (%.1f, %.1f) holds %d cells of %.1f um2." \
-  $tlb_width $loop_height [expr {[lindex $tlb_box 0] / double($dbu)}] [expr {[lindex $tlb_box 1] / double($dbu)}] \
+  $tlb_width $tlb_height [expr {[lindex $tlb_box 0] / double($dbu)}] [expr {[lindex $tlb_box 1] / double($dbu)}] \
   $members $tlb_area]
 
 write_db $flow_build/floorplan.odb
