@@ -169,6 +169,11 @@ These came from the bench runs, not from a review of the plan. The change that f
      - serious
      - The interface counts the latency from the later of the last sector and the last fill of the group's pages. Measured that way, the beat left 12 cycles after the fill, and 13 when the lane crosses into the faulting page. A faulted lane now counts as complete at its first chunk, the engine closes a group whose final write brings no sector instead of sending an empty pass through the crossbar, and the instruction queue takes the final flag of the same edge. Both cases read 8.
      - latency (covered, passes at 8)
+   * - B3
+     - Lane 3 of group 0 lies in the last chunk of a page with no translation, and lane 8 of group 2, first served in the same chunk, crosses into a mapped page that misses after lane 3's page. Group 0 leaves 8 cycles after the second fill, 35 cycles after the fill of lane 3's page, which the interface then counted from.
+     - serious
+     - The interface now counts from the last fill that the chunks serving the group's lanes wait for. The design translates a chunk as a whole and decides its lanes' faults once both of its pages are known, and the wait is for the shared TLB, which serves one miss at a time. Deciding each lane as soon as its own pages are known would need the request former to split a chunk's masks by page, which was not taken up.
+     - latency, last page fill shape 3 (planned)
 
 Review of the changes after the freeze
 --------------------------------------

@@ -197,7 +197,7 @@ Last needed sector accepted to its group's ``wb_valid``      at most 8  7, 8 on 
 Warp interval, coalesced 8-byte warps hitting the TLB        at most 8  8
 ============================================================ ========== ===================================
 
-The return latency counts from the later of two cycles: the one in which the group's last needed sector is accepted, and the one in which the fill for the last untranslated page of the group's lanes is taken. A group whose lane waits for its translation (usually a faulting page, which the micro-TLB does not keep) cannot leave before that lane's fault is known, and its beat then follows 8 cycles after the fill, also when the lane crosses into the faulting page. It also reads 8 when a chained chunk serves the group's last lane one cycle after its other lanes.
+The return latency counts from the later of two cycles: the one in which the group's last needed sector is accepted, and the one in which the last fill is taken that the chunks serving the group's lanes wait for. A chunk is translated as a whole, and the faults of the lanes that it serves are decided once both of its pages are known, so the pages counted are those of every lane in those chunks, not only the group's own. For example, lane 3 of group 0 on a page with no translation and lane 8, first served in the same chunk, crossing into a page that misses after it: group 0 counts from the fill of lane 8's page. A wait for a fill is a wait for the shared TLB, which serves one miss at a time. A group whose lane waits for its translation (usually a faulting page, which the micro-TLB does not keep) cannot leave before that lane's fault is known, and its beat then follows 8 cycles after the fill, also when the lane crosses into the faulting page. It also reads 8 when a chained chunk serves the group's last lane one cycle after its other lanes.
 
 The warp interval is measured over a sustained stream of misaligned, fully active, coalesced loads with ``wb_ready`` and ``l1_req_ready`` high and returns in order. The writeback port's one beat per cycle sets it.
 
