@@ -173,7 +173,7 @@ These came from the bench runs, not from a review of the plan. The change that f
      - Lane 3 of group 0 lies in the last chunk of a page with no translation, and lane 8 of group 2, first served in the same chunk, crosses into a mapped page that misses after lane 3's page. Group 0 leaves 8 cycles after the second fill, 35 cycles after the fill of lane 3's page, which the interface then counted from.
      - serious
      - The interface now counts from the last fill that the chunks serving the group's lanes wait for. The design translates a chunk as a whole and decides its lanes' faults once both of its pages are known, and the wait is for the shared TLB, which serves one miss at a time. Deciding each lane as soon as its own pages are known would need the request former to split a chunk's masks by page, which was not taken up.
-     - latency, last page fill shape 3 (planned)
+     - latency, last page fill shape 3 (covered, passes at 8)
 
 Review of the changes after the freeze
 --------------------------------------
@@ -193,7 +193,7 @@ Commit ``236608d`` changed the architecture after the freeze: an output register
      - A store whose first chunk holds only lane 0, on a page that the micro-TLB holds as read-only, while lanes 1 to 31 hit a writable page in the next chunks. The first chunk loses every byte to the fault and sends no request, so with the coalescer's output register the first request left in cycle 7.
      - serious
      - The output register is taken out again and the micro-TLB is placed in a region against the loop's region, so that the loop's wires into its stage registers stay short (implementation plan, Load path). The case then reads 6 cycles. A store lane that crosses from a writable page into a read-only one, alone in both of its chunks, leaves two empty chunks and reads 7 cycles with or without the register. That case is open.
-     - address latency in the bench (planned for both cases)
+     - latency, read-only first chunk (covered, passes at 6); the two-chunk case has no test yet
    * - T2
      - The pass registers were said to sit in the macro channels. The path from the pass choice would then still cross the staging block's full width in one cycle.
      - serious

@@ -72,13 +72,19 @@ Three figures are measured, each only where its conditions hold.
 
 ``address_latency_cycles`` is the worst, over instructions taken while nothing was in flight, of the cycle of the first ``l1_req_valid`` minus the cycle of the LSU transfer. An instruction is dropped from the figure when a TLB miss is sent or ``l1_req_ready`` is low before its first request.
 
-``return_latency_cycles`` is the worst, over beats without contention, of the cycle of ``wb_valid`` minus the group's start cycle. As the interface defines it, the start is the later of two cycles: the one in which the group's last needed sector was taken on the return port, and the one in which the last fill that a lane of the group waits for was taken. The scoreboard places each miss at the first lookup of its page that a chunk still to be translated makes, in program order, and a request of a chunk shows that every lookup up to that chunk is done. A lane waits for the fills of its own pages that its chain took, from the chain's first chunk up to the chunk that serves the lane first.
+The latency run also holds the store of finding T1 against the specification's limit of 6 cycles. Its first chunk holds only lane 0, on a page that an earlier load has put into the micro-TLB as readable but not writable, and sends no request, while lanes 1 to 31 lie in the next chunks of a writable page that also hits. The run fails unless neither page misses, lane 0 alone faults, the address latency is measured and the first request leaves at most 6 cycles after acceptance. The case reads 6 cycles and the eight other shapes 5, so the latency run prints ``address_latency_cycles 6`` (sign-off run of the bench with the T1 case). Sign-off takes its headline figure from the workload run, which reads 5, and holds the limit against the worst over the twelve runs, which is this case's 6. A scratch copy of the bench with the limit set to 5 failed this case alone, at 6 cycles. A store lane that alone crosses from a writable page into a read-only one, which leaves two empty chunks, is not built here.
+
+``return_latency_cycles`` is the worst, over beats without contention, of the cycle of ``wb_valid`` minus the group's start cycle. As the interface defines it, the start is the later of two cycles: the one in which the group's last needed sector was taken on the return port, and the one in which the last fill was taken that the chunks serving the group's lanes wait for. The scoreboard places each miss at the first lookup of its page that a chunk still to be translated makes, in program order, and a request of a chunk shows that every lookup up to that chunk is done. A chunk is translated as a whole and decides the faults of its lanes once both of its pages are known. So a lane waits for every fill that its chain took from the chain's first chunk up to the chunk that serves the lane first, also for a page that only another lane of those chunks uses.
 
 A beat counts only when its instruction was already the oldest in flight at the start, ``wb_ready`` stayed high, no other beat was transferred in between, and no sector needed by another group was returned from three cycles before the start until the beat. This is stricter than the interface's definition of contention. The figure may leave out a beat that would qualify, but it does not count one that another beat could have held up. A beat is also left out when the bench cannot tell which fills its lanes used. That happens for every instruction in flight when a miss matches no predicted lookup, and when a miss or a fill follows a flush before the block has emptied, because a chunk may then drop its pages and ask again. Each run prints how many beats were measured, how many of them counted from a fill and how many were left out this way. In the sign-off run of that bench every miss of the twelve runs matched a predicted lookup and no beat was left out, and so it was in seeds 1 to 30 of the random run, run by hand on the same bench.
 
+A beat that the contention rules leave out is not counted anywhere in that line. So each run also prints ``INFO return latency from a fill`` with the number of beats whose start was a fill that came after the group's last sector, and how many of those the contention rules left out. In the sign-off run of the bench with the T1 case, the latency run had 12 such beats and none was left out. The runs ``reset_apb`` and ``reset_both`` had one each, and the contention rules left both out. The random run (seed 7) had none. A scratch copy of that bench with the former start rule, which counted only the fills of the group's own lanes' pages, printed the same counts and figures in all twelve runs apart from shape 3 of the last page fill case. So did seeds 1 to 30 of the random run, run by hand on both builds. In those seeds every run passed, the worst return latency was 8 cycles, 25 beats waited for a fill after their last sector, and the contention rules left out 22 of them, so 3 were measured from a fill. No beat was left out because a fill could not be placed. Only fills that answer a miss matched to a predicted lookup can start a beat. A miss is matched to the first lookup of its page that is still to come, and only a request moves that point on. So if a chunk hits on a page and a later chunk of the same instruction misses on it again (an entry replaced in the meantime) with no request between them, the fill is given to the earlier lookup, and the beat counts from its last sector. No run builds that case.
+
 In the latency run, a group whose lane waits for a faulting page's fill now writes back 8 cycles after the fill, also when the lane crosses into that page, so the run prints ``return_latency_cycles 8`` (sign-off run of the bench at the commit that shortens the fault's path to writeback). Before that change the same two beats read 12 and 13 cycles from the fill, and 33 and 35 from the last sector.
 
-Cycle numbers are those of the cycle in which a condition is sampled high, so a latency is the difference of two such cycles. The bench compares no figure with its limit. The limits are held by sign-off against the figures.
+The latency run also holds each directed beat that waits for a fill against the specification's limit of 8 cycles from that fill. In each of those loads the group waits for the load's last fill, and the run fails when such a beat is not measured, counts from another cycle than that fill, or leaves later. A scratch copy of the bench with that limit set to 7 failed all six of those beats at 8 cycles (the two fault fill rounds and the last page fill shapes 0 to 3). The scratch copy with the former start rule failed shape 3 alone, counted from the fill of lane 3's page 27 cycles before the load's last fill and at 35 cycles over the limit.
+
+Cycle numbers are those of the cycle in which a condition is sampled high, so a latency is the difference of two such cycles. Apart from the directed cases above, the bench compares no figure with its limit. The limits are held by sign-off against the figures.
 
 Final lane-map writes
 ---------------------
@@ -90,7 +96,7 @@ Each run prints ``INFO final lane-map writes`` with the number of such beats and
 Test plan
 ---------
 
-Findings R1 to R9 and m1 to m7 are those of the plan review, S1 to S4 those of the second review, and B1 and B2 those of the bench, all in the Daphnis-CU design review.
+Findings R1 to R9 and m1 to m7 are those of the plan review, S1 to S4 those of the second review, B1 to B3 those of the bench, and T1 that of the review of the changes after the freeze, all in the Daphnis-CU design review.
 
 .. list-table::
    :header-rows: 1
@@ -103,8 +109,8 @@ Findings R1 to R9 and m1 to m7 are those of the plan review, S1 to S4 those of t
      - The sustained stream of coalesced misaligned 8-byte loads that hit the micro-TLB, with no back-pressure. Prints the three figures and the power window. Fails if any warp after the warm-up misses in the micro-TLB.
      - warp interval target
    * - ``+test=latency``
-     - Address latency of eight shapes of load and store into an idle block. Return latency of one lane group at a time. The case of lanes 0 to 3 each crossing a different chunk boundary, with the first sectors returned two by two and then the second sectors, each pair on both channels into one bank. The last two sectors of one group returned together into one bank. Group 6 taking the odd sectors of four chunks in a row, two of them in bank 3, with both bank-3 sectors returned together after the other two and, in a second load, before them. Group 0 with lane 3 on a page that has no translation (its chunk last, the fill 24 cycles after the miss), and again with lane 3 crossing into such a page, so that lanes 0 to 2 have returned before the fault is known. The run fails unless those two beats are measured from the fill. Then 27 loads in which group 0 is closed by a final lane that faults on a fill while the other lanes' last sectors are held back and returned at each offset from 2 cycles before the fill to 6 cycles after it, in three shapes: lane 3 on a page with no translation, lane 3 crossing into such a page, and lane 2 inactive with the last sectors of lanes 0 and 1 returned together. The run fails unless the final write meets a pass in the crossbar 6 times and the read of the last sectors 3 times, as counted above.
-     - S4, B2
+     - Address latency of eight shapes of load and store into an idle block, and of the store of T1, which must read at most 6 cycles. Return latency of one lane group at a time. The case of lanes 0 to 3 each crossing a different chunk boundary, with the first sectors returned two by two and then the second sectors, each pair on both channels into one bank. The last two sectors of one group returned together into one bank. Group 6 taking the odd sectors of four chunks in a row, two of them in bank 3, with both bank-3 sectors returned together after the other two and, in a second load, before them. Group 0 with lane 3 on a page that has no translation (its chunk last, the fill 24 cycles after the miss), and again with lane 3 crossing into such a page, so that lanes 0 to 2 have returned before the fault is known. The run fails unless those two beats are measured from the fill and leave at most 8 cycles after it. Group 0 again waits for a fill after lanes 0 to 2 have returned, in four shapes. In shape 0 lane 3 crosses from a page with no translation into a mapped page that misses after it, so the beat counts from the fill of the lane's last page. In shape 1 lanes 1 and 3 lie on one page with no translation in two chains, and lane 3's chunk must miss on it again because a faulting fill is not kept. Shape 2 repeats shape 1 in a new load, which must miss twice again. In shape 3 lane 3 lies in the last chunk of a page with no translation, and lane 8, first served in the same chunk, crosses into a mapped page that misses after lane 3's page, so group 0 counts from the fill of lane 8's page. Each shape fails unless its misses are as stated and group 0 is measured from the load's last fill and leaves at most 8 cycles after it. All four read 8 cycles (sign-off run of the bench with the T1 case). In shape 3 that fill comes 27 cycles after the fill of lane 3's page. Then 27 loads in which group 0 is closed by a final lane that faults on a fill while the other lanes' last sectors are held back and returned at each offset from 2 cycles before the fill to 6 cycles after it, in three shapes: lane 3 on a page with no translation, lane 3 crossing into such a page, and lane 2 inactive with the last sectors of lanes 0 and 1 returned together. The run fails unless the final write meets a pass in the crossbar 6 times and the read of the last sectors 3 times, as counted above.
+     - S4, B2, B3, T1
    * - ``+test=loads``
      - Sector 0 of an aligned load held back 40 cycles: groups 1 to 7 must be written back first. The same load with its sectors released one by one, for each group's latency. Lane i at 0x101C + 32i with the sectors in slots 1 and 3 returned last, together. Lanes 0 and 31 in one chunk and the rest scattered, with a fast L1. Every size from 1 to 8 bytes at misaligned addresses across sectors, chunks and a page boundary. 40 random loads in random return order. A chain that goes down and then up from one head. Lanes 8 and 9 each crossing a chunk boundary, so that their second parts lie in two slots of one staging bank, behind an older load whose only sector is held back, so that all four sectors have arrived by group 2's first pass. The release moves by a cycle over four cases, in two rounds one load apart, so that the loads change contexts between the rounds if the engine hands contexts out in turn. The run fails unless the two slots are in one bank and all four sectors have returned before the release. A load with no active lane. A second return of a slot already returned, and one slot named on both channels in one cycle, both counted in ``STRAY_RETURNS``.
      - R1, R2, m2
@@ -118,7 +124,7 @@ Findings R1 to R9 and m1 to m7 are those of the plan review, S1 to S4 those of t
      - Miss order when both pages of a chunk miss, from a chunk at the end of a page and from a chunk at the start of one, and a miss on the neighbour page alone. A flush and a remap while a chunk holds page A and waits for A+1: the stale fill is dropped without being counted, both pages are asked for again and no request uses the old mapping. S1 as a two-chunk lane and as a 33-chunk chain that the L1 stalls mid-way, with the neighbour page unmapped and flushed. A chain that enters a page its head never looked up. ``FLUSH_DONE`` low while a store translated before a flush waits at the port. A fill for a miss made before a core reset, arriving while the next miss is outstanding. Stray fills, merged flushes and round-robin replacement over ``CONFIG.TLB_ENTRIES`` pages.
      - R5, R7, S1, S3
    * - ``+test=queues``
-     - Every return held until the instruction queue is full, then until 256 slot pairs are in use. The sector request queue full behind an L1 that takes nothing. Writeback stalls of 100 to 300 cycles under random traffic. All of these at once under random back-pressure. Then the ring full again, behind two loads whose lanes all fault and with writeback stopped: the oldest load's first sector returns, then a copy of it with other data, then two returns to the unrequested half of that pair, and ``STRAY_RETURNS`` must count the copy and the second of the two. Finally the ring full behind an oldest load of eight pairs with both beats complete, writeback stopped and a younger load waiting for a pair. The first beat leaves, and ``wb_ready`` is low again in the first cycle of the last beat. Two copies of the load's first return, one on each half of its first pair, are taken in that cycle and must be counted as strays, and a new request must name a slot of that load while its last beat is still held.
+     - Every return held until the instruction queue is full, then until 256 slot pairs are in use. The sector request queue full behind an L1 that takes nothing. Writeback stalls of 100 to 300 cycles under random traffic. All of these at once under random back-pressure. Then the ring full again, behind two loads whose lanes all fault and with writeback stopped: the oldest load's first sector returns, then a copy of it with other data, then two returns to the unrequested half of that pair, and ``STRAY_RETURNS`` must count the copy and the second of the two. Finally the ring full behind an oldest load of eight pairs with both beats complete, writeback stopped and a younger load waiting for a pair. The first beat leaves, and ``wb_ready`` is low again in the first cycle of the last beat. Two copies of the load's first return, one on each half of its first pair, are taken in that cycle and must be counted as strays, and a new request must name a slot of that load while its last beat is still held. Last, 256 rounds with the ring full, held so by loads of 17 single-sector chunks on even sectors in one load and odd ones in the next, in which each oldest load's first pair is the next pair to be given out. Each round returns the oldest load's first sector with a copy, on channel 1 in the same cycle or alone a few cycles later, then the unrequested half of that pair twice, and then the load's other sectors. The copy and the second return to the unrequested half must be counted in ``STRAY_RETURNS``. The ring moves on by 17 pairs a round, and the run fails unless both slots of every one of the 256 pairs have been returned twice this way.
      - queue limits
    * - ``+test=apb``
      - Reset values of every register, address bits [1:0] ignored, unmapped addresses and writes to read-only registers ending with ``apb_pslverr`` and changing nothing, ``WARPS`` and ``TLB_MISSES`` following the traffic, ``STATUS.IDLE`` low with a load in flight, ``STRAY_RETURNS`` and ``STRAY_FILLS`` counting and cleared by any write, a flush with nothing in flight, and ``STRAY_RETURNS`` saturating at 0xFFFF.
@@ -151,15 +157,18 @@ Some behaviour of the interface is not reached or not checked by these runs.
 * The time from the fill to the beat of a group whose active lanes all fault. Such a group has no needed sector, so the interface gives it no return latency, and the bench checks only its beat.
 * The cycle in which a freed pair is given out again, outside one case. The Slots check sees a pair only when a request names it, and a request can leave after its pair is given out. So a block that gave a pair out in the first cycle of the last beat would pass that check unless the request left in the same cycle. Only the last case of the queues run pins that cycle, with returns taken in it that must be strays. In the block as built, the first request that names a freed slot leaves 2 cycles after the last beat is first offered (sign-off run of the bench at the commit that adds the final-write and held-beat cases).
 * Passes in the crossbar. The two timings of a final lane-map write are sorted by port offsets taken from the implementation plan, so the counts show that the stimulus reached those offsets, not that the block did what the plan says. The latency run builds them only for group 0 of loads with one group and lane 3 served last, and not for a group whose beat is not the last of its instruction or one that waits behind another.
+* The fill from which a final lane-map write is sorted. The bench takes it from the closing lanes' own pages, while the block decides their fault once every page of their chunk is known. Where that chunk also looks up a page for another lane, a beat in the random runs may be sorted by the wrong offset. The chunks of the latency run's 27 directed loads look up no other page.
 * A second pass over a sector that two lanes of one group share. It moves the group's beat by a cycle and changes no data. The bench compares no beat with a fixed latency, so such a change shows only where it lifts the return-latency figure that sign-off holds against its limit.
 * The order in which the former's direct path into the writeback engine picks among several finished groups. No directed case depends on it, so a mutant there may survive.
 
 Mutants
 -------
 
-The sign-off mutant check catches 29 of 30 mutants over all modules and 20 of 20 in control logic (sign-off run of the bench with the case of lanes 8 and 9 behind a held load). The same draw without that case caught 28 of 30 and 20 of 20. One mutant survives and stands as a miss of the bench.
+The sign-off mutant check catches 30 of 30 mutants over all modules and 20 of 20 in control logic, on the RTL that takes the coalescer's output register out again (sign-off run of the mutant check on the bench with the T1 case). The queues run catches the arrived-bit clear below, which had survived every earlier run of the check.
 
-* ``rtl/dcu_staging.sv``, the arrived-bit clear with ``pair_alloc_valid`` stuck at 1. The mutant clears the arrived bits of the next pair to be given out in every cycle. That pair is free except when all 256 pairs are in use, when it is the first pair of the oldest load that holds slots. The queues run now fills the ring behind two faulted loads with writeback stopped and returns that pair three ways (its sector, a copy, and twice its unrequested half), and the run still passes with the mutant. The port traffic with the mutant matched the block's in twelve seeds of a scratch stress that keeps the ring full under random returns and writeback stalls. Four scratch variants that return the first pair just before or well before an older one-pair load retires, with writeback running or stopped, gave the same result with and without the mutant. The oldest load with sectors still to serve seems to be held in the writeback engine in every case, so that a return to its pair is caught by the engine's own comparison and the arrived bit is never read. We know of no port sequence that shows the mutant.
+Before that, the check caught 29 of 30 and 20 of 20 (sign-off run of the bench with the case of lanes 8 and 9 behind a held load). The same draw without that case caught 28 of 30 and 20 of 20. On the RTL that registers the coalescer's output it caught 29 of 30 and 20 of 20 again, both with the bench before the ring sweep of the queues run and with the sweep's first form, which sent copies to the requested half of each pair only (two sign-off runs of the mutant check, the second on a copy of the bench without shape 3 of the last page fill case, since the check needs every run to pass with no mutant on). One mutant survived both.
+
+* ``rtl/dcu_staging.sv``, the arrived-bit clear with ``pair_alloc_valid`` stuck at 1. The netlist of the check gives each arrived bit its own clear, and the mutant sits on the clear of slot 355 alone, the odd half of pair 177. It clears that bit in every cycle in which pair 177 is the next pair to be given out. For a pair in use that happens only while all 256 pairs are in use and pair 177 is the first pair of the oldest load that holds slots. A second return to slot 355 in that time is then written and not counted in ``STRAY_RETURNS``, and if it comes before the engine reads the first one, its data reaches the beat. The earlier ring-full cases of the queues run put other pairs first, and the first form of the sweep returned copies to even slots only. The sweep now returns both halves of every pair twice with the pair first and the ring full. Scratch builds with the clear of one slot forced on in the same way failed the queues run with ``STRAY_RETURNS`` one short, for slots 355, 354, 0 and 511. For slot 0 the copy taken in the same cycle also gave wrong data in lane 0 of that load. The first form of the sweep passed with slot 355, as in the sign-off run. In the sign-off run of the mutant check on the bench with the T1 case, which has the final form of the sweep, the queues run catches it.
 
 Three earlier survivors got better tests: a down-going chain whose crossing lanes are 17 and 31, a stray counter that must count again straight after the write that cleared it, and the shared-slot flag of group 2 in the writeback engine. The check describes the last as bit 8 of the value after ``direct_hit[c] && direct_group_q == 3'(g)`` inverted in the logic of ``same_q``. Bit 8 tells whether entries 1 and 3 of the group, the second sectors of lanes 8 and 9, use one staging slot. The inversion sits on the flag's hold path too, so in the context that has it the flag flips in every cycle in which the group is not loaded from the lane map. A pass that finds both sectors ready in a cycle where the flag is wrong takes lane 9's second part from lane 8's sector when the two are different slots of one bank. The loads run's case of lanes 8 and 9 behind a held load now catches it with wrong data for lane 9 at two of the four release offsets of one round. A scratch build with the same inversion in the other context failed the other round in the same way. Where the two second parts share one sector, a wrong flag only adds a pass, and no check of the bench sees the beat that leaves a cycle later (see above).
 
@@ -168,7 +177,7 @@ The lowest-one pick of group 6, listed here before as a survivor that looked equ
 Coverage
 --------
 
-Over the twelve runs, sign-off's coverage check reaches 100% of the RTL's lines (1,193 of 1,193) and of its branches (413 of 413), with no exclusion (sign-off run of the bench with the case of lanes 8 and 9 behind a held load). It runs in the test command, ``make function``.
+Over the twelve runs, sign-off's coverage check reaches 100% of the RTL's lines (1,193 of 1,193) and of its branches (413 of 413), with no exclusion (sign-off run of the bench with the case of lanes 8 and 9 behind a held load). On the RTL that registers the coalescer's output it reaches 1,208 of 1,208 lines and 412 of 412 branches, with the bench before the ring sweep and with the sweep's first form (the two runs of the mutant check above). On the RTL that takes that register out again it reaches 1,198 of 1,198 lines and 413 of 413 branches (sign-off run of the mutant check on the bench with the T1 case). It runs in the test command, ``make function``.
 
 Checks beside the bench
 -----------------------

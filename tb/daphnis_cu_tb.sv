@@ -23,6 +23,8 @@ module daphnis_cu_tb;
   localparam logic [11:0] REG_WARPS = 12'h01C;
   localparam logic [31:0] ID_VALUE = 32'h4443_0001;
   localparam int TLB_ENTRIES_BUILT = 8;
+  localparam int RETURN_LATENCY_LIMIT = 8;
+  localparam int ADDRESS_LATENCY_LIMIT = 6;
 
   localparam real PCLK_PERIOD = 10.0;
   localparam real PCLK_START = 2.3;
@@ -654,6 +656,40 @@ module daphnis_cu_tb;
       fail($sformatf("%s: no return latency was measured for group %0d of #%0d", what, group, entry.seq));
   endfunction
 
+  // A group that waits for the instruction's last fill must be measured from it and meet the
+  // specification's limit
+  function automatic void expect_fill_latency(string what, Record entry, int group);
+    int last_fill;
+    expect_fill_sample(what, entry, group);
+    if (entry == null)
+      return;
+    last_fill = -1;
+    foreach (entry.lookup_fill[k])
+      if (entry.lookup_fill[k] > last_fill)
+        last_fill = entry.lookup_fill[k];
+    foreach (scoreboard.return_log[s]) begin
+      return_sample_t sample;
+      sample = scoreboard.return_log[s];
+      if (sample.seq != entry.seq || sample.group != group)
+        continue;
+      if (int'(sample.start) != last_fill)
+        fail($sformatf("%s: group %0d of #%0d was counted from cycle %0d, not from the last fill in cycle %0d",
+                       what, group, entry.seq, sample.start, last_fill));
+      if (sample.latency > RETURN_LATENCY_LIMIT)
+        fail($sformatf("%s: group %0d of #%0d wrote back %0d cycles after its start, over the specification's limit of %0d",
+                       what, group, entry.seq, sample.latency, RETURN_LATENCY_LIMIT));
+    end
+  endfunction
+
+  function automatic int count_misses(page_t vpn, int from);
+    int count;
+    count = 0;
+    for (int m = from; m < tlb.miss_log.size(); m++)
+      if (tlb.miss_log[m] == vpn)
+        count++;
+    return count;
+  endfunction
+
   // Run workload: sustained coalesced misaligned 8-byte loads that hit the micro-TLB
   task automatic test_workload();
     localparam int WARPS = 250;
@@ -741,6 +777,38 @@ module daphnis_cu_tb;
       wait_quiet("address latency");
       if (entry != null && entry.address_clean)
         $display("INFO address latency, shape %0d: %0d cycles", shape, entry.first_request_cycle - entry.accept_cycle);
+    end
+
+    // T1: a store whose first chunk holds only lane 0, on a page that the micro-TLB holds as
+    // read-only, while lanes 1 to 31 lie in the next chunks of a writable page. Both pages hit, and
+    // the first chunk sends no request
+    pages.map(vpn + 32'h20, 32'h0007_7020, 1'b0);
+    pages.map(vpn + 32'h21, 32'h0007_7021, 1'b1);
+    lsu.push(strided(page_base(vpn + 32'h20) + 48'hFF00, 8, 8));
+    lsu.push(strided(page_base(vpn + 32'h21), 8, 8));
+    wait_quiet("read-only first chunk, warm-up");
+    begin
+      int unsigned misses_before;
+      int latency;
+      instruction = strided(page_base(vpn + 32'h21) - 48'h8, 8, 8, 1'b1);
+      misses_before = tlb.misses;
+      issue(instruction, entry, "read-only first chunk");
+      wait_quiet("read-only first chunk");
+      if (tlb.misses != misses_before)
+        fail($sformatf("read-only first chunk: %0d micro-TLB misses, expected both pages to hit", tlb.misses - misses_before));
+      if (entry != null && entry.outcome.fault != 32'h0000_0001)
+        fail($sformatf("read-only first chunk: the bench expected lane 0 alone to fault, not %08h", entry.outcome.fault));
+      if (entry != null && entry.outcome.requests.size() > 0 && entry.outcome.requests[0].chunk_position == 0)
+        fail("read-only first chunk: the bench expected the first chunk to send no request");
+      if (entry != null && !entry.address_clean) begin
+        fail("read-only first chunk: no address latency was measured");
+      end else if (entry != null) begin
+        latency = int'(entry.first_request_cycle - entry.accept_cycle);
+        $display("INFO address latency, read-only first chunk: %0d cycles", latency);
+        if (latency > ADDRESS_LATENCY_LIMIT)
+          fail($sformatf("read-only first chunk: first request %0d cycles after acceptance, over the specification's limit of %0d",
+                         latency, ADDRESS_LATENCY_LIMIT));
+      end
     end
 
     // return latency, one lane group at a time with returns after a delay
@@ -847,7 +915,64 @@ module daphnis_cu_tb;
         fail($sformatf("fault fill: the bench expected lane 3 alone to fault, not %08h", entry.outcome.fault));
       if (entry != null)
         report_return_samples($sformatf("fault fill, round %0d", round), entry.seq);
-      expect_fill_sample("fault fill", entry, 0);
+      expect_fill_latency("fault fill", entry, 0);
+    end
+
+    // Group 0 waits for the fill of a lane's last page while lanes 0 to 2 have returned. In shape 0
+    // lane 3 crosses from a page with no translation into a mapped page that misses after it. In
+    // shape 1 lanes 1 and 3 lie on one page with no translation in two chains, and the micro-TLB
+    // keeps no faulting fill, so lane 3's chunk misses on it again. Shape 2 is the load of shape 1
+    // once more, which misses twice again. In shape 3 lane 3 lies in the last chunk of a page with
+    // no translation, and lane 8, first served in the same chunk, crosses into a mapped page that
+    // misses after lane 3's page. The chunk decides lane 3's fault only with both pages known, so
+    // group 0 counts from the fill of lane 8's page
+    for (int shape = 0; shape < 4; shape++) begin
+      page_t hole;
+      page_t next;
+      int from;
+      int repeats;
+      bit [31:0] faulted;
+      string what;
+      what = $sformatf("last page fill, shape %0d", shape);
+      hole = vpn + 32'h10 + 32'(2 * (shape == 2 ? 1 : shape));
+      next = hole + 1;
+      if (shape != 1 && shape != 2)
+        pages.map(next, 32'h0007_7100 + next, 1'b1);
+      instruction = make_instruction(1'b0, 8, shape == 3 ? 32'h0000_010F : 32'h0000_000F);
+      for (int k = 0; k < 3; k++)
+        instruction.addr[k] = base + 48'hE000 + 48'(32'h400 * shape) + 48'(32'h100 * k) + 48'(3 * k);
+      case (shape)
+        0: instruction.addr[3] = page_base(hole) + 48'hFFFC;
+        1, 2: begin
+          instruction.addr[1] = page_base(hole) + 48'h0100;
+          instruction.addr[3] = page_base(hole) + 48'h0300;
+        end
+        default: begin
+          instruction.addr[3] = page_base(hole) + 48'hFFC8;
+          instruction.addr[8] = page_base(hole) + 48'hFFFC;
+        end
+      endcase
+      faulted = shape == 0 ? 32'h0000_0008 : shape == 3 ? 32'h0000_0108 : 32'h0000_000A;
+      from = tlb.miss_log.size();
+      issue(instruction, entry, what);
+      wait_quiet(what);
+      if (entry != null && entry.outcome.fault != faulted)
+        fail($sformatf("%s: the bench expected fault mask %08h, not %08h", what, faulted, entry.outcome.fault));
+      repeats = count_misses(hole, from);
+      if (repeats != (shape == 1 || shape == 2 ? 2 : 1))
+        fail($sformatf("%s: %0d misses on page %08h, which has no translation", what, repeats, hole));
+      if (shape != 1 && shape != 2 && count_misses(next, from) != 1)
+        fail($sformatf("%s: %0d misses on page %08h, expected one after the miss on %08h", what, count_misses(next, from), next, hole));
+      if (entry != null) begin
+        string fills;
+        fills = "";
+        foreach (entry.lookup_fill[k])
+          if (entry.lookup_fill[k] >= 0)
+            fills = {fills, $sformatf(" %0d (page %08h)", entry.lookup_fill[k], entry.outcome.lookups[k].vpn)};
+        $display("INFO %s: fills taken in cycles%s, group 0 written back in cycle %0d", what, fills, entry.beat_cycle[0]);
+        report_return_samples(what, entry.seq);
+      end
+      expect_fill_latency(what, entry, 0);
     end
 
     // The final lane of group 0 faults on a fill, and the other lanes' last sectors are held back
@@ -1739,7 +1864,102 @@ module daphnis_cu_tb;
     expect_register(REG_STRAY_RETURNS, expected_stray_returns, "held last beat, copies in the first cycle of the last beat");
     wb.ready.set(READY_ALWAYS);
     wait_quiet("held last beat");
+
+    ring_full_every_pair();
     check_memory("queues");
+  endtask
+
+  // With all 256 pairs in use, the next pair to be given out is the first pair of the oldest load,
+  // and the arrived bits of both its slots must survive until the pair is given out again. Loads of
+  // 17 single-sector chunks keep the ring full, on even sectors in one load and odd ones in the
+  // next. Each round returns the oldest load's first sector together with a copy of it, either on
+  // channel 1 in the same cycle or alone a few cycles later, and then the unrequested half of that
+  // pair twice. The copy and the second return to the unrequested half must be dropped and counted
+  // as strays. Then the load's other sectors return, and the ring fills again 17 pairs further on,
+  // so that 256 rounds put every pair first
+  task automatic ring_full_every_pair();
+    localparam int CHUNKS = 17;
+    localparam int ROUNDS = 256;
+    localparam int PAGE_CHUNKS = 1024;
+    page_t vpn;
+    Instruction instruction;
+    bit [255:0] junk;
+    bit [511:0] slots_checked;
+    int waited;
+
+    vpn = 32'h0000_0104;
+    slots_checked = '0;
+    l1.hold_new = 1'b1;
+    for (int n = 0; n < ROUNDS + 256 / CHUNKS; n++) begin
+      instruction = make_instruction(1'b0, 4, 32'h0001_FFFF);
+      for (int i = 0; i < CHUNKS; i++)
+        instruction.addr[i] = page_base(vpn) + 48'(((CHUNKS * n + i) % PAGE_CHUNKS) * 64) + 48'(32 * (n % 2) + 4 * (n % 8));
+      lsu.push(instruction);
+    end
+
+    for (int round = 0; round < ROUNDS; round++) begin
+      Record oldest;
+      sector_t first_sector;
+      int unsigned slot;
+
+      waited = 0;
+      while (l1.pending.size() < 256 && waited < 400) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (l1.pending.size() != 256 || scoreboard.inflight.size() == 0) begin
+        fail($sformatf("ring full, round %0d: %0d slot pairs in use, expected 256", round, l1.pending.size()));
+        break;
+      end
+      wait_cycles(2);
+      oldest = scoreboard.inflight[0];
+      first_sector = oldest.outcome.requests[0].sector;
+      slot = l1.slot_of_sector[first_sector];
+      slots_checked[slot] = 1'b1;
+      slots_checked[slot ^ 1] = 1'b1;
+      junk = {8{32'hC0B1_0000 | 32'(round)}};
+
+      if (round % 2 == 0) begin
+        if (!l1.return_twice(slot, junk))
+          fail($sformatf("ring full, round %0d: slot %0d of the oldest load is not pending", round, slot));
+      end else begin
+        l1.release_sector(first_sector);
+        waited = 0;
+        while (!oldest.arrival.exists(first_sector) && waited < 100) begin
+          wait_cycles(1);
+          waited++;
+        end
+        wait_cycles(2);
+        l1.inject(slot, junk, round % 4 == 1 ? 0 : 1);
+      end
+      expected_stray_returns++;
+      wait_cycles(4);
+
+      l1.inject(slot ^ 1, ~junk, round % 2);
+      wait_cycles(4);
+      l1.inject(slot ^ 1, junk, 1 - round % 2);
+      expected_stray_returns++;
+      wait_cycles(4);
+
+      foreach (oldest.outcome.requests[r])
+        l1.release_sector(oldest.outcome.requests[r].sector);
+      waited = 0;
+      while (scoreboard.inflight.size() > 0 && scoreboard.inflight[0] == oldest && waited < 400) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (scoreboard.inflight.size() > 0 && scoreboard.inflight[0] == oldest) begin
+        fail($sformatf("ring full, round %0d: the oldest load did not complete", round));
+        break;
+      end
+    end
+
+    l1.release_all();
+    wait_quiet("ring full at every pair");
+    $display("INFO queues: %0d of 512 slots returned twice in the oldest load's first pair with the ring full", $countones(slots_checked));
+    if ($countones(slots_checked) != 512)
+      fail($sformatf("ring full: %0d of 512 slots were returned twice in the oldest load's first pair with the ring full", $countones(slots_checked)));
+    expect_register(REG_STRAY_RETURNS, expected_stray_returns, "ring full, second returns to both halves of the oldest load's first pair at every pair");
   endtask
 
   // Run apb: every register, errors, counters and the status bits
@@ -2115,6 +2335,9 @@ module daphnis_cu_tb;
                scoreboard.return_samples, scoreboard.return_from_fill, scoreboard.return_unknown);
       $display("FIGURE return_latency_cycles %0d", scoreboard.return_worst);
     end
+    if (scoreboard.fill_waits > 0)
+      $display("INFO return latency from a fill: %0d beats waited for a fill after their last sector, %0d of them left out for contention",
+               scoreboard.fill_waits, scoreboard.fill_waits_contended);
     $display("INFO final lane-map writes: %0d beats of groups whose final lanes fault on a fill, %0d with a pass of the group in the crossbar at the write, %0d with the last sectors read in the cycle of the write",
              scoreboard.closed_groups, scoreboard.closed_in_flight, scoreboard.closed_with_read);
     $display("INFO slots: %0d named in a new request while the load that held them waited with its last beat offered",

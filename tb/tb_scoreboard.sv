@@ -58,8 +58,10 @@ package tb_scoreboard;
       return next_request >= outcome.requests.size();
     endfunction
 
-    // Last fill that a lane of the group waits for, or -1. A lane is served with the pages that its
-    // chain looked up from the chain's first chunk up to the lane's own first chunk
+    // Last fill that the chunks serving the group's lanes wait for, or -1. A lane is served once the
+    // chunks of its chain from the chain's first chunk up to the lane's own first chunk have been
+    // translated, and a chunk is translated as a whole, so every page that those chunks look up
+    // counts, also the pages of other groups' lanes
     function int translation_cycle(int group);
       int latest;
       latest = -1;
@@ -70,15 +72,10 @@ package tb_scoreboard;
         if (!instruction.mask[i] || position < 0)
           continue;
         start = outcome.chain_start[position];
-        foreach (outcome.lookups[k]) begin
-          lookup_t lookup;
-          lookup = outcome.lookups[k];
-          if (lookup.chunk_position < start || lookup.chunk_position > position || lookup_fill[k] < 0)
-            continue;
-          foreach (outcome.lane_pages[i][p])
-            if (outcome.lane_pages[i][p] == lookup.vpn && lookup_fill[k] > latest)
-              latest = lookup_fill[k];
-        end
+        foreach (outcome.lookups[k])
+          if (outcome.lookups[k].chunk_position >= start && outcome.lookups[k].chunk_position <= position
+              && lookup_fill[k] > latest)
+            latest = lookup_fill[k];
       end
       return latest;
     endfunction
@@ -139,6 +136,7 @@ package tb_scoreboard;
     int unsigned seq;
     int group;
     int latency;
+    int unsigned start;
     bit from_fill;
   } return_sample_t;
 
@@ -165,6 +163,8 @@ package tb_scoreboard;
     return_sample_t return_log [$];
     int return_from_fill;
     int return_unknown;
+    int fill_waits;
+    int fill_waits_contended;
 
     // which chunk each miss belongs to
     bit translation_blind;
@@ -201,6 +201,8 @@ package tb_scoreboard;
       return_samples = 0;
       return_from_fill = 0;
       return_unknown = 0;
+      fill_waits = 0;
+      fill_waits_contended = 0;
       translation_blind = 1'b0;
       miss_record = null;
       miss_index = -1;
@@ -536,7 +538,7 @@ package tb_scoreboard;
     endfunction
 
     // Return latency of a beat, kept only when nothing else could have held it up. It counts from
-    // the later of the group's last sector and the last fill that one of its lanes waits for
+    // the later of the group's last sector and the last fill that the chunks serving its lanes wait for
     function bit measure_return(Record entry, int group, int unsigned now);
       int unsigned last_arrival;
       int unsigned start;
@@ -569,6 +571,10 @@ package tb_scoreboard;
       if (clean && !entry.translation_known) begin
         return_unknown++;
         clean = 1'b0;
+      end else if (entry.translation_known && fill > int'(last_arrival)) begin
+        fill_waits++;
+        if (!clean)
+          fill_waits_contended++;
       end
       if (clean) begin
         int latency;
@@ -577,6 +583,7 @@ package tb_scoreboard;
         sample.seq = entry.seq;
         sample.group = group;
         sample.latency = latency;
+        sample.start = start;
         sample.from_fill = start != last_arrival;
         return_log.push_back(sample);
         return_samples++;
