@@ -16,3 +16,6 @@ route-inc,4da8b6c (trial on the hold-repaired database of verdict-pass),incremen
 patch-pass,c944a3b to detailed routing; ECO and fill at 34f62e2 (stages to hold repair reused from verdict-pass with equal inputs),GDS; sign-off checks by group (routing DRC LVS; timing; power IR); detailed routing rounds 0 to 8; ECO swaps to SLVT only,-288.0 (sign-off; extracted),-209.8 (sign-off),-188.9 (sign-off SS),166 (first route); congestion left on the incremental route,2475 after round 8 (bounded); 2489 at the routing check; 73 at the DRC deck,22214 (design area after the ECO),121562 (before fill),patch-pass.rst
 region-trial,worktree of 34f62e2 with the region of f9de1cb (floorplan to hold repair on four threads),first global route of route repair on the hold-repaired database,-279.3 (first route),-181.9 (first route),-53.8 (first route; SS),0 (first route),not routed,22246 (design area after hold repair),not read,route-study.rst
 region-pass,f9de1cb (make global_route; synthesis reused from verdict-pass),global route (incremental route of route repair); stopped there,-208.3 (global route),-76.4 (global route),-66.2 (global route; SS),0 (first route),not routed,22365 (design area after route repair),not read,route-study.rst
+outreg-trial,236608d (make global_route from synthesis; eight threads),global route (incremental route of route repair); stopped there,-122.5 (global route),-21.0 (global route),-10.1 (global route; SS),0 (first route),not routed,22124 (design area after route repair),not read,tlb-pass.rst
+splitreg-trial,4f703c8 (make global_route; synthesis of 236608d),clock repair; stopped there,-144.1 (detailed placement after repair),not read,not read,not routed,not routed,not read,not read,tlb-pass.rst
+tlb-pass,0680bcd (make global_route; synthesis reused from the RTL of 1d22e55),global route (incremental route of route repair); stopped there,-120.5 (global route),-49.4 (global route),-36.9 (global route; SS),0 (first route),not routed,22114 (design area after route repair),not read,tlb-pass.rst
