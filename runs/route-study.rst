@@ -160,6 +160,13 @@ Worst clock-pin slew                             395.7 ps (crossbar flop)       
 
 The clock-pin figures come from a probe that reads each stage's ``global_route.odb`` with global-route parasitics. The region gains little at the worst path after repair but halves TNS, takes hold from -154.1 ps to -66.2 ps and leaves 7 clock pins over 120 ps where there were 60. Nearly a thousand clock pins are still over 75 ps on the route, so the clock wires of the incremental route are still the next item. Detailed routing has not run on this route.
 
+ECO on extracted parasitics
+---------------------------
+
+A trial ECO session on run ``patch-pass``'s routed database (four threads, scripts outside the repository) asked three things of the installed OpenROAD. Incremental global routing deletes the wires of every net that a change touches, a threshold swap included: of 5,768 wires it deleted in one trial, 1,969 were on nets whose pins had not changed. Detailed routing on a database with wires keeps them, routes only unwired nets in rounds 0 to 2 and repairs markers from round 3, but it redoes pin access for every cell (12.5 minutes) and builds its workers over the whole die. Its round 0 grew from 3.6 GB to 21 GB by 80% of the die, as the chain's own detailed routing does on 14 threads, and was stopped there both times, so a resizing and buffering ECO has no extracted figures yet. In session, before routing, that repair read setup -288.0 ps (TNS -150.7 ns), hold -37.1 ps at SS and -44.0 ps at FF and 61 slew violations, from 3,105 swaps, 836 resized cells and 960 new cells.
+
+A session that starts with no parasitics source keeps the extracted parasitics of every net, so the figures of its swaps match the extraction to 0.1 ps, where ``flow/eco.tcl`` estimates swapped nets on Steiner trees (TNS -133.4 ns in session, -210.1 ns once extracted). Swaps chosen that way, with any swap taken back that speeds a path already failing hold, read setup -288.0 ps and TNS -196.1 ns after extraction, against -288.1 ps and -266.8 ns before, with hold unchanged at -177.3 ps (SS) and -160.2 ps (FF), 312 slew violations where there were 326, and every wire and patch kept (9.6 minutes, 5.8 GB). Neither script is in the chain yet.
+
 What was not run or not checked
 -------------------------------
 
