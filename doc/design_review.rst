@@ -198,12 +198,12 @@ Commit ``236608d`` changed the architecture after the freeze: an output register
      - The pass registers were said to sit in the macro channels. The path from the pass choice would then still cross the staging block's full width in one cycle.
      - serious
      - The plan no longer places them. Each register splits the path into the pass choice and a cycle of wire, and the placer puts it where the two halves balance.
-     - global route of the next run (planned)
+     - global routes of runs outreg-trial and tlb-pass: the paths into the pass registers read -122.5 ps and -24.9 ps, so where the placer puts the registers decides it (open)
    * - T3
      - The shared-TLB port's miss register (``tlb_miss_vpn``, loaded on an enable) lies in the micro-TLB module, which still gets clock gates, so one port keeps a gated register.
      - serious
      - Open. The fill registers load every cycle and have no gate. The miss register's gate is on its 32 flops, and sign-off's port skew figure will show whether it matters.
-     - sign-off ``clocks`` port skew (planned)
+     - a probe of run tlb-pass's global route found no port register beyond 47.2 ps of the mean, the shared-TLB port's among them; sign-off ``clocks`` has not run on this design (planned)
    * - T4
      - The next instruction's pass for group g could overwrite assembly register g before the oldest instruction's beat g has left.
      - serious in the plan, not in the design
@@ -227,7 +227,7 @@ Commit ``236608d`` changed the architecture after the freeze: an output register
    * - T8
      - The change had no synthesis or placement figures in the plan, and the port multiplexers were estimated to add about 2,650 cells.
      - minor
-     - Synthesis of ``236608d`` gives 104,647 cells, 962 fewer than before, because the merged crossbar stage drops 512 window flops and the port registers lose their gates. Placement figures come with the next run.
+     - Synthesis of ``236608d`` gives 104,647 cells, 962 fewer than before, because the merged crossbar stage drops 512 window flops and the port registers lose their gates. Run tlb-pass, on the RTL that takes the coalescer's output register out again, has 104,328 synthesised cells at 45.90% of the frozen core.
      - synthesis (covered)
    * - T9
      - The frozen outline's core of 41,339 um2 should be 41,381 um2 (13,979.0 + 5,056.1 um2 at 46%).
