@@ -1,5 +1,5 @@
 TLB pass: registered staging reads, the micro-TLB beside the loop, and two trials of the front, to the global route
-==================================================================================================================
+===================================================================================================================
 
 These three runs took the RTL changes after run ``region-pass`` from synthesis to the global route of route repair, side by side on eight threads each (``make global_route`` in worktrees of the named commits). None was routed in detail, so no sign-off figure comes from them. They decided how the two worst path groups of run ``region-pass`` are cut, and they showed what limits the global route now: the coalescer loop, the writeback engine's pass choice and clock skew.
 
