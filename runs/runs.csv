@@ -19,3 +19,5 @@ region-pass,f9de1cb (make global_route; synthesis reused from verdict-pass),glob
 outreg-trial,236608d (make global_route from synthesis; eight threads),global route (incremental route of route repair); stopped there,-122.5 (global route),-21.0 (global route),-10.1 (global route; SS),0 (first route),not routed,22124 (design area after route repair),not read,tlb-pass.rst
 splitreg-trial,4f703c8 (make global_route; synthesis of 236608d),clock repair; stopped there,-144.1 (detailed placement after repair),not read,not read,not routed,not routed,not read,not read,tlb-pass.rst
 tlb-pass,0680bcd (make global_route; synthesis reused from the RTL of 1d22e55),global route (incremental route of route repair); stopped there,-120.5 (global route),-49.4 (global route),-36.9 (global route; SS),0 (first route),not routed,22114 (design area after route repair),not read,tlb-pass.rst
+sizeend-trial,tlb-pass with clock drivers sized on the route after route repair (off the main line; from hold_repair.odb),global route (second incremental route); stopped there,-176.5 (global route),-75.7 (global route),-41.8 (global route; SS),0 (first route),not routed,not read,not read,tlb-pass.rst
+cluster16-trial,tlb-pass with clusters of 16 registers in 30 um (off the main line; from scan_stitch.odb),global route (incremental route of route repair); stopped there,-165.5 (global route),-87.8 (global route),-57.0 (global route; SS),0 (first route),not routed,22272 (design area after route repair),not read,tlb-pass.rst

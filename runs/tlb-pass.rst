@@ -85,9 +85,29 @@ Port registers beyond 47.2 ps, SS      not read          0 of 2,443 (worst +38.0
 
 Port registers without clock gates stay within the skew limit on this route; in run ``patch-pass`` sign-off read 188.6 ps on the incremental route, with the L1 return port's capture registers behind cloned gates. Clock-pin slew at TT is far better than run ``patch-pass``'s 360.4 ps at sign-off, but 85 pins are still over 60 ps, the worst at the tree's root wire (122.1 ps at ``clkbuf_0_clk/A``) and behind cloned gates of 24 flops such as ``u_front.u_split.clock_gate_313_clone_64`` (115.6 ps, 95.2 um of guides mostly on M2 and M3).
 
+Clock trials
+------------
+
+Two trials then ran from run ``tlb-pass``'s databases, each from the stage that it changed, on commits that stay off the main line.
+
+``sizeend-trial`` sized the clock drivers on the incremental route's parasitics after the route repair's repairs, four rounds of the flow's clock-slew sizing to 60 ps at SS, and routed the sized drivers in a second incremental route (490 drivers). ``cluster16-trial`` rebuilt the tree with clusters of at most 16 registers within 30 um in place of 24 within 40 um (1,088 gate copies and 226 cluster buffers, against 722 and 150).
+
+====================================== ================= ================= =================
+Global route after route repair        tlb-pass          sizeend-trial     cluster16-trial
+====================================== ================= ================= =================
+Setup at SS                            -120.5 ps         -176.5 ps         -165.5 ps
+TNS                                    -49.4 ns          -75.7 ns          -87.8 ns
+Hold at SS                             -36.9 ps          -41.8 ps          -57.0 ps
+Clock pins over 60 ps at TT            85                60                11
+Clock pins over 60 ps at SS            6,354             280               1,141
+Clock pins over 120 ps at SS           11                27                0
+====================================== ================= ================= =================
+
+Neither goes into the chain. Sizing on the route clears most of the slew at SS, but the second route costs 56 ps of setup and leaves 27 pins over 120 ps. The smaller clusters bring the clock nearly within its limit at TT, and the first route of their route repair read -211.5 ps against -289.1 ps, but the incremental route gave back 63 ps of the repair (-102.5 ps before it, -165.5 ps after). Its worst path runs from the L1 return port's ``return_slot[0]`` through the staging buffer's stray check, whose arrived-bit lookup is a 512-to-1 select, into the write data of bank 3's macros (-165.5 ps). The write data and address need only the bank of each channel, since both channels never name one bank in a cycle, so the stray check can be kept to the write enables. The loop into the micro-TLB read -136.5 ps and the writeback engine -67.7 ps in that trial.
+
 Decisions and what was not checked
 ----------------------------------
 
-The registered pass and staging reads stay (``236608d``). The loop's output register stays out, for finding T1, until the address path has a cycle to give; the micro-TLB stays beside the loop (``1d22e55``, ``0680bcd``), and the split registers stay outside the loop's region. The next items are the launch skew on the loop's and the engine's paths (the tree's leaf nets and the derate on its unshared part), the engine's done test ahead of the context select, and a cycle for the loop's output register elsewhere in the address path.
+The registered pass and staging reads stay (``236608d``). The loop's output register stays out, for finding T1, until the address path has a cycle to give; the micro-TLB stays beside the loop (``1d22e55``, ``0680bcd``), and the split registers stay outside the loop's region. The next items are the launch skew on the loop's and the engine's paths (the tree's leaf nets and the derate on its unshared part), the engine's done test ahead of the context select, a cycle for the loop's output register elsewhere in the address path, the stray check off the staging write data, and the smaller clusters once the incremental route keeps what the repair gained.
 
 No run was routed in detail, and none has sign-off, power, IR or DRC figures. The hold figures are the route repair's at SS only. The clock and unit figures come from probe scripts outside the flow and were read once.
