@@ -99,19 +99,23 @@ module dcu_staging
 
   // Banks
   // Both channels of one cycle never name the same bank, because the return
-  // port holds channel 1 back for a cycle on a clash.
+  // port holds channel 1 back for a cycle on a clash. So the address and data
+  // follow the bank alone, and only the write enable waits for the stray check
+  // with its lookup of 512 arrived bits.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic                    aim0;
     logic                    take0;
     logic                    take1;
     logic                    write_enable;
     logic [ADDR_WIDTH-1:0]   write_addr;
     logic [SECTOR_BITS-1:0]  write_data;
 
+    assign aim0 = return_valid[0] & (slot[0][1:0] == 2'(b));
     assign take0 = write[0] & (slot[0][1:0] == 2'(b));
     assign take1 = write[1] & (slot[1][1:0] == 2'(b));
     assign write_enable = take0 | take1;
-    assign write_addr = take0 ? slot[0][SLOT_WIDTH-1:2] : slot[1][SLOT_WIDTH-1:2];
-    assign write_data = take0 ? data[0] : data[1];
+    assign write_addr = aim0 ? slot[0][SLOT_WIDTH-1:2] : slot[1][SLOT_WIDTH-1:2];
+    assign write_data = aim0 ? data[0] : data[1];
 
     for (genvar w = 0; w < WORDS; w++) begin : g_word
       dcu_sram_128x64 u_ram (
