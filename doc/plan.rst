@@ -455,6 +455,12 @@ Changes after the freeze
    * - ``236608d``
      - Synthesis inserts no clock gates in the four port modules (a flow change, the RTL is the same)
      - Run ``patch-pass``: port-register skew of 188.6 ps at sign-off, with the L1 return port's capture registers clocked through cloned gates
+   * - ``1d22e55``
+     - The coalescer's output register of ``236608d`` is taken out again, and the micro-TLB is held in a region beside the loop (with ``0680bcd``, a floorplan change)
+     - Review finding T1, and run ``region-pass``'s -274.6 ps into the micro-TLB's stage registers
+   * - ``9035ff6``
+     - The staging banks select write address and data by each channel's bank alone, and only the write enables wait for the stray check
+     - Trial ``cluster16-trial``: -165.5 ps on the global route from ``return_slot[0]`` through the stray check's arrived-bit lookup into the write data of bank 3's macros
 
 The change is about 60 lines in three modules. Synthesis of commit ``1b4cfe0`` gives 105,387 cells (356 more) and 13,992.2 um2 of cells, and the floorplan keeps the die of 260.064 x 162.540 um at 46.05%.
 
