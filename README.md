@@ -41,9 +41,9 @@ Closed: the full-size RTL and its freeze, the reference model and the self-check
 
 Open: setup on the global route (-120.5 ps), where the coalescer loop's launching clocks arrive up to 103 ps after the capturing ones and the writeback engine's done test and context select lead into every bit of the pass; a cycle for the loop's output register elsewhere in the address path, which run `outreg-trial` showed is worth about 80 ps to the front; clock-pin slew over 60 ps at TT on 85 pins of the global route, and the clock-trunk wire below M6; detailed routing, the ECO, GDS and a whole sign-off run of the current design; an ECO that resizes and buffers on the routed database (its incremental detailed routing grew to 21 GB in round 0 on run `patch-pass`'s database, record `runs/route-study.rst`); the store whose one lane crosses alone from a writable into a read-only page, which leaves two empty chunks and would send its first request in cycle 7 (design review, finding T1); and the items in `signoff/pending`.
 
-Two clock trials on run `tlb-pass`'s databases stayed off the main line (record `runs/tlb-pass.rst`): sizing the clock drivers on the route cut the clock pins over 60 ps at SS from 6,354 to 280 but cost 56 ps of setup, and clusters of 16 registers within 30 um brought the pins over 60 ps at TT from 85 to 11 while the incremental route read -165.5 ps, its worst path through the staging buffer's stray check into the macros' write data.
+Commit `9035ff6`, after these runs, lets the staging banks select write address and data by bank alone, so that the stray check's lookup of 512 arrived bits reaches only the write enables (bench, coverage and mutants pass); it has not yet run in the flow. Two clock trials on run `tlb-pass`'s databases stayed off the main line (record `runs/tlb-pass.rst`): sizing the clock drivers on the route cut the clock pins over 60 ps at SS from 6,354 to 280 but cost 56 ps of setup, and clusters of 16 registers within 30 um brought the pins over 60 ps at TT from 85 to 11 while the incremental route read -165.5 ps, its worst path through the staging buffer's stray check into the macros' write data.
 
-Next: balance the tree's leaf and root drivers so that launching and capturing clocks of the loop and the engine agree, and take the smaller clusters once the incremental route keeps what the repair gains; take the engine's done test off the pass choice's path and the stray check off the staging write data; win a cycle in the address path so that the loop's output register can return; then detailed routing once the global route reads about -47 ps, and `make signoff`.
+Next: balance the tree's leaf and root drivers so that launching and capturing clocks of the loop and the engine agree, and take the smaller clusters once the incremental route keeps what the repair gains; take the engine's done test off the pass choice's path; win a cycle in the address path so that the loop's output register can return; then detailed routing once the global route reads about -47 ps, and `make signoff`.
 
 Flat timing across a hierarchy does not apply, since the block is flat and has no partitions. The SDC sets no slew limit on clock paths, so no clock-pin slew script of our own is needed. Sign-off's `clocks` check holds every clock pin to 60 ps at typical.
 
