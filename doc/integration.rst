@@ -1,7 +1,9 @@
 Daphnis-CU integration notes
 ============================
 
-Daphnis-CU is delivered as a hardened block for the SM's top level, one copy in each SM. It sits between the SM's address generators, the L1 data cache, the SM's shared TLB and the SM's APB control bus. These notes give what the SM and its neighbours must do for the block to work, and how to read the views. The ports and registers themselves are specified in the Daphnis-CU interface, and the floorplan and its sizes in the Daphnis-CU implementation plan.
+Daphnis-CU is delivered as a hardened block for the SM's top level, one copy in each SM. It sits between the SM's address generators, the L1 data cache, the SM's shared TLB and the SM's APB control bus. These notes give what the SM and its neighbours must do for the block to work, where its pins, keep-out and supplies lie, and how to read the views. The ports and registers themselves are specified in the Daphnis-CU interface, and the floorplan and its sizes in the Daphnis-CU implementation plan.
+
+Each measured figure below names the run that made it. The last runs with sign-off figures are ``verdict-pass`` and ``patch-pass``, both on the RTL of commit ``d195242``. The current design has run only as far as the global route, in run ``tlb-pass``, so the measured figures will change with the final run.
 
 Rules for the L1
 ----------------
@@ -28,97 +30,238 @@ A core reset (``rst_n``) alone drops every instruction in flight without a write
 
 An APB reset (``presetn``) alone leaves core traffic running. An APB access to a core register while the core is in reset ends with ``apb_pslverr``.
 
-Clocks and resets
------------------
+Clocks, resets and modes
+------------------------
 
-=========== ===================================================== ================================================
-Port        Connection                                            Note
-=========== ===================================================== ================================================
-``clk``     the SM's core clock, 943 ps                           10 ns in shift mode
-``pclk``    the SM's APB clock, 10 ns, asynchronous to ``clk``    10 ns in shift mode
-``rst_n``   the SM's core reset, active low                       low for at least 40 ns (16 ``clk`` and 4
-                                                                  ``pclk`` cycles)
-``presetn`` the SM's APB reset, active low                        low for at least 40 ns (4 ``pclk`` and 4
-                                                                  ``clk`` cycles)
-=========== ===================================================== ================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 8 40
+
+   * - Port
+     - Connection
+     - Edge
+     - Note
+   * - ``clk``
+     - the SM's core clock
+     - west
+     - 943 ps in functional mode, 10 ns in shift mode
+   * - ``pclk``
+     - the SM's APB clock, asynchronous to ``clk``
+     - east
+     - 10 ns in both modes
+   * - ``rst_n``
+     - the SM's core reset, active low
+     - west
+     - low for at least 40 ns (16 ``clk`` and 4 ``pclk`` cycles)
+   * - ``presetn``
+     - the SM's APB reset, active low
+     - east
+     - low for at least 40 ns (4 ``pclk`` and 4 ``clk`` cycles)
 
 The minimum lengths are counted in cycles of both clocks, so in shift mode, at 10 ns, ``rst_n`` must stay low for 160 ns. Both resets may be asserted and released at any time. Each clock domain synchronises its own reset through two flops and uses it synchronously, so both clocks must run while a reset is low for the minimum length to take effect. The exact timing of entry to and exit from reset is in the Daphnis-CU interface, section "Resets".
+
+The constraints bound the wire from each reset pin to the first flop of its synchroniser by one core period (943 ps) and check no hold on it. The SM may therefore drive both resets without regard to either clock.
+
+The block is timed in two modes, and each sets ``scan_en`` by case analysis.
+
+====== ============= ================================= =================
+Mode   ``clk``       ``pclk``                          Case analysis
+====== ============= ================================= =================
+func   943 ps        10 ns, asynchronous to ``clk``    ``scan_en`` = 0
+shift  10 ns         10 ns, asynchronous to ``clk``    ``scan_en`` = 1
+====== ============= ================================= =================
+
+Both modes carry 28 ps of setup and 8 ps of hold uncertainty on every clock, 5% on-chip variation on cells and nets, and 10% on the register files. Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF. In the shift mode the functional ports keep their functional budgets, since their paths still end on flops.
 
 Scan and test
 -------------
 
-The block has full scan with 17 chains. Chains 0 to 15 are on ``clk`` and chain 16 is on ``pclk``, with ``scan_in[i]`` and ``scan_out[i]`` at the ends of chain i. ``scan_en`` selects shift on every chain and also drives the test enable of every clock gate inside the block, including those on the macro clocks, so the SM drives no other test pin. ``scan_en`` must be 0 in functional mode. In shift mode both clocks run at 10 ns.
+The block has full scan with 17 chains, with ``scan_in[i]`` and ``scan_out[i]`` at the ends of chain i. ``scan_en`` selects shift on every chain and also drives the test enable of every clock gate inside the block, including those on the macro clocks, so the SM drives no other test pin. ``scan_en`` must be 0 in functional mode.
 
-The kit's scan flops have only an inverted output, so a chain may invert the data that passes through it. The order and polarity of each chain are read from the delivered netlist. No chain ends on a synchroniser's first stage.
+========= ========= ================================================ =============== ===============
+Chains    Clock     Ports                                            Budget, func    Budget, shift
+========= ========= ================================================ =============== ===============
+0 to 15   ``clk``   ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to   470 ps          5 ns
+                    ``[15]``
+16        ``pclk``  ``scan_in[16]``, ``scan_out[16]``                5 ns            5 ns
+========= ========= ================================================ =============== ===============
+
+The specification gives scan no budget, so each scan port gets half of its clock's period in each mode. Neither mode times a change of ``scan_en``, because both hold it constant. The implementation constraints leave it free so that shift paths get hold repair (Daphnis-CU implementation plan, section "Clocks, resets and modes"), but no sign-off figure covers a change on it. The SM should therefore switch it as a static test signal, with both clocks stopped.
+
+The kit's scan flops have only an inverted output, so a chain may invert the data that passes through it. The order and polarity of each chain are read from the delivered netlist. No chain ends on a synchroniser's first stage. The final netlist of run ``verdict-pass`` had 18,196 scan flops, and the project's scan-shift simulation passed through all 17 chains on it.
 
 Placement in the SM
 -------------------
 
-=========== ========================================================== ==========
-Edge        Interfaces                                                 Layer
-=========== ========================================================== ==========
-north       L1 returns over the staging macros, L1 requests in the     M5
-            last 45 um before the keep-out
-south       writeback at the west end, LSU requests on the rest        M5
-east        shared TLB and APB (with ``pclk`` and ``presetn``), below  M4
-            the keep-out
-west        ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``  M4
-=========== ========================================================== ==========
+The block is 260.064 um from west to east and 162.540 um from south to north, the outline fixed at the RTL freeze (Daphnis-CU implementation plan, section "RTL freeze"). Each interface has its own stretch of one edge, and its pins are spread evenly over the routing tracks of their layer in bit order. Each pin is 24 nm wide along the edge and reaches 0.2 um into the block.
 
-The pin pitches on each edge are derived in the Daphnis-CU implementation plan, section "Pins". The SM's wiring should reach each interface from its own edge, because every port is registered within a few microns of its pin.
+.. list-table:: Pin map
+   :header-rows: 1
+   :widths: 8 17 10 7 7 8 11 32
 
-The north-east corner of the block is kept free for the SM's process and thermal monitor. The keep-out is a square with a side of one fifth of the block's height. The block places no cells there and routes nothing on M1 to M7 inside it, and the LEF shows it free of obstruction on those layers.
+   * - Edge
+     - Interface
+     - Ports
+     - Pins
+     - Layer
+     - Clock
+     - Budget, func
+     - Mean clock arrival at the port registers
+   * - north
+     - L1 returns
+     - ``l1_rsp_*``
+     - 533
+     - M5
+     - ``clk``
+     - 470 ps
+     - 426.2 ps at SS, run ``patch-pass``
+   * - north
+     - L1 requests
+     - ``l1_req_*``
+     - 239
+     - M5
+     - ``clk``
+     - 470 ps
+     - 426.2 ps at SS, run ``patch-pass``
+   * - south
+     - writeback
+     - ``wb_*``
+     - 303
+     - M5
+     - ``clk``
+     - 375 ps
+     - 426.2 ps at SS, run ``patch-pass``
+   * - south
+     - LSU requests
+     - ``lsu_req_*``
+     - 1,582
+     - M5
+     - ``clk``
+     - 425 ps
+     - 426.2 ps at SS, run ``patch-pass``
+   * - east
+     - shared TLB
+     - ``tlb_*``
+     - 101
+     - M4
+     - ``clk``
+     - 500 ps
+     - 426.2 ps at SS, run ``patch-pass``
+   * - east
+     - APB
+     - ``apb_*``, ``pclk``, ``presetn``
+     - 83
+     - M4
+     - ``pclk``
+     - 4 ns
+     - not measured in any run
+   * - west
+     - clock, core reset and scan
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 37
+     - M4
+     - ``clk`` and ``pclk``
+     - scan ports 470 ps on ``clk``, 5 ns on ``pclk``
+     - 426.2 ps at SS for ``clk``, run ``patch-pass``. ``pclk`` not measured
 
-One M7 track in four is reserved across the whole block for the SM's own routes, and the LEF leaves those tracks open. The block uses M1 to M7 for signals and M8 and M9 for power.
+On the north edge the L1 returns lie over the staging macros, and the L1 requests take the last 45 um before the keep-out and end 2 um short of it. On the south edge the writeback pins take the west end, and the LSU pins the rest, with each lane's 48 address bits followed by its mask bit. On the east edge the APB pins, with ``pclk`` and ``presetn``, take the south end, and the shared TLB's pins lie above them up to 2 um below the keep-out. On the west edge the pins lie below the lane-map macros, chain by chain, with ``scan_en``, ``clk`` and ``rst_n`` between chains 7 and 8. The pitch on each edge follows from its pin count and length as the Daphnis-CU implementation plan derives it in section "Pins", and the exact positions are read from the LEF.
 
-Power
------
+The SM's wiring should reach each interface from its own edge, because every port is registered within a few microns of its pin.
 
-The supply pins ``VDD`` and ``VSS`` are on M9, over the block's M8 and M9 mesh. The SM must connect to all of them. The block's static IR drop is held to 2% of the supply on each rail, measured from these pins. The drops of the two levels add, so the SM's own grid must keep its drop up to the block's pins within what remains of the SM's limit.
+Keep-out
+~~~~~~~~
 
-The block's power is taken from sign-off's workload run, with 4 mW for each staging macro and 2 mW for each lane-map macro as the specification assumes. The figure is given with the run that made it in the project's run records.
+The north-east corner of the block is kept free for the SM's process and thermal monitor. The keep-out is a square with a side of one fifth of the block's height, 32.508 um. It reaches from x = 227.556 um to the east edge and from y = 130.032 um to the north edge. The block places no cells in it and has no wire or supply shape on M1 to M7 inside it. Its standard-cell rows end 2.16 um short of the keep-out, and no pin lies on the stretches of edge that it bounds. On the final database of run ``verdict-pass`` the rule report found no cell inside it and no route on M1 to M7.
+
+Reserved M7 tracks and supply layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One M7 track in four is reserved across the whole block for the SM's own routes. M7 runs north to south on the kit's tracks, which start at x = 0.016 um with a pitch of 64 nm. The reserved tracks are the first of them and every fourth after it, at x = 0.016 um + k x 0.256 um, over the full height of the die. Each carries a routing blockage of the wire's width (32 nm) in the block's database, so the block's router leaves it free and the tracks beside it usable. The block's own M7 supply straps each sit on the middle one of the three free tracks between two reserved tracks. On the final database of run ``verdict-pass`` the rule report found no signal wire and no supply shape on a reserved track.
+
+The block uses M1 to M7 for signals and M8 and M9 for its supply mesh only. Its supply pins are on M9.
 
 Timing at the boundary
 ----------------------
 
-Every input and output is registered next to its pin, and no path runs through the block from an input to an output. Every ready is driven from a flop. The port budgets are the delays outside the block, the SM's logic and wire on the far side of the pin, measured from the mean arrival of the clock at the block's port registers.
+Every input and output is registered next to its pin, and no path runs through the block from an input to an output. Every ready is driven from a flop. The port budgets in the pin map are the delays outside the block, the SM's logic and wire on the far side of the pin. The constraints write each port delay with the mean arrival of the port's clock at the block's port registers as its reference, so the SM's side of a path counts from a clock edge that reaches those registers at the mean arrival, not from the edge at the ``clk`` pin. Minimum delays are zero on every port.
 
-=============================== ========= ================
-Interface                       Budget    Clock period
-=============================== ========= ================
-``lsu_*``                       425 ps    943 ps
-``wb_*``                        375 ps    943 ps
-``l1_*`` (requests, returns)    470 ps    943 ps
-``tlb_*``                       500 ps    943 ps
-``apb_*``                       4 ns      10 ns
-=============================== ========= ================
+The latest measured mean arrival of ``clk`` at the port registers is 426.2 ps after the ``clk`` pin at SS, from sign-off's clock check of run ``patch-pass``. The current design has no sign-off figure yet, and the mean will change with the final run. No run has recorded the mean arrival of ``pclk``.
+
+=============================== ======= ================ ==========================================
+Interface                       Budget  Clock period     Left inside the block
+=============================== ======= ================ ==========================================
+``lsu_*``                       425 ps  943 ps           490 ps
+``wb_*``                        375 ps  943 ps           540 ps
+``l1_*`` (requests, returns)    470 ps  943 ps           445 ps
+``tlb_*``                       500 ps  943 ps           415 ps
+``apb_*``                       4 ns    10 ns            about 6 ns
+=============================== ======= ================ ==========================================
+
+The inside figure is the period less the budget and the 28 ps of setup uncertainty (Daphnis-CU implementation plan, section "Clocks, resets and modes"). The block is timed with a ``BUFx2_ASAP7_75t_L`` driving every input, the clock and reset pins among them, and 4 fF on every output.
+
+Sign-off holds every port register within 5% of the period (47.2 ps) of the mean arrival. Run ``patch-pass`` read a port-register skew of 188.6 ps at SS, with 103 of 2,812 port registers beyond the limit, where the L1 return port's registers were clocked through cloned clock gates, and 136 of its hold misses at SS were inputs into those registers. Its outputs missed their budgets by up to 38.9 ps, at ``lsu_req_ready``. The port modules have had no clock gates since commit ``236608d``, and on the global route of run ``tlb-pass`` no port register lay beyond 47.2 ps of the mean (worst +38.0 ps). That figure was read by a probe script, not by sign-off.
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, which run north to south over the core. Each strap is 1.6 um wide with 1.6 um between a ``VDD`` and a ``VSS`` strap, and each net has a strap every 10.8 um, 24 in all (run ``grid-study``). Below them, M8 straps of 0.48 um run west to east, one over each M6 strap of the same net, every 5.4 um. The SM must connect to every M9 strap of both nets, because the block's drop is analysed with each of them held at the supply.
+
+The specification's limit on static IR drop is 2% per rail. The drops of the block and of the SM's grid add, so the limit is shared between the two levels.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+   :widths: 10 22 34 34
+
+   * - Rail
+     - Specification's limit
+     - The block's own drop, from its M9 pins
+     - Left for the SM, up to the block's M9 pins
+   * - ``VDD``
+     - 2% (14 mV at 0.7 V)
+     - 1.06% (7.4 mV), runs ``patch-pass`` and ``verdict-pass``
+     - 0.94% (about 6.6 mV)
+   * - ``VSS``
+     - 2% (14 mV at 0.7 V)
+     - 1.01% (about 7.1 mV), runs ``patch-pass`` and ``verdict-pass``
+     - 0.99% (about 6.9 mV)
+
+The block's drop is sign-off's static figure, worst at a staging macro. It rests on the macro power below and on a design that has since changed, so the share left for the SM will be given again with the final run.
+
+The register files' power is taken from the specification's estimates, 4 mW for each staging macro and 2 mW for each lane-map macro, which is 68 mW for the 18 macros. Sign-off takes each macro's power from its Liberty at the workload's activity and adds one fixed figure to every register-file instance (``power.macro_mw``). The figure is 1.70 mW, the remainder that brings the least loaded staging macro to 4 mW, since the Liberty gives the staging macros 2.30 to 2.47 mW in the workload (run ``tree-pass``). The setting takes one figure for each macro cell, so the lane-map macros, at 2.96 mW from the Liberty, stand at 4.66 mW against the specification's 2 mW and are overstated. With this setting the block draws 115.4 mW in the workload at SS, 74.6 mW of it in the macros (runs ``patch-pass`` and ``verdict-pass``). The IR drop above is taken with the same power.
+
+Estimates from the register file's model
+----------------------------------------
+
+The register file ``fakeregfile_128x64`` has only a typical Liberty view. Timing at SS and FF uses that view with a derate of 10% in place of the 5% on the cells, and power uses its typical figures. Every figure that rests on it is an estimate. These are the timing of paths into and out of the macros at SS and FF, the block's power and its IR drop, and with them the share of the drop left for the SM.
 
 Views
 -----
 
-The Makefile builds the hand-off views from the routed database with ``make views``.
+``make views`` builds the hand-off views from the final database, after ``make gds``. No run has written them yet. The runs that reached GDS (``tree-pass``, ``verdict-pass`` and ``patch-pass``) stopped short of the views, so nothing in the table has been read back from a delivered set. The views step is still being finished. These notes do not yet describe the pins, obstructions, arcs or conditions of the LEF and Liberty views, and will once a run has written and checked them.
 
-=============== ==================================================================================
-View            How to read it
-=============== ==================================================================================
-GDS             the full layout, top cell ``daphnis_cu``, streamed with the kit's layer map
-LEF             abstract for the SM's floorplan and router (class BLOCK), with the pins on their
-                edges, the supply pins on M9 and obstructions on M1 to M7 that leave out the
-                keep-out and the reserved M7 tracks
-Liberty         one file for each corner, SS (0.63 V, 100 C) for setup and FF for hold, each
-                written with that corner alone loaded. Arcs go from ``clk`` or ``pclk`` to
-                the outputs, with setup and hold on the inputs. There are no combinational arcs.
-                The views are written from an SDC without a driving cell on the clock ports, so
-                the SM's own clock tree supplies that delay
-netlist         flat Verilog of kit cells and ``fakeregfile_128x64`` macros, with scan stitched.
-                A simulation needs models of the LVT and SLVT cells, which the kit ships only
-                for RVT, and the project's own macro model, since the kit's has the wrong ports
-SPEF            parasitics of the routed block for each corner, for a flat analysis of the SM
-                (read the netlist, link it and read the SPEF with ``-path`` set to the instance)
-SDC             the block's functional and shift-mode constraints, with the port budgets above.
-                They state what the block was closed against. The SM writes its own
-rule report     the routed-database report on reserved tracks, clock trunk layers and cell
-                padding
-=============== ==================================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
 
-The Liberty view holds the timing at the block's pins only. Paths inside the block are closed at the block level, and a flat analysis with the netlist and SPEF is the way to see them together with the SM's own paths.
+   * - View
+     - Contents
+   * - GDS
+     - the full layout, top cell ``daphnis_cu``, streamed through the platform's layer map
+   * - netlist
+     - flat Verilog of kit cells and ``fakeregfile_128x64`` macros with scan stitched, without supply pins
+   * - netlist with supply pins
+     - the same netlist with its ``VDD`` and ``VSS`` connections
+   * - SDC
+     - one file for each mode, func and shift, with the clocks, case analysis and port budgets above. They state what the block is timed against, and the SM writes its own
+   * - LEF
+     - the abstract for the SM's floorplan and router. Its form is still being finished
+   * - Liberty
+     - timing abstracts of the functional mode at SS, TT and FF, one file for each corner. Their form is still being finished
+   * - SPEF
+     - parasitics of the routed block at each corner, for a flat analysis of the SM
+   * - rule report
+     - the routed-database report on the reserved M7 tracks, the clock trunk layers, cell padding, placement, routing and the keep-out
+
+The SDC files take the reference pin of each port delay from sign-off's SDC procedures (``at_mean_arrival``), so a timer that reads them needs those procedures loaded. A gate-level simulation needs models of the kit's cells and the project's own model of the register file, since the kit's has the wrong ports (Daphnis-CU implementation plan, section "Memories"). A flat analysis reads the netlist, links it and reads the SPEF with ``-path`` set to the block's instance, and shows the block's paths together with the SM's own.
+
+The last rule report, on the final database of run ``verdict-pass``, fails on the clock trunk layers, with 59 trunk shapes below M6, and passes its other eight items.
