@@ -65,7 +65,23 @@ layout-image:
 	klayout -zz -r scripts/layout_image.py -rd boxes=build/images/layout.boxes -rd png=$(LAYOUT_IMAGE)
 
 # Continuous integration
-ci: function ci-flow
+# The function checks run beside the flow. Synthesis keeps one core busy, so they end before
+# global placement takes its threads. The checks of the placed design then run side by side.
+CI_LOGS := build/ci
+CI_CHECK_JOBS := 4
+
+ci:
+	@mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); status=0; \
+	( $(MAKE) --no-print-directory function > $(CI_LOGS)/function.log 2>&1; result=$$?; \
+	  echo "function checks: exit $$result after $$(( $$(date +%s) - start )) s"; \
+	  cat $(CI_LOGS)/function.log; exit $$result ) & \
+	function=$$!; \
+	$(MAKE) --no-print-directory global_place || status=1; \
+	if [ $$status -eq 0 ]; then $(MAKE) --no-print-directory -k -j $(CI_CHECK_JOBS) --output-sync=target ci-flow || status=1; fi; \
+	echo "flow and placed-design checks: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	wait $$function || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff-runs

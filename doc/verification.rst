@@ -184,6 +184,8 @@ Checks beside the bench
 
 Three checks of our own stand beside the bench and sign-off. ``make signoff`` runs them after the sign-off run, and each has a planted fault that it was seen to fail on.
 
+The planted faults of these checks, of the design figures and of the constraint, floorplan and channel-cut checks that CI runs are kept in ``tests/cases/``, in a folder named after the check. Sign-off's ``faults`` check plants the reset check's fault in every whole run. The others are applied by hand: the two constraint patches to a copy of the checkout, the netlist fault to a copy of a netlist, and the database faults to a copy of a build folder, since they write the stage database in place. The channel-cut fault no longer fails its check on the global placement of ``9035ff6``. Piling the crossbar's cells into channel 2.0 raises its crossing nets from 1,151 to 2,210, which still fit its 2,740 tracks.
+
 .. list-table::
    :header-rows: 1
 
@@ -192,13 +194,13 @@ Three checks of our own stand beside the bench and sign-off. ``make signoff`` ru
      - Planted fault
    * - ``make reset-check``
      - A four-state simulation in Icarus Verilog from an all-X start. After both resets at their minimum length, no valid, ready, error or one-bit handshake output may be unknown, data buses are checked while their valid is high, and every output must be 0 in reset.
-     - ``scripts/reset_check/unreset_warp_valid.patch``
+     - ``tests/cases/reset_check/unreset_warp_valid.patch``
    * - ``make scan-shift``
      - Traces every chain of a netlist from ``scan_out`` back to ``scan_in``, then shifts random data, zeros and ones through all 17 chains at once in Verilator, with ``scan_en`` at 1 and both clocks at 10 ns, and checks each chain's length and inversion.
-     - ``scripts/faults/scan_chain.py`` (swapped scan inputs, a tied scan input, a tied scan enable)
+     - ``tests/cases/scan_shift/scan_chain.py`` (swapped scan inputs, a tied scan input, a tied scan enable)
    * - ``make rule-report``
      - The routed database's rules: nothing on the reserved M7 tracks, no clock trunk below M6, padding beside every padded cell, the keep-out empty, every net routed.
-     - ``scripts/faults/track_wire.tcl`` and the other database faults there
+     - ``tests/cases/rule_report/track_wire.tcl`` and the other database faults there
 
 Icarus rejects a select into an outer dimension of a multi-dimensional packed array by a loop variable when another select follows it. ``dcu_instr_queue``, ``dcu_writeback_engine`` and ``dcu_crossbar`` were written that way, so those sites now use generate loops and local copies. Each rewritten module was proved equivalent to the one before with Yosys's equivalence passes, and the bench and the mutant check gave the same results on both. On this RTL the check passes (369 core and 32 APB samples) and fails on its planted fault. The check covers one case, both resets together from an all-X start with idle inputs.
 

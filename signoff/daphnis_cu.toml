@@ -179,6 +179,6 @@ fakeregfile_128x64 = 1.70
 # Planted faults of the project's own checks
 [[fault]]
 name = "unreset_warp_valid"
-patch = "scripts/reset_check/unreset_warp_valid.patch"
+patch = "tests/cases/reset_check/unreset_warp_valid.patch"
 command = "scripts/reset_check/run"
 says = "RESET CHECK FAIL: lsu_req_ready is unknown"

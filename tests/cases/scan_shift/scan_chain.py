@@ -1,5 +1,5 @@
 # Deliberate test bug: damages the scan chains in a copy of a gate-level netlist
-# Run: python3 scripts/faults/scan_chain.py swap-si|tie-si|tie-se NETLIST COPY [FLOP ...]
+# Run: python3 tests/cases/scan_shift/scan_chain.py swap-si|tie-si|tie-se NETLIST COPY [FLOP ...]
 import re
 import sys
 

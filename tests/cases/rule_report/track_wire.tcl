@@ -1,5 +1,5 @@
 # Deliberate test bug: lays a signal wire along a reserved M7 track in the routed database
-source [file join [file dirname [info script]] .. .. flow kit_rules.tcl]
+source [file join [file dirname [info script]] .. .. .. flow kit_rules.tcl]
 set database $::env(FLOW_BUILD)/final.odb
 read_db $database
 set block [ord::get_db_block]

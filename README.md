@@ -56,7 +56,7 @@ The project needs the machine's `signoff` command, which is its sign-off (only `
 | Command | What it does |
 |---|---|
 | `make function` | The test command: `signoff run signoff/daphnis_cu.toml --only lock,design,bench,coverage,mutants` |
-| `bash .ci/run` | CI: `make ci`, which is `make function` and then `make ci-flow` (35 minutes on this machine) |
+| `bash .ci/run` | CI: `make ci`, which runs `make function` beside the flow of `make ci-flow` and then that target's checks side by side (35 minutes on this machine when they ran one after another) |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `detail_place`, `scan_stitch`, `clock_tree`, `clock_repair`, `hold_repair`, `route_repair`, `global_route`, `detail_route`, `eco`, `final` | One flow stage each, saved as `build/flow/STAGE.odb`; `eco` chooses SLVT swaps on extracted parasitics and makes them on the routed database in a session of its own, keeping every wire and the router's patches |
 | `make route_repair_2`, `eco_reroute` | Trial stages outside the chain: a second round of route repair, and the ECO that resizes, buffers and routes its changes |
 | `make gds`, `make views` | The stream through the platform's layer map, and the hand-off views (GDS, LEF, Liberty and SPEF by corner, netlist, SDC) |
@@ -66,7 +66,7 @@ The project needs the machine's `signoff` command, which is its sign-off (only `
 | `make model` | The Murphi protocol models (outside CI, about 7 minutes) |
 | `make layout-image` | The layout picture above, from a placed or routed database |
 
-`build/` holds every result and is never committed. A flow stage is redone when the content of its inputs changes, not their dates.
+`build/` holds every result and is never committed. The planted faults of the project's own checks are kept in `tests/cases/`. A flow stage is redone when the content of its inputs changes, not their dates.
 
 ## Documents
 
