@@ -184,7 +184,7 @@ Checks beside the bench
 
 Three checks of our own stand beside the bench and sign-off. ``make signoff`` runs them after the sign-off run, and each has a planted fault that it was seen to fail on.
 
-The planted faults of these checks, of the design figures and of the constraint, floorplan and channel-cut checks that CI runs are kept in ``tests/cases/``, in a folder named after the check. Sign-off's ``faults`` check plants the reset check's fault in every whole run. The others are applied by hand: the two constraint patches to a copy of the checkout, the netlist fault to a copy of a netlist, and the database faults to a copy of a build folder, since they write the stage database in place. The channel-cut fault no longer fails its check on the global placement of ``9035ff6``. Piling the crossbar's cells into channel 2.0 raises its crossing nets from 1,151 to 2,210, which still fit its 2,740 tracks.
+The planted faults of these checks, of the design figures and of the constraint, floorplan and channel-cut checks that CI runs are kept in ``tests/cases/``, in a folder named after the check. Sign-off's ``faults`` check plants the reset check's fault in every whole run. The others are applied by hand: the two constraint patches to a copy of the checkout, the netlist fault to a copy of a netlist, and the database faults to a copy of a build folder, since they write the stage database in place. Piling only the crossbar's cells into channel 2.0 no longer failed the channel-cut check on the global placement of ``9035ff6`` (its crossing nets rose from 1,151 to 2,210, which still fit its 2,740 tracks), so the fault now piles every cell of the return path there. The check then fails with 10,609 nets against 2,740 tracks.
 
 .. list-table::
    :header-rows: 1
