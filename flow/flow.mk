@@ -141,14 +141,29 @@ $(FLOW_BUILD)/final.gds: $(call FLOW_ODB,final)
 	$(ORFS) GDS_ALLOW_EMPTY='fakeregfile_.*' do-gds > $(FLOW_BUILD)/logs/gds.log 2>&1 || { tail -30 $(FLOW_BUILD)/logs/gds.log; exit 1; }
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
-# Hand-off views: GDS, abstract, timing models and parasitics by corner, netlist and constraints
+# Hand-off views: abstract, timing models and parasitics by corner, netlists, constraints,
+# GDS and the rule report
+# The abstract is read back and checked, and each corner's timing model is compared with
+# the block's own port timing from the same session.
+VIEW_CORNERS := SS TT FF
+
 views: $(FLOW_BUILD)/final.gds
-	@mkdir -p $(FLOW_BUILD)/views
-	for corner in slow fast typical; do \
+	@mkdir -p $(FLOW_BUILD)/views $(FLOW_BUILD)/logs
+	$(OPENROAD_STAGE) flow/abstract.tcl > $(FLOW_BUILD)/logs/abstract.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/abstract.log; exit 1; }
+	ABSTRACT_LEF=$(FLOW_BUILD)/views/daphnis_cu.lef $(OPENROAD_STAGE) scripts/abstract_check.tcl > $(FLOW_BUILD)/logs/abstract_check.log 2>&1 || { tail -10 $(FLOW_BUILD)/logs/abstract_check.log; exit 1; }
+	@tail -n 7 $(FLOW_BUILD)/logs/abstract_check.log
+	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner $(OPENROAD_STAGE) flow/views.tcl > $(FLOW_BUILD)/logs/views_$$corner.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/views_$$corner.log; exit 1; }; \
 	done
-	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v $(FLOW_BUILD)/views/
+	python3 scripts/liberty_compare.py $(FLOW_BUILD) $(VIEW_CORNERS) > $(FLOW_BUILD)/logs/liberty_compare.log 2>&1 || { cat $(FLOW_BUILD)/logs/liberty_compare.log; exit 1; }
+	@cat $(FLOW_BUILD)/logs/liberty_compare.log
+	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/views/daphnis_cu.gds
+	cp $(FLOW_BUILD)/final.v $(FLOW_BUILD)/views/daphnis_cu.v
+	cp $(FLOW_BUILD)/final_pg.v $(FLOW_BUILD)/views/daphnis_cu.pg.v
 	cp constraints/daphnis_cu.func.sdc constraints/daphnis_cu.shift.sdc constraints/daphnis_cu.flow.sdc $(FLOW_BUILD)/views/
+	status=0; $(MAKE) --no-print-directory rule-report RULE_ODB=$(call FLOW_ODB,final) || status=1; \
+	grep -v '^\[INFO ' $(FLOW_BUILD)/logs/rule_report.log > $(FLOW_BUILD)/views/daphnis_cu.rule_report.txt; \
+	exit $$status
 
 # Checks
 # They read the stage databases as they are and rebuild nothing, so a damaged database
