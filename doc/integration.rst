@@ -237,7 +237,7 @@ The register file ``fakeregfile_128x64`` has only a typical Liberty view. Timing
 Views
 -----
 
-``make views`` builds the hand-off views from the final database, after ``make gds``. No run has written them yet. The runs that reached GDS (``tree-pass``, ``verdict-pass`` and ``patch-pass``) stopped short of the views, so nothing in the table has been read back from a delivered set. The views step is still being finished. These notes do not yet describe the pins, obstructions, arcs or conditions of the LEF and Liberty views, and will once a run has written and checked them.
+``make views`` builds the hand-off views from the final database, after ``make gds``, into ``build/flow/views/``. It reads the abstract back and checks it, and compares each corner's timing model with the block's own port timing. The views of the current design have not been built yet. The scripts were tried on the final database of run ``patch-pass``, and the figures below come from that database.
 
 .. list-table::
    :header-rows: 1
@@ -248,19 +248,23 @@ Views
    * - GDS
      - the full layout, top cell ``daphnis_cu``, streamed through the platform's layer map
    * - netlist
-     - flat Verilog of kit cells and ``fakeregfile_128x64`` macros with scan stitched, without supply pins
+     - ``daphnis_cu.v``, flat Verilog of kit cells and ``fakeregfile_128x64`` macros with scan stitched, without supply pins
    * - netlist with supply pins
-     - the same netlist with its ``VDD`` and ``VSS`` connections
+     - ``daphnis_cu.pg.v``, the same netlist with its ``VDD`` and ``VSS`` connections
    * - SDC
-     - one file for each mode, func and shift, with the clocks, case analysis and port budgets above. They state what the block is timed against, and the SM writes its own
+     - one file for each mode, func and shift, with the clocks, case analysis and port budgets above. They state what the block is timed against, and the SM writes its own. The functional SDC sources ``daphnis_cu.flow.sdc`` beside it, and the port delays refer to register clock pins inside the block
    * - LEF
-     - the abstract for the SM's floorplan and router. Its form is still being finished
+     - ``daphnis_cu.lef``, the abstract for the SM's floorplan and router. It obstructs the outline on M1 to M7 except the keep-out, each reserved M7 track with one spacing on either side, and each pin with the spacing that its width needs. The supply pins are the M9 straps
    * - Liberty
-     - timing abstracts of the functional mode at SS, TT and FF, one file for each corner. Their form is still being finished
+     - ``daphnis_cu.SS.lib``, ``daphnis_cu.TT.lib`` and ``daphnis_cu.FF.lib``, timing models of the block at each corner, each written with that corner alone loaded and without the constraints' driving cell on the inputs
    * - SPEF
      - parasitics of the routed block at each corner, for a flat analysis of the SM
    * - rule report
-     - the routed-database report on the reserved M7 tracks, the clock trunk layers, cell padding, placement, routing and the keep-out
+     - ``daphnis_cu.rule_report.txt``, the routed-database report on the reserved M7 tracks, the clock trunk layers, cell padding, placement, routing and the keep-out
+
+The reserved tracks are every fourth track of the kit's M7 grid, starting 0.016 um inside the block's west edge, so the SM places the block at an x that is a multiple of the M7 pitch (0.064 um). On the abstract of run ``patch-pass`` the read-back check found all 1,016 reserved tracks open, no obstruction or pin below M8 in the keep-out, all 2,878 signal pins on their planned edge and layer, no pin under an obstruction on its own layer, and 24 supply pin shapes of each net on M9.
+
+The timing models are nominal, because the model writer leaves out the 5% on-chip variation with which the block is closed. On run ``patch-pass`` at SS, the block's own setup and hold requirements at its inputs were up to 33 ps and 34 ps larger than the model's (``l1_rsp_*``), so the SM adds that margin at the block's inputs or times the boundary flat. Each output carries one clock-to-output time, the late one, and the block's earliest output change came up to 330 ps sooner (``lsu_req_ready`` at SS), so hold at the SM's registers behind the block's outputs must be checked flat with the netlist and SPEF. One set of models serves both modes. Their scan arcs hold in shift mode, and ``scan_en`` has no arc in either mode. A model written with ``scan_en`` held at 1 lost the scan arcs of most chains, because the timer passes no clock edge through a clock gate whose test enable is held at 1, so no shift-mode model is delivered.
 
 The SDC files take the reference pin of each port delay from sign-off's SDC procedures (``at_mean_arrival``), so a timer that reads them needs those procedures loaded. A gate-level simulation needs models of the kit's cells and the project's own model of the register file, since the kit's has the wrong ports (Daphnis-CU implementation plan, section "Memories"). A flat analysis reads the netlist, links it and reads the SPEF with ``-path`` set to the block's instance, and shows the block's paths together with the SM's own.
 
