@@ -1,15 +1,6 @@
 # Setup repair on the routed database by threshold-voltage swaps, which keep every wire
 # The LVT and SLVT cells of one function share their layout and pins in this kit's LEF, so
-# a swap between them leaves the routing as the detailed router wrote it and needs no
-# routing of its own. An ECO that adds, resizes or moves cells must route its changes, and
-# that routing is not yet sound on this block: on a database routed for two rounds it
-# counted 2.36 million markers after 30% of its first round (route study, ECO trial). That
-# ECO is kept as the trial stage eco_reroute, outside the chain. Slew, capacitance and hold
-# misses on the routed database therefore stay as detailed routing left them, and the
-# sign-off run reports them.
-# This script chooses the swaps on extracted parasitics and writes them to eco_swaps.txt.
-# Extraction drops the router's patches from the wires in session, so eco_apply.tcl makes
-# the swaps on the routed database as detailed routing wrote it.
+# a swap leaves the routing and the router's patches as detailed routing wrote them.
 source [file join [file dirname [info script]] setup_corners.tcl]
 source [file join [file dirname [info script]] repair_procs.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]
@@ -19,58 +10,108 @@ load_stage detail_route
 flow_exceptions
 step_done load
 
-# Extraction
-# The platform has one set of extraction rules, for both corners.
-define_process_corner -ext_model_index 0 X
-extract_routed $flow_build/eco_detail_route.spef
+# Parasitics
+# The SPEF is read for each corner. Read once without -corner, it left the fast corner
+# at -158.3 ps of hold against -160.2 ps (ECO study, section 2).
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_build/detail_route.spef
+}
 report_parasitic_annotation
-report_routed_timing
-step_done extraction
+set markers [count_markers $flow_build/reports/detail_route_drc.rpt]
+report_figures input
+step_done parasitics
 
+# Clock network and snapshot
+hold_clock_network
 set block [ord::get_db_block]
 set cells_before [dict create]
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [footprint $inst]
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set masters_before [$inst getName] [$inst getMaster]
 }
 set slvt_before [slvt_count $block]
 
-# Setup, by swaps to SLVT only
-# The clock is read without derates and without pessimism removal, with a margin for the
-# derate on the unshared part of the clock, as in the repairs before routing. The repair
-# is bounded by its iterations, since the optimistic estimates of the swapped nets would
-# keep it swapping for gains that the routes do not keep.
-est::set_parasitics_src placement
+# Setup by swaps
+# No parasitics source is set, so every net keeps its extracted parasitics, and the
+# figures in session equal those of the result's extraction (to 0.1 ps in the ECO study,
+# section 6). The clock is read without derates and without pessimism removal, with a margin
+# for the derate on the unshared part of the clock, as in the repairs before routing.
 clock_derates_off
-repair_timing_on_steiner -setup -setup_margin 15 -repair_tns 100 \
-  -sequence "vt_swap" -max_iterations 60 -verbose
+repair_timing_routed -setup -setup_margin 15 -repair_tns 100 -sequence "vt_swap" -max_iterations 200
 restore_derates
+report_figures swapped
 step_done setup_repair
 
-# Every cell must keep its function, size, place and orientation, and none may be added
-# or removed, or the routing would no longer fit the cells.
-set changed {}
+# Swaps that change a footprint
+# The resizer also offers a few moves that are not threshold-voltage swaps, such as a hold
+# buffer to a larger buffer. They are taken back, since the wires would not fit the cell.
+set taken_back 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [footprint $inst]} {
-    lappend changed $name
+  if {![dict exists $cells_before $name]} {
+    utl::error FLW 134 "The swaps added cell $name."
+  }
+  if {[dict get $cells_before $name] ne [footprint $inst]} {
+    $inst swapMaster [dict get $masters_before $name]
+    incr taken_back
   }
 }
-if {[llength $changed] || [llength [$block getInsts]] != [dict size $cells_before]} {
-  utl::error FLW 120 "The swaps changed the footprint of [llength $changed] cells (first: [lindex $changed 0]) or the number of cells, so the routing no longer fits them."
+if {[llength [$block getInsts]] != [dict size $cells_before]} {
+  utl::error FLW 135 "The swaps changed the number of cells."
+}
+utl::info FLW 136 "Took back $taken_back swaps that change a footprint."
+
+# Hold guard
+# A swap speeds up its own cell, and its input capacitance changes the delay of the
+# drivers of its inputs. A swapped cell with negative hold slack on its outputs or on the
+# outputs that drive its inputs is swapped back, in rounds, so that no hold figure gets
+# worse. The figures stay exact here, since the wires stay as they are. On run
+# patch-pass's database hold TNS at SS still read 0.1 ps worse than before the swaps.
+for {set round 1} {$round <= 3} {incr round} {
+  set back 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getMaster] eq [dict get $masters_before $name]} continue
+    set cell [sta::find_instance $name]
+    if {$cell in {"" NULL}} { utl::error FLW 139 "Timing has no cell $name." }
+    set pins [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+      set net [get_nets -quiet -of_objects $input]
+      if {$net eq ""} continue
+      lappend pins {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
+    }
+    foreach pin $pins {
+      if {[get_property $pin slack_min] < 0} {
+        $inst swapMaster [dict get $masters_before $name]
+        incr back
+        break
+      }
+    }
+  }
+  utl::info FLW 137 "Hold guard, round $round: $back swaps taken back."
+  if {$back == 0} break
 }
 report_slvt_share $block $slvt_before
-report_routed_timing
+step_done hold_guard
 
-# The swaps, one cell and its new master a line, for eco_apply.tcl
-set swaps [open $flow_build/eco_swaps.txt.tmp w]
+# Checks
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master ne [dict get $masters_before [$inst getName]]} {
-    puts $swaps "[$inst getName] $master"
+  if {[dict get $cells_before [$inst getName]] ne [footprint $inst]} {
+    utl::error FLW 138 "Cell [$inst getName] changed its function, size, place or orientation."
   }
 }
-close $swaps
-file rename -force $flow_build/eco_swaps.txt.tmp $flow_build/eco_swaps.txt
+if {![design_is_routed -verbose]} {
+  utl::error FLW 95 "Nets are left unrouted after the ECO."
+}
+
+# Figures and database
+# Every wire is kept, so the markers are those of detailed routing.
+set figures [dict merge [eco_figures] [dict create markers $markers]]
+report_figures eco $figures
+report_routed_timing
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $flow_build/reports/eco_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $flow_build/reports/eco_hold.rpt
+write_figures $flow_build/reports/eco_figures.txt $figures
+write_db $flow_build/eco.odb
 step_done write

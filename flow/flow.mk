@@ -29,7 +29,7 @@ FLOW_SDC := constraints/daphnis_cu.flow.sdc constraints/daphnis_cu.func.sdc
 FLOW_COMMON := flow/setup.tcl flow/stage_procs.tcl flow/kit_rules.tcl $(FLOW_SDC)
 FLOW_LATE_COMMON := flow/setup.tcl flow/setup_corners.tcl flow/late_procs.tcl flow/stage_procs.tcl flow/kit_rules.tcl $(FLOW_SDC)
 
-.PHONY: synth floorplan pdn scan global_place detail_place place scan_stitch clock_tree clock_repair hold_repair route_repair route_repair_2 global_route detail_route eco eco_reroute final gds views ci-flow check-constraints check-floorplan channel-cut flow-early clean-flow
+.PHONY: synth floorplan pdn scan global_place detail_place place scan_stitch clock_tree clock_repair hold_repair route_repair route_repair_2 global_route detail_route eco eco_route_repair eco_route_detail eco_route final gds views ci-flow check-constraints check-floorplan channel-cut flow-early clean-flow
 
 # Synthesis
 synth: $(FLOW_BUILD)/synth.odb
@@ -52,8 +52,10 @@ $(call FLOW_STAMP,route_repair): STAMP_INPUTS = flow/route_repair.tcl flow/repai
 $(call FLOW_STAMP,route_repair_2): STAMP_INPUTS = flow/route_repair_2.tcl flow/route_repair.tcl flow/repair_procs.tcl $(FLOW_LATE_COMMON)
 $(call FLOW_STAMP,global_route): STAMP_INPUTS = flow/global_route.tcl $(FLOW_LATE_COMMON)
 $(call FLOW_STAMP,detail_route): STAMP_INPUTS = flow/detail_route.tcl $(FLOW_LATE_COMMON)
-$(call FLOW_STAMP,eco): STAMP_INPUTS = flow/eco.tcl flow/eco_apply.tcl flow/eco_procs.tcl flow/repair_procs.tcl $(FLOW_LATE_COMMON)
-$(call FLOW_STAMP,eco_reroute): STAMP_INPUTS = flow/eco_reroute.tcl flow/eco_procs.tcl flow/repair_procs.tcl $(FLOW_LATE_COMMON)
+$(call FLOW_STAMP,eco): STAMP_INPUTS = flow/eco_extract.tcl flow/eco.tcl flow/eco_procs.tcl flow/repair_procs.tcl $(FLOW_LATE_COMMON)
+$(call FLOW_STAMP,eco_route_repair): STAMP_INPUTS = flow/eco_route_repair.tcl flow/eco_procs.tcl flow/repair_procs.tcl $(FLOW_LATE_COMMON)
+$(call FLOW_STAMP,eco_route_detail): STAMP_INPUTS = flow/eco_route_detail.tcl flow/eco_procs.tcl flow/kit_rules.tcl
+$(call FLOW_STAMP,eco_route): STAMP_INPUTS = flow/eco_route.tcl flow/eco_procs.tcl $(FLOW_LATE_COMMON)
 $(call FLOW_STAMP,final): STAMP_INPUTS = flow/final.tcl $(FLOW_LATE_COMMON)
 
 $(FLOW_BUILD)/stamps/%.stamp: FORCE
@@ -86,7 +88,9 @@ route_repair_2: $(call FLOW_ODB,route_repair_2)
 global_route: $(call FLOW_ODB,global_route)
 detail_route: $(call FLOW_ODB,detail_route)
 eco: $(call FLOW_ODB,eco)
-eco_reroute: $(call FLOW_ODB,eco_reroute)
+eco_route_repair: $(call FLOW_ODB,eco_route_repair)
+eco_route_detail: $(call FLOW_ODB,eco_route_detail)
+eco_route: $(call FLOW_ODB,eco_route)
 final: $(call FLOW_ODB,final)
 
 $(call FLOW_ODB,floorplan): $(FLOW_BUILD)/synth.odb $(call FLOW_STAMP,floorplan)
@@ -108,17 +112,24 @@ $(call FLOW_ODB,global_route): $(call FLOW_ODB,route_repair) $(call FLOW_STAMP,g
 $(call FLOW_ODB,detail_route): $(call FLOW_ODB,global_route) $(call FLOW_STAMP,detail_route)
 $(call FLOW_ODB,detail_route): private FLOW_THREADS = $(DETAIL_ROUTE_THREADS)
 $(call FLOW_ODB,eco): $(call FLOW_ODB,detail_route) $(call FLOW_STAMP,eco)
-$(call FLOW_ODB,eco_reroute): $(call FLOW_ODB,detail_route) $(call FLOW_STAMP,eco_reroute)
-$(call FLOW_ODB,final): $(call FLOW_ODB,eco) $(call FLOW_STAMP,final)
+$(call FLOW_ODB,eco_route_repair): $(call FLOW_ODB,eco) $(call FLOW_STAMP,eco_route_repair)
+$(call FLOW_ODB,eco_route_detail): $(call FLOW_ODB,eco_route_repair) $(call FLOW_STAMP,eco_route_detail)
+$(call FLOW_ODB,eco_route_detail): private FLOW_THREADS = $(DETAIL_ROUTE_THREADS)
+$(call FLOW_ODB,eco_route): $(call FLOW_ODB,eco_route_detail) $(call FLOW_STAMP,eco_route)
+$(call FLOW_ODB,final): $(call FLOW_ODB,eco_route) $(call FLOW_STAMP,final)
 
-# The ECO chooses its swaps on extracted parasitics (eco.tcl) and makes them on the routed
-# database in a session of its own (eco_apply.tcl), since extraction drops the router's
-# patches from the wires of the session that runs it.
+# ECO on the routed database
+# Stage eco swaps threshold voltages, which keeps every wire, and stage eco_route then
+# sizes, buffers and routes its changes. eco_route.odb is the routed result only if its
+# extraction is no worse than eco.odb in any figure, and a copy of eco.odb otherwise.
+# Extraction drops the router's patches from the wires of the session that runs it, so it
+# runs in sessions that write no database, and the ECO reads the SPEF. Detailed routing
+# of the changes needs about 24 GB, as the main detailed route does.
 $(call FLOW_ODB,eco):
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
-	rm -f $@ $(FLOW_BUILD)/eco_swaps.txt
+	rm -f $@ $(FLOW_BUILD)/detail_route.spef $(FLOW_BUILD)/reports/eco_figures.txt
+	$(OPENROAD_STAGE) flow/eco_extract.tcl > $(FLOW_BUILD)/logs/eco_extract.log 2>&1 || { tail -30 $(FLOW_BUILD)/logs/eco_extract.log; exit 1; }
 	$(OPENROAD_STAGE) flow/eco.tcl > $(FLOW_BUILD)/logs/eco.log 2>&1 || { tail -30 $(FLOW_BUILD)/logs/eco.log; exit 1; }
-	$(OPENROAD_STAGE) flow/eco_apply.tcl > $(FLOW_BUILD)/logs/eco_apply.log 2>&1 || { tail -30 $(FLOW_BUILD)/logs/eco_apply.log; exit 1; }
 	@test -f $@
 
 $(FLOW_BUILD)/%.odb:

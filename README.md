@@ -57,8 +57,8 @@ The project needs the machine's `signoff` command, which is its sign-off (only `
 |---|---|
 | `make function` | The test command: `signoff run signoff/daphnis_cu.toml --only lock,design,bench,coverage,mutants` |
 | `bash .ci/run` | CI: `make ci`, which runs `make function` beside the flow of `make ci-flow` and then that target's checks side by side (35 minutes on this machine when they ran one after another) |
-| `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `detail_place`, `scan_stitch`, `clock_tree`, `clock_repair`, `hold_repair`, `route_repair`, `global_route`, `detail_route`, `eco`, `final` | One flow stage each, saved as `build/flow/STAGE.odb`; `eco` chooses SLVT swaps on extracted parasitics and makes them on the routed database in a session of its own, keeping every wire and the router's patches |
-| `make route_repair_2`, `eco_reroute` | Trial stages outside the chain: a second round of route repair, and the ECO that resizes, buffers and routes its changes |
+| `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `detail_place`, `scan_stitch`, `clock_tree`, `clock_repair`, `hold_repair`, `route_repair`, `global_route`, `detail_route`, `eco`, `eco_route`, `final` | One flow stage each, saved as `build/flow/STAGE.odb`. `eco` swaps threshold voltages on the extracted parasitics of the routed database and keeps every wire and the router's patches. `eco_route` then sizes, buffers and routes its changes, and keeps the routed result only if its extraction is no worse than `eco.odb` in any figure |
+| `make route_repair_2` | Trial stage outside the chain: a second round of route repair |
 | `make gds`, `make views` | The stream through the platform's layer map, and the hand-off views (GDS, LEF, Liberty and SPEF by corner, netlist, SDC) |
 | `make signoff` | Rebuilds to GDS, runs `signoff run signoff/daphnis_cu.toml --record`, then the checks below |
 | `make reset-check`, `scan-shift`, `rule-report`, `design-figures` | The project's own checks: four-state reset in Icarus, scan shift through every chain, the routed-database rules, and the SLVT share, outline and bench figures |
