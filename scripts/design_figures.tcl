@@ -147,6 +147,8 @@ if {![llength $goals]} {
 }
 foreach goal $goals {
   set name [dict get $goal figure]
+  # Layout goals, such as the die area, are reported from the database above.
+  if {![string match bench_* $name]} continue
   set value [bench_figure $name]
   if {$value eq ""} {
     utl::error FLW 338 "Goal $name has no figure in the bench logs at $::env(FIGURES_BENCH)."

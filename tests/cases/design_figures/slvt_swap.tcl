@@ -11,6 +11,7 @@ set slvt [llength [lsearch -all -glob [lmap inst $cells { [$inst getMaster] getN
 set wanted [expr {int(ceil(0.3 * [llength $cells]))}]
 foreach inst $cells {
   if {$slvt >= $wanted} break
+  if {[$inst isDoNotTouch]} continue
   set name [[$inst getMaster] getName]
   if {![string match *_L $name]} continue
   set twin [[ord::get_db] findMaster [string range $name 0 end-1]SL]
