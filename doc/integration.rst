@@ -3,7 +3,7 @@ Daphnis-CU integration notes
 
 Daphnis-CU is delivered as a hardened block for the SM's top level, one copy in each SM. It sits between the SM's address generators, the L1 data cache, the SM's shared TLB and the SM's APB control bus. These notes give what the SM and its neighbours must do for the block to work, where its pins, keep-out and supplies lie, and how to read the views. The ports and registers themselves are specified in the Daphnis-CU interface, and the floorplan and its sizes in the Daphnis-CU implementation plan.
 
-Each measured figure below names the run that made it. The last runs with sign-off figures are ``verdict-pass`` and ``patch-pass``, both on the RTL of commit ``d195242``. The current design has run only as far as the global route, in run ``tlb-pass``, so the measured figures will change with the final run.
+Each measured figure below names the run that made it. The latest sign-off figures are those of run ``bank-pass``, on the RTL of commit ``9035ff6``, whose checks ran by group on its final database. Figures that name runs ``verdict-pass`` and ``patch-pass`` come from the RTL of ``d195242``. The block is not yet signed off, so the measured figures will change with the final run.
 
 Rules for the L1
 ----------------
@@ -88,7 +88,7 @@ Chains    Clock     Ports                                            Budget, fun
 
 The specification gives scan no budget, so each scan port gets half of its clock's period in each mode. Neither mode times a change of ``scan_en``, because both hold it constant. The implementation constraints leave it free so that shift paths get hold repair (Daphnis-CU implementation plan, section "Clocks, resets and modes"), but no sign-off figure covers a change on it. The SM should therefore switch it as a static test signal, with both clocks stopped.
 
-The kit's scan flops have only an inverted output, so a chain may invert the data that passes through it. The order and polarity of each chain are read from the delivered netlist. No chain ends on a synchroniser's first stage. The final netlist of run ``verdict-pass`` had 18,196 scan flops, and the project's scan-shift simulation passed through all 17 chains on it.
+The kit's scan flops have only an inverted output, so a chain may invert the data that passes through it. The order and polarity of each chain are read from the delivered netlist. No chain ends on a synchroniser's first stage. The final netlist of run ``bank-pass`` has 17,764 scan flops, and the project's scan-shift simulation passed through all 17 chains on it.
 
 Placement in the SM
 -------------------
@@ -218,16 +218,16 @@ The specification's limit on static IR drop is 2% per rail. The drops of the blo
      - Left for the SM, up to the block's M9 pins
    * - ``VDD``
      - 2% (14 mV at 0.7 V)
-     - 1.06% (7.4 mV), runs ``patch-pass`` and ``verdict-pass``
-     - 0.94% (about 6.6 mV)
+     - 1.07% (7.49 mV), run ``bank-pass``
+     - 0.93% (about 6.5 mV)
    * - ``VSS``
      - 2% (14 mV at 0.7 V)
-     - 1.01% (about 7.1 mV), runs ``patch-pass`` and ``verdict-pass``
-     - 0.99% (about 6.9 mV)
+     - 1.02% (7.12 mV), run ``bank-pass``
+     - 0.98% (about 6.9 mV)
 
-The block's drop is sign-off's static figure, worst at a staging macro. It rests on the macro power below and on a design that has since changed, so the share left for the SM will be given again with the final run.
+The block's drop is sign-off's static figure, worst at a staging macro. It rests on the macro power below, and the share left for the SM will be given again with the final run.
 
-The register files' power is taken from the specification's estimates, 4 mW for each staging macro and 2 mW for each lane-map macro, which is 68 mW for the 18 macros. Sign-off takes each macro's power from its Liberty at the workload's activity and adds one fixed figure to every register-file instance (``power.macro_mw``). The figure is 1.70 mW, the remainder that brings the least loaded staging macro to 4 mW, since the Liberty gives the staging macros 2.30 to 2.47 mW in the workload (run ``tree-pass``). The setting takes one figure for each macro cell, so the lane-map macros, at 2.96 mW from the Liberty, stand at 4.66 mW against the specification's 2 mW and are overstated. With this setting the block draws 115.4 mW in the workload at SS, 74.6 mW of it in the macros (runs ``patch-pass`` and ``verdict-pass``). The IR drop above is taken with the same power.
+The register files' power is taken from the specification's estimates, 4 mW for each staging macro and 2 mW for each lane-map macro, which is 68 mW for the 18 macros. Sign-off takes each macro's power from its Liberty at the workload's activity and adds one fixed figure to every register-file instance (``power.macro_mw``). The figure is 1.70 mW, the remainder that brings the least loaded staging macro to 4 mW, since the Liberty gives the staging macros 2.30 to 2.47 mW in the workload (run ``tree-pass``). The setting takes one figure for each macro cell, so the lane-map macros, at 2.96 mW from the Liberty, stand at 4.66 mW against the specification's 2 mW and are overstated. With this setting the block draws 113.4 mW in the workload at TT, 74.7 mW of it in the macros (run ``bank-pass``). The IR drop above is taken with the same power.
 
 Estimates from the register file's model
 ----------------------------------------
@@ -237,7 +237,7 @@ The register file ``fakeregfile_128x64`` has only a typical Liberty view. Timing
 Views
 -----
 
-``make views`` builds the hand-off views from the final database, after ``make gds``, into ``build/flow/views/``. It reads the abstract back and checks it, and compares each corner's timing model with the block's own port timing. The views of the current design have not been built yet. The scripts were tried on the final database of run ``patch-pass``, and the figures below come from that database.
+``make views`` builds the hand-off views from the final database, after ``make gds``, into ``build/flow/views/``. It reads the abstract back and checks it, and compares each corner's timing model with the block's own port timing. The views of run ``bank-pass``'s final database were built this way, and the figures below come from them. ``make views`` ends with an error there, because the rule report beside the views fails on the clock trunk layers.
 
 .. list-table::
    :header-rows: 1
@@ -262,10 +262,10 @@ Views
    * - rule report
      - ``daphnis_cu.rule_report.txt``, the routed-database report on the reserved M7 tracks, the clock trunk layers, cell padding, placement, routing and the keep-out
 
-The reserved tracks are every fourth track of the kit's M7 grid, starting 0.016 um inside the block's west edge, so the SM places the block at an x that is a multiple of the M7 pitch (0.064 um). On the abstract of run ``patch-pass`` the read-back check found all 1,016 reserved tracks open, no obstruction or pin below M8 in the keep-out, all 2,878 signal pins on their planned edge and layer, no pin under an obstruction on its own layer, and 24 supply pin shapes of each net on M9.
+The reserved tracks are every fourth track of the kit's M7 grid, starting 0.016 um inside the block's west edge, so the SM places the block at an x that is a multiple of the M7 pitch (0.064 um). On the abstract of run ``bank-pass`` the read-back check found all 1,016 reserved tracks open, no obstruction or pin below M8 in the keep-out, all 2,878 signal pins on their planned edge and layer, no pin under an obstruction on its own layer, and 24 supply pin shapes of each net on M9.
 
-The timing models are nominal, because the model writer leaves out the 5% on-chip variation with which the block is closed. On run ``patch-pass`` at SS, the block's own setup and hold requirements at its inputs were up to 33 ps and 34 ps larger than the model's (``l1_rsp_*``), so the SM adds that margin at the block's inputs or times the boundary flat. Each output carries one clock-to-output time, the late one, and the block's earliest output change came up to 330 ps sooner (``lsu_req_ready`` at SS), so hold at the SM's registers behind the block's outputs must be checked flat with the netlist and SPEF. One set of models serves both modes. Their scan arcs hold in shift mode, and ``scan_en`` has no arc in either mode. A model written with ``scan_en`` held at 1 lost the scan arcs of most chains, because the timer passes no clock edge through a clock gate whose test enable is held at 1, so no shift-mode model is delivered.
+The timing models are nominal, because the model writer leaves out the 5% on-chip variation with which the block is closed. On run ``bank-pass`` at SS, the block's own setup requirement at its inputs was up to 32 ps larger than the model's (``lsu_*``) and its hold requirement up to 28 ps larger (``l1_rsp_*``), so the SM adds that margin at the block's inputs or times the boundary flat. Each output carries one clock-to-output time, the late one, and the block's earliest output change came up to 294 ps sooner (``l1_rsp_ready`` at SS), so hold at the SM's registers behind the block's outputs must be checked flat with the netlist and SPEF. One set of models serves both modes. Their scan arcs hold in shift mode, and ``scan_en`` has no arc in either mode. A model written with ``scan_en`` held at 1 lost the scan arcs of most chains, because the timer passes no clock edge through a clock gate whose test enable is held at 1, so no shift-mode model is delivered.
 
 The SDC files take the reference pin of each port delay from sign-off's SDC procedures (``at_mean_arrival``), so a timer that reads them needs those procedures loaded. A gate-level simulation needs models of the kit's cells and the project's own model of the register file, since the kit's has the wrong ports (Daphnis-CU implementation plan, section "Memories"). A flat analysis reads the netlist, links it and reads the SPEF with ``-path`` set to the block's instance, and shows the block's paths together with the SM's own.
 
-The last rule report, on the final database of run ``verdict-pass``, fails on the clock trunk layers, with 59 trunk shapes below M6, and passes its other eight items.
+The last rule report, on the final database of run ``bank-pass``, fails on the clock trunk layers, with 264 trunk shapes below M6, and passes its other eight items.

@@ -60,7 +60,7 @@ electrical      OPEN    slew over 320 ps on 295 pins at SS, 118 at TT and 147 at
 parasitics      PASS    3 of 3 items
 corners         PASS    11 of 11 items
 clocks          OPEN    slew 360.4 ps at TT on 99 of 18,196 clock pins (at most 60), worst ``u_back.u_crossbar.sector_y_q[249]``; port skew 188.6 ps at SS on 103 of 2,812 port registers (at most 47.2), worst ``u_back.u_l1_return.return_data[232]`` at 614.8 ps against a mean of 426.2 ps (run verdict-pass: 80.7 ps on 32 pins, 54.6 ps on 23 registers)
-power           PASS    115.4 mW in the workload at SS (74.6 mW in the macros)
+power           PASS    115.4 mW in the workload at TT (74.6 mW in the macros)
 ir              FAIL    1.06% on VDD (7.4 mV) and 1.01% on VSS (at most 2%); fails only on the pending row of the worktree's commit, which had nothing left under it
 =============== ======= ==========================================================
 

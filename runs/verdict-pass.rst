@@ -137,7 +137,7 @@ Its 18 figures are in ``runs/signoff.csv`` (``--record``). The checks that had n
 =============== ======= ==========================================================
 Check           Verdict Result
 =============== ======= ==========================================================
-power           PASS    115.4 mW in the workload at SS (74.6 mW of it in the macros, with ``power.macro_mw``)
+power           PASS    115.4 mW in the workload at TT (74.6 mW of it in the macros, with ``power.macro_mw``)
 sdc             PASS    21 of 21 items
 constrained     PASS    19 of 19 items
 exceptions      PASS    3 of 3 items
