@@ -114,7 +114,7 @@ The block is 260.064 um from west to east and 162.540 um from south to north, th
      - M5
      - ``clk``
      - 470 ps
-     - 426.2 ps at SS, run ``patch-pass``
+     - 381.9 ps at SS, run ``bank-pass``
    * - north
      - L1 requests
      - ``l1_req_*``
@@ -122,7 +122,7 @@ The block is 260.064 um from west to east and 162.540 um from south to north, th
      - M5
      - ``clk``
      - 470 ps
-     - 426.2 ps at SS, run ``patch-pass``
+     - 381.9 ps at SS, run ``bank-pass``
    * - south
      - writeback
      - ``wb_*``
@@ -130,7 +130,7 @@ The block is 260.064 um from west to east and 162.540 um from south to north, th
      - M5
      - ``clk``
      - 375 ps
-     - 426.2 ps at SS, run ``patch-pass``
+     - 381.9 ps at SS, run ``bank-pass``
    * - south
      - LSU requests
      - ``lsu_req_*``
@@ -138,7 +138,7 @@ The block is 260.064 um from west to east and 162.540 um from south to north, th
      - M5
      - ``clk``
      - 425 ps
-     - 426.2 ps at SS, run ``patch-pass``
+     - 381.9 ps at SS, run ``bank-pass``
    * - east
      - shared TLB
      - ``tlb_*``
@@ -146,7 +146,7 @@ The block is 260.064 um from west to east and 162.540 um from south to north, th
      - M4
      - ``clk``
      - 500 ps
-     - 426.2 ps at SS, run ``patch-pass``
+     - 381.9 ps at SS, run ``bank-pass``
    * - east
      - APB
      - ``apb_*``, ``pclk``, ``presetn``
@@ -162,7 +162,7 @@ The block is 260.064 um from west to east and 162.540 um from south to north, th
      - M4
      - ``clk`` and ``pclk``
      - scan ports 470 ps on ``clk``, 5 ns on ``pclk``
-     - 426.2 ps at SS for ``clk``, run ``patch-pass``. ``pclk`` not measured
+     - 381.9 ps at SS for ``clk``, run ``bank-pass``. ``pclk`` not measured
 
 On the north edge the L1 returns lie over the staging macros, and the L1 requests take the last 45 um before the keep-out and end 2 um short of it. On the south edge the writeback pins take the west end, and the LSU pins the rest, with each lane's 48 address bits followed by its mask bit. On the east edge the APB pins, with ``pclk`` and ``presetn``, take the south end, and the shared TLB's pins lie above them up to 2 um below the keep-out. On the west edge the pins lie below the lane-map macros, chain by chain, with ``scan_en``, ``clk`` and ``rst_n`` between chains 7 and 8. The pitch on each edge follows from its pin count and length as the Daphnis-CU implementation plan derives it in section "Pins", and the exact positions are read from the LEF.
 
@@ -185,7 +185,7 @@ Timing at the boundary
 
 Every input and output is registered next to its pin, and no path runs through the block from an input to an output. Every ready is driven from a flop. The port budgets in the pin map are the delays outside the block, the SM's logic and wire on the far side of the pin. The constraints write each port delay with the mean arrival of the port's clock at the block's port registers as its reference, so the SM's side of a path counts from a clock edge that reaches those registers at the mean arrival, not from the edge at the ``clk`` pin. Minimum delays are zero on every port.
 
-The latest measured mean arrival of ``clk`` at the port registers is 426.2 ps after the ``clk`` pin at SS, from sign-off's clock check of run ``patch-pass``. The current design has no sign-off figure yet, and the mean will change with the final run. No run has recorded the mean arrival of ``pclk``.
+The latest measured mean arrival of ``clk`` at the port registers is 381.9 ps after the ``clk`` pin at SS (296.4 ps at TT, 248.4 ps at FF), from sign-off's clock check of run ``bank-pass``. The mean will change with the final run. No run has recorded the mean arrival of ``pclk``.
 
 =============================== ======= ================ ==========================================
 Interface                       Budget  Clock period     Left inside the block
@@ -199,7 +199,7 @@ Interface                       Budget  Clock period     Left inside the block
 
 The inside figure is the period less the budget and the 28 ps of setup uncertainty (Daphnis-CU implementation plan, section "Clocks, resets and modes"). The block is timed with a ``BUFx2_ASAP7_75t_L`` driving every input, the clock and reset pins among them, and 4 fF on every output.
 
-Sign-off holds every port register within 5% of the period (47.2 ps) of the mean arrival. Run ``patch-pass`` read a port-register skew of 188.6 ps at SS, with 103 of 2,812 port registers beyond the limit, where the L1 return port's registers were clocked through cloned clock gates, and 136 of its hold misses at SS were inputs into those registers. Its outputs missed their budgets by up to 38.9 ps, at ``lsu_req_ready``. The port modules have had no clock gates since commit ``236608d``, and on the global route of run ``tlb-pass`` no port register lay beyond 47.2 ps of the mean (worst +38.0 ps). That figure was read by a probe script, not by sign-off.
+Sign-off holds every port register within 5% of the period (47.2 ps) of the mean arrival. Run ``bank-pass`` read a port-register skew of 102.1 ps at SS, with 57 of 2,815 port registers beyond the limit, the worst an L1 return register (``u_back.u_l1_return.return_data[270]`` at 484.0 ps). The port modules have had no clock gates since commit ``236608d``.
 
 Power
 -----
