@@ -159,7 +159,7 @@ Views
     pin_access       PASS 0 pin shapes under an obstruction on their own layer
     supply_pins      PASS 24 VDD and 24 VSS shapes, 0 faults
 
-The timing models agree with the block's nominal port timing, and the block with its 5% derates needs up to 31.9 ps more setup (``lsu_*`` at SS) and 27.8 ps more hold (``l1_rsp_*`` at SS) than the models give. The models' single clock-to-output time is up to 294.0 ps later than the block's earliest output change (``l1_rsp_ready`` at SS). The integration notes give both.
+``tests/cases/abstract/run`` then passed the built abstract and saw each of its six planted bad abstracts fail (``7 passed, 0 failed``). The timing models agree with the block's nominal port timing, and the block with its 5% derates needs up to 31.9 ps more setup (``lsu_*`` at SS) and 27.8 ps more hold (``l1_rsp_*`` at SS) than the models give. The models' single clock-to-output time is up to 294.0 ps later than the block's earliest output change (``l1_rsp_ready`` at SS). The integration notes give both.
 
 Decisions and what was not checked
 ----------------------------------
