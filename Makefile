@@ -19,10 +19,19 @@ include flow/flow.mk
 
 # Sign-off of the final layout in every mode, then the project's own checks
 # Every check runs even when an earlier one fails, and the target fails if any did.
+# The flow has ended when sign-off starts, so its checks run side by side on most of the
+# machine, and the own checks that do not read its bench logs run beside it.
+SIGNOFF_RUN_THREADS := 12
+
 signoff: $(FLOW_BUILD)/final.gds
+	@mkdir -p $(FLOW_BUILD)/logs
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/signoff || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -k reset-check scan-shift rule-report > $(FLOW_BUILD)/logs/own_checks.log 2>&1 & \
+	checks=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_RUN_THREADS) --record --out $(SIGNOFF_OUT)/signoff || status=1; \
+	wait $$checks || status=1; \
+	cat $(FLOW_BUILD)/logs/own_checks.log; \
+	$(MAKE) --no-print-directory design-figures || status=1; \
 	exit $$status
 
 own-checks: reset-check scan-shift rule-report design-figures

@@ -1,7 +1,7 @@
 # Fill, the final database, and the views that the stream and sign-off read
 source [file join [file dirname [info script]] setup_corners.tcl]
 set ::clock_tree_built 1
-load_stage eco_route
+load_stage eco
 
 # Decap cells placed after routing can break spacing to the wires, so the rows take plain
 # fillers only.

@@ -116,7 +116,11 @@ $(call FLOW_ODB,eco_route_repair): $(call FLOW_ODB,eco) $(call FLOW_STAMP,eco_ro
 $(call FLOW_ODB,eco_route_detail): $(call FLOW_ODB,eco_route_repair) $(call FLOW_STAMP,eco_route_detail)
 $(call FLOW_ODB,eco_route_detail): private FLOW_THREADS = $(DETAIL_ROUTE_THREADS)
 $(call FLOW_ODB,eco_route): $(call FLOW_ODB,eco_route_detail) $(call FLOW_STAMP,eco_route)
-$(call FLOW_ODB,final): $(call FLOW_ODB,eco_route) $(call FLOW_STAMP,final)
+# Stage eco_route is a trial outside the chain. On run bank-pass its incremental detailed
+# route left 3,072 markers against the 775 of its input and took 62 minutes, so the stage
+# kept the swap-only database, and a run from an empty folder did not reach a sign-off
+# verdict within a working session with it.
+$(call FLOW_ODB,final): $(call FLOW_ODB,eco) $(call FLOW_STAMP,final)
 
 # ECO on the routed database
 # Stage eco swaps threshold voltages, which keeps every wire, and stage eco_route then
