@@ -55,10 +55,11 @@ The project needs the machine's `signoff` command, which is its sign-off (only `
 |---|---|
 | `make function` | The test command: `signoff run signoff/daphnis_cu.toml --only lock,design,bench,coverage,mutants` |
 | `bash .ci/run` | CI: `make ci`, which runs `make function` beside the flow of `make ci-flow` and then that target's checks side by side (44 minutes at `8a81b00` on a clean clone with an empty HOME, beside a detailed route of 14 threads: function checks 8 minutes, synthesis to global placement and the placed-design checks 44; they took 49 one after another; global placement alone takes 25 to 29 minutes, so the specification's aim of 20 is not met) |
-| `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `detail_place`, `scan_stitch`, `clock_tree`, `clock_repair`, `hold_repair`, `route_repair`, `global_route`, `detail_route`, `eco`, `eco_route`, `final` | One flow stage each, saved as `build/flow/STAGE.odb`. `eco` swaps threshold voltages on the extracted parasitics of the routed database and keeps every wire and the router's patches. `eco_route` then sizes, buffers and routes its changes, and keeps the routed result only if its extraction is no worse than `eco.odb` in any figure |
+| `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `detail_place`, `scan_stitch`, `clock_tree`, `clock_repair`, `hold_repair`, `route_repair`, `global_route`, `detail_route`, `eco`, `final` | One flow stage each, saved as `build/flow/STAGE.odb`. `eco` swaps threshold voltages on the extracted parasitics of the routed database and keeps every wire and the router's patches |
 | `make route_repair_2` | Trial stage outside the chain: a second round of route repair |
+| `make eco_route` | Trial stages outside the chain (`eco_route_repair`, `eco_route_detail`, `eco_route`): the routed ECO sizes, buffers and routes its changes on `eco.odb`, and keeps the routed result only if its extraction is no worse in any figure. On run `bank-pass` it was not kept and took 62 minutes, so the chain left it out from `155c9f1` |
 | `make gds`, `make views` | The stream through the platform's layer map, and the hand-off views in `build/flow/views/`: GDS, the LEF abstract (read back and checked by `scripts/abstract_check.tcl`), timing models and SPEF at SS, TT and FF (each model compared with the block's own port timing by `scripts/liberty_compare.py`), netlists with and without supply pins, the SDC of each mode and the rule report |
-| `make signoff` | Rebuilds to GDS, runs `signoff run signoff/daphnis_cu.toml --record`, then the checks below |
+| `make signoff` | Rebuilds to GDS, runs `signoff run signoff/daphnis_cu.toml --record` on 12 cores with the reset check, scan shift and rule report beside it, then the design figures |
 | `make reset-check`, `scan-shift`, `rule-report`, `design-figures` | The project's own checks: four-state reset in Icarus, scan shift through every chain, the routed-database rules, and the SLVT share, outline and bench figures |
 | `tests/cases/abstract/run` | The abstract check on the built abstract and on six planted bad abstracts, after `make views` |
 | `make ci-flow` | Synthesis through global placement, then the constraint, floorplan, channel-cut and early sign-off checks |
