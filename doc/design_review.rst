@@ -193,7 +193,7 @@ Commit ``236608d`` changed the architecture after the freeze: an output register
      - A store whose first chunk holds only lane 0, on a page that the micro-TLB holds as read-only, while lanes 1 to 31 hit a writable page in the next chunks. The first chunk loses every byte to the fault and sends no request, so with the coalescer's output register the first request left in cycle 7.
      - serious
      - The output register is taken out again and the micro-TLB is placed in a region against the loop's region, so that the loop's wires into its stage registers stay short (implementation plan, Load path). The case then reads 6 cycles. A store lane that crosses from a writable page into a read-only one, alone in both of its chunks, leaves two empty chunks and reads 7 cycles with or without the register. That case is open.
-     - latency, read-only first chunk (covered, passes at 6); the two-chunk case has no test yet
+     - latency, read-only first chunk (covered, passes at 6); latency, two empty chunks (reads 7 against the limit of 6 and fails sign-off's address-latency goal, a listed miss)
    * - T2
      - The pass registers were said to sit in the macro channels. The path from the pass choice would then still cross the staging block's full width in one cycle.
      - serious

@@ -72,7 +72,9 @@ Three figures are measured, each only where its conditions hold.
 
 ``address_latency_cycles`` is the worst, over instructions taken while nothing was in flight, of the cycle of the first ``l1_req_valid`` minus the cycle of the LSU transfer. An instruction is dropped from the figure when a TLB miss is sent or ``l1_req_ready`` is low before its first request.
 
-The latency run also holds the store of finding T1 against the specification's limit of 6 cycles. Its first chunk holds only lane 0, on a page that an earlier load has put into the micro-TLB as readable but not writable, and sends no request, while lanes 1 to 31 lie in the next chunks of a writable page that also hits. The run fails unless neither page misses, lane 0 alone faults, the address latency is measured and the first request leaves at most 6 cycles after acceptance. The case reads 6 cycles and the eight other shapes 5, so the latency run prints ``address_latency_cycles 6`` (sign-off run of the bench with the T1 case). Sign-off takes its headline figure from the workload run, which reads 5, and holds the limit against the worst over the twelve runs, which is this case's 6. A scratch copy of the bench with the limit set to 5 failed this case alone, at 6 cycles. A store lane that alone crosses from a writable page into a read-only one, which leaves two empty chunks, is not built here.
+The latency run also holds two stores of finding T1 against the specification's limit of 6 cycles. In the first, the first chunk holds only lane 0, on a page that an earlier load has put into the micro-TLB as readable but not writable, and sends no request, while lanes 1 to 31 lie in the next chunks of a writable page that also hits. The run fails unless neither page misses, lane 0 alone faults, the address latency is measured and the first request leaves at most 6 cycles after acceptance. The case reads 6 cycles and the eight other shapes 5 (sign-off run of the bench with the T1 case). A scratch copy of the bench with the limit set to 5 failed this case alone, at 6 cycles.
+
+In the second store, lane 0 crosses from a writable page into one that the micro-TLB holds as readable but not writable, and it is alone in both of its chunks. Both chunks lose every byte to the fault and send no request. Lanes 1 to 31 lie in the first four chunks of the next page, which is writable, and an earlier load of the same lanes puts all three pages into the micro-TLB. The run fails unless no page misses, lane 0 alone faults, the store sends eight requests from those four chunks and none for lane 0, only the odd sector of the final chunk is marked last and the address latency is measured. The case reads 7 cycles, one over the specification's limit, because the two empty chunks pass the micro-TLB and the request former one a cycle ahead of the first chunk with bytes, and the fault that empties them is known only after both have been chosen. The miss is listed in ``signoff/pending``. The case prints a warning and does not fail the run, since coverage and the mutant check need every run to pass, and a first version that failed the run left both checks unable to run. The latency run then prints ``address_latency_cycles 7``, so sign-off's ``bench_max_address_latency_cycles`` reads 7 and its goal of at most 6 fails, while the bench, coverage and the mutant check pass (sign-off run of the function checks with the two-empty-chunk case). In the first version's run, sign-off left the failed run's figures out, so that goal read 5 and the miss showed only as the failed run. The first store still reads 6 cycles and the eight shapes 5. Scratch copies of the bench failed the case's other checks on a second page that is writable, on a store with no earlier load and on a store with lane 31 inactive.
 
 ``return_latency_cycles`` is the worst, over beats without contention, of the cycle of ``wb_valid`` minus the group's start cycle. As the interface defines it, the start is the later of two cycles: the one in which the group's last needed sector was taken on the return port, and the one in which the last fill was taken that the chunks serving the group's lanes wait for. The scoreboard places each miss at the first lookup of its page that a chunk still to be translated makes, in program order, and a request of a chunk shows that every lookup up to that chunk is done. A chunk is translated as a whole and decides the faults of its lanes once both of its pages are known. So a lane waits for every fill that its chain took from the chain's first chunk up to the chunk that serves the lane first, also for a page that only another lane of those chunks uses.
 
@@ -109,7 +111,7 @@ Findings R1 to R9 and m1 to m7 are those of the plan review, S1 to S4 those of t
      - The sustained stream of coalesced misaligned 8-byte loads that hit the micro-TLB, with no back-pressure. Prints the three figures and the power window. Fails if any warp after the warm-up misses in the micro-TLB.
      - warp interval target
    * - ``+test=latency``
-     - Address latency of eight shapes of load and store into an idle block, and of the store of T1, which must read at most 6 cycles. Return latency of one lane group at a time. The case of lanes 0 to 3 each crossing a different chunk boundary, with the first sectors returned two by two and then the second sectors, each pair on both channels into one bank. The last two sectors of one group returned together into one bank. Group 6 taking the odd sectors of four chunks in a row, two of them in bank 3, with both bank-3 sectors returned together after the other two and, in a second load, before them. Group 0 with lane 3 on a page that has no translation (its chunk last, the fill 24 cycles after the miss), and again with lane 3 crossing into such a page, so that lanes 0 to 2 have returned before the fault is known. The run fails unless those two beats are measured from the fill and leave at most 8 cycles after it. Group 0 again waits for a fill after lanes 0 to 2 have returned, in four shapes. In shape 0 lane 3 crosses from a page with no translation into a mapped page that misses after it, so the beat counts from the fill of the lane's last page. In shape 1 lanes 1 and 3 lie on one page with no translation in two chains, and lane 3's chunk must miss on it again because a faulting fill is not kept. Shape 2 repeats shape 1 in a new load, which must miss twice again. In shape 3 lane 3 lies in the last chunk of a page with no translation, and lane 8, first served in the same chunk, crosses into a mapped page that misses after lane 3's page, so group 0 counts from the fill of lane 8's page. Each shape fails unless its misses are as stated and group 0 is measured from the load's last fill and leaves at most 8 cycles after it. All four read 8 cycles (sign-off run of the bench with the T1 case). In shape 3 that fill comes 27 cycles after the fill of lane 3's page. Then 27 loads in which group 0 is closed by a final lane that faults on a fill while the other lanes' last sectors are held back and returned at each offset from 2 cycles before the fill to 6 cycles after it, in three shapes: lane 3 on a page with no translation, lane 3 crossing into such a page, and lane 2 inactive with the last sectors of lanes 0 and 1 returned together. The run fails unless the final write meets a pass in the crossbar 6 times and the read of the last sectors 3 times, as counted above.
+     - Address latency of eight shapes of load and store into an idle block, and of the two stores of T1. The first must read at most 6 cycles. The second, whose lane 0 leaves two empty chunks, reads 7, which fails sign-off's goal on the address latency (a listed miss). Return latency of one lane group at a time. The case of lanes 0 to 3 each crossing a different chunk boundary, with the first sectors returned two by two and then the second sectors, each pair on both channels into one bank. The last two sectors of one group returned together into one bank. Group 6 taking the odd sectors of four chunks in a row, two of them in bank 3, with both bank-3 sectors returned together after the other two and, in a second load, before them. Group 0 with lane 3 on a page that has no translation (its chunk last, the fill 24 cycles after the miss), and again with lane 3 crossing into such a page, so that lanes 0 to 2 have returned before the fault is known. The run fails unless those two beats are measured from the fill and leave at most 8 cycles after it. Group 0 again waits for a fill after lanes 0 to 2 have returned, in four shapes. In shape 0 lane 3 crosses from a page with no translation into a mapped page that misses after it, so the beat counts from the fill of the lane's last page. In shape 1 lanes 1 and 3 lie on one page with no translation in two chains, and lane 3's chunk must miss on it again because a faulting fill is not kept. Shape 2 repeats shape 1 in a new load, which must miss twice again. In shape 3 lane 3 lies in the last chunk of a page with no translation, and lane 8, first served in the same chunk, crosses into a mapped page that misses after lane 3's page, so group 0 counts from the fill of lane 8's page. Each shape fails unless its misses are as stated and group 0 is measured from the load's last fill and leaves at most 8 cycles after it. All four read 8 cycles (sign-off run of the bench with the T1 case). In shape 3 that fill comes 27 cycles after the fill of lane 3's page. Then 27 loads in which group 0 is closed by a final lane that faults on a fill while the other lanes' last sectors are held back and returned at each offset from 2 cycles before the fill to 6 cycles after it, in three shapes: lane 3 on a page with no translation, lane 3 crossing into such a page, and lane 2 inactive with the last sectors of lanes 0 and 1 returned together. The run fails unless the final write meets a pass in the crossbar 6 times and the read of the last sectors 3 times, as counted above.
      - S4, B2, B3, T1
    * - ``+test=loads``
      - Sector 0 of an aligned load held back 40 cycles: groups 1 to 7 must be written back first. The same load with its sectors released one by one, for each group's latency. Lane i at 0x101C + 32i with the sectors in slots 1 and 3 returned last, together. Lanes 0 and 31 in one chunk and the rest scattered, with a fast L1. Every size from 1 to 8 bytes at misaligned addresses across sectors, chunks and a page boundary. 40 random loads in random return order. A chain that goes down and then up from one head. Lanes 8 and 9 each crossing a chunk boundary, so that their second parts lie in two slots of one staging bank, behind an older load whose only sector is held back, so that all four sectors have arrived by group 2's first pass. The release moves by a cycle over four cases, in two rounds one load apart, so that the loads change contexts between the rounds if the engine hands contexts out in turn. The run fails unless the two slots are in one bank and all four sectors have returned before the release. A load with no active lane. A second return of a slot already returned, and one slot named on both channels in one cycle, both counted in ``STRAY_RETURNS``.

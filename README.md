@@ -26,7 +26,7 @@ Setup on the global route after route repair has stayed short of the gate for de
 | Power in the workload, TT | none | 113.4 mW with `power.macro_mw` (74.7 mW in the macros) | sign-off `power` |
 | Static IR drop per rail | <= 2% | 1.07% (7.49 mV) on the worse rail | sign-off `ir` |
 | Warp interval, coalesced loads hitting the micro-TLB | <= 8 cycles | 8.0 | bench `test=workload`, `make function` at `dfd0620` |
-| Address in to first sector request | <= 6 cycles | 5; 6 for a store whose first chunk faults on a read-only hit (finding T1); a store lane alone in two chunks that cross into a read-only page is not built and would read 7 | bench, `make function` at `dfd0620` |
+| Address in to first sector request | <= 6 cycles | 7 for a store whose lane 0 crosses alone from a writable into a read-only page and leaves two empty chunks (finding T1), so the goal fails; 6 for a store whose first chunk faults on a read-only hit; 5 for every other shape | bench, sign-off run of the function checks with the two-empty-chunk case |
 | Last sector, or the last fill that a group's chunks wait for, in to writeback | <= 8 cycles | 8 | bench, `make function` at `dfd0620` |
 | Line and branch coverage | >= 90% | 100% (1,198 of 1,198 lines, 413 of 413 branches) | sign-off `coverage`, `make function` at `dfd0620` |
 | Mutants caught | all | 30 of 30, 20 of 20 in control logic | sign-off `mutants`, `make function` at `dfd0620` |
@@ -37,9 +37,9 @@ Setup on the global route after route repair has stayed short of the gate for de
 | Four-state reset check (Icarus) | no unknown control output | passes, 369 core and 32 APB samples | `make reset-check` at `98c3be5` |
 | Synthesised cells (specification's estimate 49,000 placed) | 1.5 x 98,000 | 105,193 synthesised, 117,109 placed | sign-off `size`, `power` |
 
-Closed: the full-size RTL and its freeze, the reference model and the self-checking bench (12 runs, all passing), coverage and the mutant check (every mutant caught, both in CI), the Murphi protocol models, the constraints by mode, every flow stage from synthesis to GDS with the routed ECO stage, `make signoff` from a clean checkout to a whole sign-off run (run `verdict-pass`), the project's own checks on the final database, each seen to fail on a planted fault in `tests/cases/`, and the hand-off views by `make views` with the abstract's read-back check and the timing models' comparison with the block's own port timing (tried on run `patch-pass`'s final database). The integration notes give the pin map with budgets, the keep-out, the reserved tracks, the supply layers, the IR share left for the SM, resets, scan and the limits of the views.
+Closed: the full-size RTL and its freeze, the reference model and the self-checking bench (12 runs, all passing, with the address-latency miss of finding T1 reported as a figure), coverage and the mutant check (every mutant caught, both in CI), the Murphi protocol models, the constraints by mode, every flow stage from synthesis to GDS with the routed ECO stage, `make signoff` from a clean checkout to a whole sign-off run (run `verdict-pass`), the project's own checks on the final database, each seen to fail on a planted fault in `tests/cases/`, and the hand-off views by `make views` with the abstract's read-back check and the timing models' comparison with the block's own port timing (tried on run `patch-pass`'s final database). The integration notes give the pin map with budgets, the keep-out, the reserved tracks, the supply layers, the IR share left for the SM, resets, scan and the limits of the views.
 
-Open: setup at SS (-187.8 ps after extraction), whose causes are the writeback engine spread across the band between the macro rows, launching clocks up to 70 ps after capturing ones across the tree's two halves, and the coalescer loop into the micro-TLB; hold (-86.2 ps at FF) and slew, which the routed ECO repairs but whose incremental detailed route leaves 3,072 markers against 775 and costs 46 ps of setup, so the chain keeps the swap-only result; 775 routing markers and 94 LVS shorts in two places, east of the macro rows and at the coalescer region's west edge; clock trunk wire below M6; CI at 44 minutes against the aim of 20; the store whose one lane crosses alone from a writable into a read-only page, which leaves two empty chunks and would send its first request in cycle 7 (design review, finding T1); a whole `make signoff` run and the release run of the current design; and the items in `signoff/pending`.
+Open: setup at SS (-187.8 ps after extraction), whose causes are the writeback engine spread across the band between the macro rows, launching clocks up to 70 ps after capturing ones across the tree's two halves, and the coalescer loop into the micro-TLB; hold (-86.2 ps at FF) and slew, which the routed ECO repairs but whose incremental detailed route leaves 3,072 markers against 775 and costs 46 ps of setup, so the chain keeps the swap-only result; 775 routing markers and 94 LVS shorts in two places, east of the macro rows and at the coalescer region's west edge; clock trunk wire below M6; CI at 44 minutes against the aim of 20; the store whose one lane crosses alone from a writable into a read-only page, which leaves two empty chunks and sends its first request in cycle 7 (design review, finding T1; the bench case reads 7 and sign-off's address-latency goal fails); a whole `make signoff` run and the release run of the current design; and the items in `signoff/pending`.
 
 Next: hold the writeback engine compact around the bank channels, or change the plan's placement of it with the reason; balance the tree's two halves so that launching and capturing clocks agree on the engine's and the loop's paths; find why the incremental detailed route converges so slowly, so that the routed ECO can be kept; then the release run.
 
