@@ -93,7 +93,7 @@ Final lane-map writes
 
 A group whose last lanes to be served all fault on a fill gets a final lane-map write that brings no sector, and the block then closes the group with that write. Two timings of this are hard to reach. The write can meet a pass of the same group that is still in the crossbar, and it can arrive in the cycle in which the group's last sectors are read. The bench cannot see passes, so it sorts such beats by the offset of the group's last sector from that fill, as seen at the ports. The beat follows 8 cycles after the fill and leaves the assembly register 2 cycles before ``wb_valid``, so the write closes the group 6 cycles after the fill. In the return path of the implementation plan, a sector taken in cycle r is read in r + 2 and crosses the crossbar in r + 3 and r + 4. A last sector taken 2 or 3 cycles after the fill therefore still has its pass in the crossbar at the write, and one taken 4 cycles after the fill is read in the cycle of the write. Only beats that count for the return latency are sorted, since contention moves both timings.
 
-Each run prints ``INFO final lane-map writes`` with the number of such beats and of the two timings. The latency run builds them on purpose and fails unless it reaches 6 of the first and 3 of the second. In the sign-off run of the bench at the commit that adds the final-write and held-beat cases, it printed 29 beats, 6 and 3, and the 27 directed beats read return latencies of 7 or 8 cycles. A probe on the writeback engine, in a scratch build outside the twelve runs, showed the completion riding with a pass in flight at offsets 2 and 3 and an empty pass carrying it at offset 4, in all three shapes of that run. Every such beat goes through the Beats check like any other.
+Each run prints ``INFO final lane-map writes`` with the number of such beats and of the two timings. The latency run builds them on purpose and fails unless it reaches 6 of the first and 3 of the second. In the sign-off run of the bench at the commit that adds the final-write and held-beat cases, it printed 29 beats, 6 and 3, and the 27 directed beats read return latencies of 7 or 8 cycles. In the sign-off run of the function checks with the two-empty-chunk case it printed 33 beats, 6 and 3, with the same latencies for the directed beats. A probe on the writeback engine, in a scratch build outside the twelve runs, showed the completion riding with a pass in flight at offsets 2 and 3 and an empty pass carrying it at offset 4, in all three shapes of that run. Every such beat goes through the Beats check like any other.
 
 Test plan
 ---------
