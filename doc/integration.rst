@@ -3,7 +3,7 @@ Daphnis-CU integration notes
 
 Daphnis-CU is delivered as a hardened block for the SM's top level, one copy in each SM. It sits between the SM's address generators, the L1 data cache, the SM's shared TLB and the SM's APB control bus. These notes give what the SM and its neighbours must do for the block to work, where its pins, keep-out and supplies lie, and how to read the views. The ports and registers themselves are specified in the Daphnis-CU interface, and the floorplan and its sizes in the Daphnis-CU implementation plan.
 
-Each measured figure below names the run that made it. The latest sign-off figures are those of run ``bank-pass``, on the RTL of commit ``9035ff6``, whose checks ran by group on its final database. Figures that name runs ``verdict-pass`` and ``patch-pass`` come from the RTL of ``d195242``. The block is not yet signed off, so the measured figures will change with the final run.
+Each measured figure below names the run that made it. The latest sign-off figures are those of run ``bank-pass``, on the RTL of commit ``9035ff6``. Release 1.0 (``make signoff`` at commit ``155c9f1`` from an empty build folder) built that design again. Its stages up to the global route came out the same, its detailed route differs a little, and the views are built from its final database. Figures that name runs ``verdict-pass`` and ``patch-pass`` come from the RTL of ``d195242``. The block is not signed off, so the measured figures will change with a later release.
 
 Rules for the L1
 ----------------

@@ -2,48 +2,80 @@
 
 Daphnis-CU is the load-store coalescer of one streaming multiprocessor of a data-center GPU. It takes warp loads and stores of 32 lanes from the SM's address generators, splits every lane into the 32-byte sectors it touches, merges the lanes that share an aligned 64-byte chunk, translates the chunk through an 8-entry micro-TLB and sends up to two sector requests per cycle to the L1. Returned sectors are staged in 16 SRAM macros and a byte-rotate crossbar assembles four 64-bit lanes per cycle for writeback. The block is built flat on ASAP7 at 943 ps (1.06 GHz) with 18 `fakeregfile_128x64` macros.
 
-![Final layout of run bank-pass](runs/images/bank_pass.png)
+![Final layout of release 1.0](runs/images/release_1_0.png)
 
-Cells of run `bank-pass`'s final database (RTL of `9035ff6`, flow of `8a81b00`): staging macros in two rows, lane-map macros on the west edge, the writeback engine (green) between the macro rows, the crossbar (cyan) in the south-west, the coalescer loop (red) in its region on the split unit's band (pink), the micro-TLB (purple) in its region beside the loop, and the keep-out at the north-east corner. Tree, repair and hold buffers are grey. Drawn by `make layout-image`.
+Cells of release 1.0's final database: staging macros in two rows, lane-map macros on the west edge, the writeback engine (green) between the macro rows, the crossbar (cyan) in the south-west, the coalescer loop (red) in its region on the split unit's band (pink), the micro-TLB (purple) in its region beside the loop, and the keep-out at the north-east corner. Tree, repair and hold buffers are grey. Drawn by `make layout-image`.
 
-## Status
+**Daphnis-CU is not signed off.** Release 1.0 ended with `SIGNOFF OPEN`: every check that failed is on the list of open items in `signoff/pending`, and those items are misses of the specification's targets for setup, hold, slew, clock-pin slew, port-register skew, routing, the DRC deck and LVS. The project's rule report fails too, on clock trunk wire below M6.
 
-The design is **not signed off**. The figures below come from run `bank-pass` unless a row names another run (record `runs/bank-pass.rst`). That run took the RTL of `9035ff6` from synthesis to the global route and the flow of `8a81b00` through detailed routing, the ECO, fill and the stream, and sign-off ran on its final database in four groups side by side (`--only`, each with its own output folder). No whole `make signoff` run has been made on this design, so there is no verdict line and no new row in `runs/signoff.csv`; the last whole run is `verdict-pass` (`make signoff` at `4da8b6c` on the RTL of `d195242`, `SIGNOFF FAIL`).
+## Release 1.0
 
-In those groups size, structure, placement, grid, macros, power, ir, equiv, crossings, gatesim, parasitics, corners, sdc, constrained and exceptions pass. Antenna does not apply (the kit has no antenna rules), and goals measured the die area only, since the bench did not run in the group. Routing, drc, lvs, slack, electrical and clocks fail, with every miss listed in `signoff/pending`.
+Release 1.0 is commit `155c9f1`, built by `make signoff` on a fresh clone from an empty build folder and then `make views` on its final database (record `runs/release-1.0.rst`). The run took 5 h 39 min from the empty folder to the verdict, of which 3 h 45 min was the flow and 1 h 53 min the sign-off run, most of that in two single-threaded parts of the command (the port audits and one tile of the routing check, each over 70 minutes). Started 13 minutes into a working session, it ended 5 h 53 min into it, so a whole run fits a session but leaves no time to spare, against the aim of about five hours. Its design is that of run `bank-pass` (RTL of `9035ff6`). Every stage up to the global route came out the same as in that run, but detailed routing on 14 threads did not repeat exactly (825 markers after round 8 against 775), so the routed figures differ a little from that run's. The sign-off run ended with:
 
-Setup on the global route after route repair has stayed short of the gate for detailed routing (about -47 ps) through four different attempts since run `region-pass`, each recorded with its figures (`runs/tlb-pass.rst`, `runs/bank-pass.rst`). Run `bank-pass` was routed at -150.6 ps so that routing, clock, hold and the ECO could be judged on the current design. Setup after extraction is -187.8 ps at SS, against -288.0 ps on run `patch-pass`, and met at TT.
+```
+SIGNOFF OPEN daphnis_cu (not signed off): 23 passed; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, record
+```
 
-| Target (specification) | Limit | Measured | Run |
+Setup on the global route after route repair has stayed short of the gate for detailed routing (about -47 ps) through four different attempts since run `region-pass`, each recorded with its figures (`runs/tlb-pass.rst`, `runs/bank-pass.rst`). The design was routed at -150.6 ps so that routing, clock, hold and the ECO could be judged and the views built.
+
+| Target (specification) | Limit | Release 1.0 | Check |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, func mode, extracted, OCV | WNS >= 0 at 943 ps | -187.8 ps, 1,350 of 38,025 endpoints, TNS -54.39 ns (split unit through the coalescer loop to the micro-TLB); met at TT | sign-off `slack` |
-| Setup on the global route after route repair, SS | WNS >= 0 | -150.6 ps, TNS -21.7 ns (writeback engine into the staging read registers); best worst slack -120.5 ps in `tlb-pass` | `bank-pass`; `tlb-pass` |
-| Hold at SS, TT and FF, both modes | WNS >= 0 | -82.1 ps at SS (116 endpoints), -84.4 ps at TT (262), -86.2 ps at FF (772, TNS -11.02 ns) | sign-off `slack` |
-| Slew and capacitance | Liberty's limits | slew over 320 ps on 345 pins at SS (worst 461 ps), 122 at TT, 119 at FF; capacitance passes | sign-off `electrical` |
-| Detailed-route markers | 0 | 775 after round 8 (bounded), 389 of them in one 20 um square east of the macro rows | detailed route |
-| Routing check, DRC deck, LVS | clean | router check 776 markers and 216 shorts, no open net; DRC deck in 92 of 459 windows: 27 markers in 5 rules; LVS 94 shorts | sign-off `routing`, `drc`, `lvs` |
-| Clock slew at TT, port-register skew | 60 ps; 5% of the period | 113.2 ps on 59 of 17,764 clock pins (worst behind a cloned clock gate of the split unit); port skew 102.1 ps at SS on 57 of 2,815 port registers (mean 381.9 ps, worst an L1 return register) | sign-off `clocks` |
+| Setup at SS 0.63 V 100 C, func mode, extracted, OCV | WNS >= 0 at 943 ps | -184.3 ps, 1,351 of 38,025 endpoints, TNS -49.43 ns (writeback engine into the staging read address registers); met at TT | sign-off `slack` |
+| Setup on the global route after route repair, SS | WNS >= 0 | -150.6 ps, TNS -21.7 ns (writeback engine into the staging read registers); best worst slack -120.5 ps in run `tlb-pass` | stage `global_route` |
+| Hold at SS, TT and FF, both modes | WNS >= 0 | -84.5 ps at SS (112 endpoints), -84.5 ps at TT (264), -87.6 ps at FF (712, TNS -10.62 ns) | sign-off `slack` |
+| Slew and capacitance | Liberty's limits | slew over 320 ps on 324 pins at SS (worst 473 ps), 107 at TT, 105 at FF; capacitance passes | sign-off `electrical` |
+| Detailed-route markers | 0 | 825 after round 8 (bounded), at two places: east of the macro rows and at the coalescer region's west edge | stage `detail_route` |
+| Routing check, DRC deck, LVS | clean | router check 827 markers and 230 shorts, no open net; DRC deck in 92 of 459 windows: 21 markers in 3 rules that stock blocks do not break; LVS 115 shorts | sign-off `routing`, `drc`, `lvs` |
+| Clock slew at TT, port-register skew | 60 ps; 5% of the period | 117.2 ps on 54 of 17,764 clock pins (worst behind a cloned clock gate of the split unit); port skew 101.6 ps at SS on 57 of 2,815 port registers (mean 382.4 ps, worst an L1 return register) | sign-off `clocks` |
 | Power in the workload, TT | none | 113.4 mW with `power.macro_mw` (74.7 mW in the macros) | sign-off `power` |
 | Static IR drop per rail | <= 2% | 1.07% (7.49 mV) on the worse rail | sign-off `ir` |
-| Warp interval, coalesced loads hitting the micro-TLB | <= 8 cycles | 8.0 | bench `test=workload`, `make function` at `dfd0620` |
-| Address in to first sector request | <= 6 cycles | 7 for a store whose lane 0 crosses alone from a writable into a read-only page and leaves two empty chunks (finding T1), so the goal fails; 6 for a store whose first chunk faults on a read-only hit; 5 for every other shape | bench, sign-off run of the function checks with the two-empty-chunk case |
-| Last sector, or the last fill that a group's chunks wait for, in to writeback | <= 8 cycles | 8 | bench, `make function` at `dfd0620` |
-| Line and branch coverage | >= 90% | 100% (1,198 of 1,198 lines, 413 of 413 branches) | sign-off `coverage`, `make function` at `dfd0620` |
-| Mutants caught | all | 30 of 30, 20 of 20 in control logic | sign-off `mutants`, `make function` at `dfd0620` |
-| Utilisation at the floorplan | 46% | 45.87% (frozen outline 260.064 x 162.540 um, die area 42,270.8 um2 against the goal of 42,271) | floorplan |
-| SLVT share of cells | <= 28% | 21.39% (25,046 of 117,109 cells) | `make design-figures` |
-| Routed-database rule report | clean | fails on clock_trunks: 264 trunk shapes below M6; the other eight items pass | `make rule-report` |
-| Scan shift through all 17 chains | passes | passes on the final netlist (17,764 scan flops) | `make scan-shift` |
-| Four-state reset check (Icarus) | no unknown control output | passes, 369 core and 32 APB samples | `make reset-check` at `98c3be5` |
+| Warp interval, coalesced loads hitting the micro-TLB | <= 8 cycles | 8 | sign-off `bench`, `goals` |
+| Address in to first sector request | <= 6 cycles | 5, and 6 for a store whose first chunk faults on a read-only hit (finding T1) | sign-off `bench`, `goals` |
+| Last sector, or the last fill that a group's chunks wait for, in to writeback | <= 8 cycles | 8 | sign-off `bench`, `goals` |
+| Line and branch coverage | >= 90% | 100% (1,198 of 1,198 lines, 413 of 413 branches) | sign-off `coverage` |
+| Mutants caught | all | 30 of 30, 20 of 20 in control logic | sign-off `mutants` |
+| Utilisation at the floorplan | 46% | 45.87% (frozen outline 260.064 x 162.540 um, die area 42,270.8 um2 against the goal of 42,271) | floorplan, sign-off `goals` |
+| SLVT share of cells | <= 28% | 21.64% (25,342 of 117,109 cells) | `make design-figures` |
+| Routed-database rule report | clean | fails on clock_trunks: 220 trunk shapes below M6; the other eight items pass | `make rule-report` |
+| Scan shift through all 17 chains | passes | passes on the final netlist (17 chains, 17,764 scan flops, 4,492 shift cycles) | `make scan-shift` |
+| Four-state reset check (Icarus) | no unknown control output | passes, 369 core and 32 APB samples | `make reset-check` |
 | Synthesised cells (specification's estimate 49,000 placed) | 1.5 x 98,000 | 105,193 synthesised, 117,109 placed | sign-off `size`, `power` |
 
-Closed: the full-size RTL and its freeze, the reference model and the self-checking bench (12 runs, all passing, with the address-latency miss of finding T1 reported as a figure), coverage and the mutant check (every mutant caught, both in CI), the Murphi protocol models, the constraints by mode, every flow stage from synthesis to GDS with the routed ECO stage, `make signoff` from a clean checkout to a whole sign-off run (run `verdict-pass`), the project's own checks on the final database, each seen to fail on a planted fault in `tests/cases/`, and the hand-off views by `make views` with the abstract's read-back check and the timing models' comparison with the block's own port timing (tried on run `patch-pass`'s final database). The integration notes give the pin map with budgets, the keep-out, the reserved tracks, the supply layers, the IR share left for the SM, resets, scan and the limits of the views.
+Closed in this release: the full-size RTL and its freeze, the reference model and the self-checking bench (12 runs, all passing), coverage and the mutant check (every mutant caught, both in CI), the Murphi protocol models, the constraints by mode, every flow stage from synthesis to GDS, `make signoff` from a clean checkout to its verdict in one working session, the project's own checks, each seen to fail on a planted fault in `tests/cases/`, the hand-off views with the abstract's read-back check and the timing models' comparison with the block's own port timing, and the integration notes (pin map with budgets, keep-out, reserved tracks, supply layers, the IR share left for the SM, resets, scan and the limits of the views).
 
-Open: setup at SS (-187.8 ps after extraction), whose causes are the writeback engine spread across the band between the macro rows, launching clocks up to 70 ps after capturing ones across the tree's two halves, and the coalescer loop into the micro-TLB; hold (-86.2 ps at FF) and slew, which the routed ECO repairs but whose incremental detailed route leaves 3,072 markers against 775 and costs 46 ps of setup, so the chain keeps the swap-only result; 775 routing markers and 94 LVS shorts in two places, east of the macro rows and at the coalescer region's west edge; clock trunk wire below M6; CI at 44 minutes against the aim of 20; the store whose one lane crosses alone from a writable into a read-only page, which leaves two empty chunks and sends its first request in cycle 7 (design review, finding T1; the bench case reads 7 and sign-off's address-latency goal fails); a whole `make signoff` run and the release run of the current design; and the items in `signoff/pending`.
+Open, each with its best figure and cause in `signoff/pending`:
 
-Next: hold the writeback engine compact around the bank channels, or change the plan's placement of it with the reason; balance the tree's two halves so that launching and capturing clocks agree on the engine's and the loop's paths; find why the incremental detailed route converges so slowly, so that the routed ECO can be kept; then the release run.
+- Setup at SS, -184.3 ps after extraction. The writeback engine spreads across the band between the macro rows, its launching clocks arrive up to 70 ps after the capturing ones across the tree's two halves, and the coalescer loop feeds the micro-TLB in one cycle. Four attempts since run `region-pass` have not brought the global route within the gate.
+- Hold, -87.6 ps at FF, mostly at the L1 return port registers, whose clock arrives late, and at the staging macros' write data. On run `bank-pass` the routed ECO repaired most of it in its own extraction, but its incremental detailed route left 3,072 markers against 775, so it is a trial stage outside the chain.
+- Slew on 324 pins at SS, mostly in the staging read path.
+- Clock-pin slew at TT behind one cloned clock gate, and the L1 return port registers up to 102 ps from the mean clock arrival at SS.
+- 825 detailed-route markers, 230 shorts in the router check and 115 LVS shorts, at two places: east of the macro rows and at the coalescer region's west edge.
+- Clock trunk wire below M6 (rule report).
+- CI takes about 44 minutes against the aim of 20; global placement alone takes 25 to 30. On 12 threads it took 31.8 minutes (from the scan database of release 1.0, beside two single-threaded sign-off jobs) against 30.6 on 8 in the release run, so more threads do not shorten it. At its 30th minute it was in the electrical repair after placement, using little more than one core.
+
+Next: hold the writeback engine compact around the bank channels, or change the plan's placement of it with the reason; balance the tree's two halves so that launching and capturing clocks agree on the engine's and the loop's paths; repair hold on the routed wire lengths without letting the incremental route move the setup paths it touches (run `route-hold-trial` fixed hold at the global route but lost 149 ps of setup that way); and keep the clock trunks off M5 in the global route.
 
 Flat timing across a hierarchy does not apply, since the block is flat and has no partitions. The SDC sets no slew limit on clock paths, so no clock-pin slew script of our own is needed. Sign-off's `clocks` check holds every clock pin to 60 ps at typical.
+
+### Hand-off views
+
+`make views` builds every view from the final database into `build/flow/views/` (after `make signoff`, or `make gds` for the views alone). Nothing there is committed.
+
+| View | File | Made by |
+|---|---|---|
+| GDS | `daphnis_cu.gds` | `make gds`: the platform's stream step on the final DEF |
+| Netlist, and netlist with supply pins | `daphnis_cu.v`, `daphnis_cu.pg.v` | stage `final` |
+| SDC of each mode, and the flow's SDC | `daphnis_cu.func.sdc`, `daphnis_cu.shift.sdc`, `daphnis_cu.flow.sdc` | `constraints/` |
+| LEF abstract, with the keep-out and the reserved M7 tracks open | `daphnis_cu.lef` | `flow/abstract.tcl`, read back by `scripts/abstract_check.tcl` |
+| Timing models at SS, TT and FF, functional mode | `daphnis_cu.SS.lib`, `.TT.lib`, `.FF.lib` | `flow/views.tcl`, one corner a session, compared with the block's own port timing by `scripts/liberty_compare.py` |
+| SPEF at SS, TT and FF | `daphnis_cu.SS.spef`, `.TT.spef`, `.FF.spef` | `flow/views.tcl` |
+| Rule report | `daphnis_cu.rule_report.txt` | `scripts/rule_report.tcl` |
+
+`make views` fails while the rule report fails, after it has written every view. The integration notes (`doc/integration.rst`) say how the SM top level uses each view and what rests on the register file's typical-only model.
+
+## After the release
+
+- `482dd02`: the bench builds the store of design review finding T1 whose lane 0 crosses alone from a writable into a read-only page and leaves two empty chunks. It reads 7 cycles against the limit of 6, so sign-off's goal on the address latency fails from this commit on (listed in `signoff/pending`). The bench, coverage and the mutant check still pass (sign-off run of the function checks with the two-empty-chunk case).
 
 ## Tools
 
