@@ -9,6 +9,11 @@ FLOW_THREADS := 8
 # Detailed routing is most of a run from an empty folder and the only stage that uses
 # every thread, so it runs alone at a thread count of its own, with a core left free.
 DETAIL_ROUTE_THREADS := 14
+# The resistance-aware global route was judged on four threads, and a route repeats
+# exactly only at a fixed thread count.
+GLOBAL_ROUTE_THREADS := 4
+# Route repair with its hold repair was judged on six threads.
+ROUTE_REPAIR_THREADS := 6
 
 FLOW_ODB = $(FLOW_BUILD)/$(1).odb
 
@@ -48,8 +53,8 @@ $(call FLOW_STAMP,scan_stitch): STAMP_INPUTS = flow/scan_stitch.tcl $(FLOW_COMMO
 $(call FLOW_STAMP,clock_tree): STAMP_INPUTS = flow/clock_tree.tcl flow/repair_procs.tcl $(FLOW_LATE_COMMON)
 $(call FLOW_STAMP,clock_repair): STAMP_INPUTS = flow/clock_repair.tcl flow/repair_procs.tcl $(FLOW_LATE_COMMON)
 $(call FLOW_STAMP,hold_repair): STAMP_INPUTS = flow/hold_repair.tcl flow/repair_procs.tcl $(FLOW_LATE_COMMON)
-$(call FLOW_STAMP,route_repair): STAMP_INPUTS = flow/route_repair.tcl flow/repair_procs.tcl $(FLOW_LATE_COMMON)
-$(call FLOW_STAMP,route_repair_2): STAMP_INPUTS = flow/route_repair_2.tcl flow/route_repair.tcl flow/repair_procs.tcl $(FLOW_LATE_COMMON)
+$(call FLOW_STAMP,route_repair): STAMP_INPUTS = flow/route_repair.tcl flow/repair_procs.tcl flow/legalize_procs.tcl $(FLOW_LATE_COMMON)
+$(call FLOW_STAMP,route_repair_2): STAMP_INPUTS = flow/route_repair_2.tcl flow/route_repair.tcl flow/repair_procs.tcl flow/legalize_procs.tcl $(FLOW_LATE_COMMON)
 $(call FLOW_STAMP,global_route): STAMP_INPUTS = flow/global_route.tcl $(FLOW_LATE_COMMON)
 $(call FLOW_STAMP,detail_route): STAMP_INPUTS = flow/detail_route.tcl $(FLOW_LATE_COMMON)
 $(call FLOW_STAMP,eco): STAMP_INPUTS = flow/eco_extract.tcl flow/eco.tcl flow/eco_procs.tcl flow/repair_procs.tcl $(FLOW_LATE_COMMON)
@@ -103,12 +108,14 @@ $(call FLOW_ODB,clock_tree): $(call FLOW_ODB,scan_stitch) $(call FLOW_STAMP,cloc
 $(call FLOW_ODB,clock_repair): $(call FLOW_ODB,clock_tree) $(call FLOW_STAMP,clock_repair)
 $(call FLOW_ODB,hold_repair): $(call FLOW_ODB,clock_repair) $(call FLOW_STAMP,hold_repair)
 $(call FLOW_ODB,route_repair): $(call FLOW_ODB,hold_repair) $(call FLOW_STAMP,route_repair)
+$(call FLOW_ODB,route_repair): private FLOW_THREADS = $(ROUTE_REPAIR_THREADS)
 $(call FLOW_ODB,route_repair_2): $(call FLOW_ODB,route_repair) $(call FLOW_STAMP,route_repair_2)
 # Stage route_repair_2 is a trial outside the chain: a second round of route repair gained
 # about 100 ps at the fresh global route (route study), but it runs the route_repair script
 # again, which took 88 minutes in run clean-pass, and with it a run from an empty folder does
 # not reach a sign-off verdict within a working session.
 $(call FLOW_ODB,global_route): $(call FLOW_ODB,route_repair) $(call FLOW_STAMP,global_route)
+$(call FLOW_ODB,global_route): private FLOW_THREADS = $(GLOBAL_ROUTE_THREADS)
 $(call FLOW_ODB,detail_route): $(call FLOW_ODB,global_route) $(call FLOW_STAMP,detail_route)
 $(call FLOW_ODB,detail_route): private FLOW_THREADS = $(DETAIL_ROUTE_THREADS)
 $(call FLOW_ODB,eco): $(call FLOW_ODB,detail_route) $(call FLOW_STAMP,eco)

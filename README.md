@@ -77,6 +77,8 @@ Flat timing across a hierarchy does not apply, since the block is flat and has n
 
 - `482dd02`: the bench builds the store of design review finding T1 whose lane 0 crosses alone from a writable into a read-only page and leaves two empty chunks. It reads 7 cycles against the limit of 6, so sign-off's goal on the address latency fails from this commit on (listed in `signoff/pending`). The bench, coverage and the mutant check still pass (sign-off run of the function checks with the two-empty-chunk case).
 
+- Route repair and global route: route repair now legalises only the cells that its repairs changed, where `detailed_placement` and `optimize_mirroring` had turned and flipped some 44,000 cells after the first route, and it repairs hold at SS and FF on the global route. Stage `global_route` routes the repaired placement afresh with the router's resistance-aware layer assignment, which moves the critical long nets from the resistive lower layers to M6 and M7. On release 1.0's hold-repaired database this read -16.5 ps (TNS -0.3 ns) at the global route, with no hold miss at SS and no overflow, against -150.6 ps in release 1.0; the clock trunks' guides kept to M6 and M7 (record `runs/route-layers-trial.rst`). No database from this flow has been routed in detail or signed off yet, so every figure above is still release 1.0's.
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off (only `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout. `make model` installs Debian's `rumur` if it is missing.
