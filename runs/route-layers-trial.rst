@@ -51,4 +51,4 @@ What the flow takes
 
 Trial B with the resistance-aware route is the best reading at the global route: -16.5 ps against the gate of about -47 ps for detailed routing, no hold miss at SS and no overflow. The flow takes it as it ran: stage ``route_repair`` is trial B's script, pinned to six threads, and stage ``global_route`` now routes the repaired placement afresh with ``-resistance_aware``, pinned to four threads, since a route repeats exactly only at a fixed thread count. The incremental route that ends route repair stays, because the repairs read its parasitics, but its guides are no longer what detailed routing follows.
 
-The run that took this database through detailed routing and sign-off is recorded in ``resaware-pass.rst`` once it has ended.
+The run that took this database through detailed routing and sign-off is recorded in ``resaware-pass.rst``.

@@ -26,3 +26,4 @@ bank-pass,9035ff6 to the global route (make global_route from synthesis; eight t
 route-hold-trial,bank-pass's hold_repair.odb with hold repair on the first route of route repair (off the main line; six threads),global route (incremental route of route repair); stopped there,-299.4 (global route),-20.0 (global route),10.7 (global route; SS),0 (first route),not routed,22295 (design area after route repair),not read,route-hold-trial.rst
 release-1.0,155c9f1 (make signoff on a fresh clone from an empty build folder; RTL of 9035ff6; 5 h 39 min),GDS; whole sign-off run (SIGNOFF OPEN); views,-184.3 (sign-off; -150.6 on the global route),-49.43 (sign-off),-87.6 (sign-off; FF),0 (first route),827 router markers and 230 shorts; DRC deck 21 in 92 of 459 windows; LVS 115 shorts,16884,117109,release-1.0.rst
 route-layers-trial,release 1.0's hold_repair.odb (155c9f1) with trial B's route repair (six threads) and a resistance-aware fresh global route (four threads); flow committed with this row,global route (fresh; resistance-aware),-16.5 (global route),-0.32 (global route),6.7 (global route; SS),0,not routed,22295 (design area after route repair),not read,route-layers-trial.rst
+resaware-pass,b8fbf5f from route repair (route repair six threads and global route four threads as trial sessions; make signoff from detailed routing on); release 1.0's databases to hold repair (RTL of 9035ff6),GDS; whole sign-off run (SIGNOFF OPEN),-76.8 (sign-off; -16.5 on the global route),-5.61 (sign-off),-17.3 (sign-off; SS; -15.8 at FF),0,"2,015 router markers and 600 shorts; DRC deck 81 in 9 rules; LVS 208 shorts",17069,118570,resaware-pass.rst
