@@ -44,7 +44,7 @@ Clocks, resets and modes
    * - ``clk``
      - the SM's core clock
      - west
-     - 943 ps in functional mode, 10 ns in shift mode
+     - 943 ps or longer in functional mode, 10 ns in shift mode
    * - ``pclk``
      - the SM's APB clock, asynchronous to ``clk``
      - east
@@ -58,7 +58,7 @@ Clocks, resets and modes
      - east
      - low for at least 40 ns (4 ``pclk`` and 4 ``clk`` cycles)
 
-The minimum lengths are counted in cycles of both clocks, so in shift mode, at 10 ns, ``rst_n`` must stay low for 160 ns. Both resets may be asserted and released at any time. Each clock domain synchronises its own reset through two flops and uses it synchronously, so both clocks must run while a reset is low for the minimum length to take effect. The exact timing of entry to and exit from reset is in the Daphnis-CU interface, section "Resets".
+The minimum lengths are counted in cycles of both clocks, so in shift mode, at 10 ns, ``rst_n`` must stay low for 160 ns. Both resets may be asserted and released at any time. Each clock domain synchronises its own reset through two flops and uses it synchronously, so both clocks must run while a reset is low for the minimum length to take effect. Outside a reset, ``pclk`` may stop, and core traffic runs on without it. The exact timing of entry to and exit from reset is in the Daphnis-CU interface, section "Resets".
 
 The constraints bound the wire from each reset pin to the first flop of its synchroniser by one core period (943 ps) and check no hold on it. The SM may therefore drive both resets without regard to either clock.
 
@@ -67,7 +67,8 @@ The block is timed in two modes, and each sets ``scan_en`` by case analysis.
 ====== ============= ================================= =================
 Mode   ``clk``       ``pclk``                          Case analysis
 ====== ============= ================================= =================
-func   943 ps        10 ns, asynchronous to ``clk``    ``scan_en`` = 0
+func   943 ps or     10 ns, asynchronous to ``clk``    ``scan_en`` = 0
+       longer
 shift  10 ns         10 ns, asynchronous to ``clk``    ``scan_en`` = 1
 ====== ============= ================================= =================
 

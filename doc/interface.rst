@@ -14,7 +14,7 @@ Clocks, resets and scan
 ============== === ===== ==========================================================
 Port           Dir Width Meaning
 ============== === ===== ==========================================================
-``clk``        in  1     Core clock, 943 ps in functional mode
+``clk``        in  1     Core clock, 943 ps or longer in functional mode
 ``rst_n``      in  1     Core reset, active low, asynchronous to both clocks
 ``pclk``       in  1     APB clock, 10 ns, asynchronous to ``clk``
 ``presetn``    in  1     APB reset, active low, asynchronous to both clocks
@@ -139,7 +139,7 @@ Every store ends with exactly one request marked ``l1_req_last``. It is the last
 Requests
 --------
 
-Each active lane needs the sector of its first byte and, if different, the sector of its last byte. The block serves these needs in aligned 64-byte chunks, each giving up to two requests in one cycle. Channel 0 carries the chunk's even sector (address bit 5 clear) and channel 1 the odd sector. A request's byte mask is the union of the bytes that its lanes take from the sector, and it goes out only if that union is not empty.
+Each active lane needs the sector of its first byte and, if different, the sector of its last byte, unless it has faulted before its first chunk (section Translation and faults). The block serves these needs in aligned 64-byte chunks, each giving up to two requests in one cycle. Channel 0 carries the chunk's even sector (address bit 5 clear) and channel 1 the odd sector. A request's byte mask is the union of the bytes that its lanes take from the sector, and it goes out only if that union is not empty.
 
 A load request's slot names the staging slot that its return must use. Slots are given out in pairs, 2p for the even sector and 2p+1 for the odd one. The L1 returns each load request exactly once, in any order and on either channel, with the slot of the request.
 
@@ -164,9 +164,13 @@ Example: lane 0 at ``0x1_003F_FFFC`` (8 bytes) crosses from page ``0x1003F`` to 
 Translation and faults
 ----------------------
 
-Pages are 64 KB, so the VPN is VA[47:16] and the PPN is PA[47:16]. A lane faults when any of its bytes lies on a page whose translation reports ``tlb_fill_fault``, when the instruction is a store and any of its pages is not writable, or when its last byte would lie beyond address ``0xFFFF_FFFF_FFFF``. A faulted lane gets no data and no bytes in any request, and its bit is set in ``wb_fault``, even when its other page translates.
+Pages are 64 KB, so the VPN is VA[47:16] and the PPN is PA[47:16]. A lane faults when any of its bytes lies on a page whose translation reports ``tlb_fill_fault``, when the instruction is a store and any of its pages is not writable, or when its last byte would lie beyond address ``0xFFFF_FFFF_FFFF``. A faulted lane gets no data and no bytes in any request, and its bit is set in ``wb_fault``, even when its other page translates. A lane whose last byte would lie beyond ``0xFFFF_FFFF_FFFF`` has no need: no chunk serves it and it looks up no page.
 
-The micro-TLB holds ``TLB_ENTRIES`` translations (8 as built) in flops and replaces them in round-robin order. A miss sends the VPN on ``tlb_miss_*``. Only one miss is outstanding at a time, and where both pages of a chunk miss, the chunk's own page is asked for first. A fill is used only if its VPN equals the outstanding miss. A fill with ``tlb_fill_fault`` is used by the waiting chunk and not kept. A fill that matches no outstanding miss (including one that arrives after a core reset) is dropped and counted in ``STRAY_FILLS``.
+A store lane is decided before any chunk when the micro-TLB holds one of its pages without write permission. The block looks its pages up in the cycle in which the store leaves the input register, which is the last cycle before ``lsu_req_ready`` rises again (the cycle after the acceptance when the block is idle). A lane found on such a page faults and has no need, so on a hit no chunk of a store is left without bytes by a fault and the first request keeps its latency. Any other lane is decided at its first chunk as below. A fill taken at the edge that closes cycle f is held from cycle f + 2, and a flush clears the table at the edge at which it is applied.
+
+Example: a store with lanes 0 to 5 each alone in a chunk of read-only page Q and lane 6 on writable page P, both held. Lanes 0 to 5 fault at the split, and the first request is lane 6's, 5 cycles after the acceptance.
+
+The micro-TLB holds ``TLB_ENTRIES`` translations (8 as built) in flops and replaces them in round-robin order. A miss sends the VPN on ``tlb_miss_*``. A miss is outstanding from the edge at which ``tlb_miss_ready`` takes it, and its fill may come at that edge or later. A fill before that edge matches no miss. Only one miss is outstanding at a time, and where both pages of a chunk miss, the chunk's own page is asked for first. A fill is used only if its VPN equals the outstanding miss. A fill with ``tlb_fill_fault`` is used by the waiting chunk and not kept. A fill that matches no outstanding miss (including one that arrives after a core reset) is dropped and counted in ``STRAY_FILLS``.
 
 Flush
 ~~~~~
@@ -187,7 +191,7 @@ The L1 never returns a sector in the cycle in which it accepted its request. The
 Timing
 ------
 
-Cycle 0 is the cycle whose closing edge completes a transfer. Without contention, meaning that the instruction is the oldest in flight and no other beat, of this instruction or an older one, waits for the crossbar or the writeback port, the block meets the following figures.
+Cycle 0 is the cycle whose closing edge completes a transfer. Without contention, meaning that the instruction is the oldest in flight and no other beat, of this instruction or an older one, waits for the crossbar or the writeback port, the block meets the following figures. Another group of the same instruction that takes bytes from the same returned sector counts as such a beat, whether or not it is complete, since the crossbar serves one group a cycle.
 
 ============================================================ ========== ===================================
 Figure                                                       Limit      Built
@@ -201,12 +205,12 @@ The return latency counts from the later of two cycles: the one in which the gro
 
 The warp interval is measured over a sustained stream of misaligned, fully active, coalesced loads with ``wb_ready`` and ``l1_req_ready`` high and returns in order. The writeback port's one beat per cycle sets it.
 
-Limits on what the block holds: 16 instructions in flight, 256 slot pairs, 8 chunk entries in the sector request queue and one outstanding TLB miss. ``lsu_req_ready`` falls while any of these is full and the pipeline backs up.
+Limits on what the block holds: 16 instructions in flight, 256 slot pairs, 8 chunk entries in the sector request queue and one outstanding TLB miss. ``lsu_req_ready`` falls while any of these is full and the pipeline backs up. Up to three more instructions wait in the pipeline ahead of the instruction table, so the block can accept 19 before one completes.
 
 Resets
 ------
 
-Each clock domain synchronises its own reset through two flops and uses it synchronously. A domain enters reset at the second rising edge of its clock at which its reset input is sampled low, and leaves it at the second rising edge at which the input is sampled high. With the input held low from before edge 1, the domain is in reset in the cycles after edges 2, 3 and so on, and with the input high again from before edge k, it is out of reset in the cycle after edge k+1. In reset no input is taken, because every ready of the domain is low from the cycle in which the domain enters reset. Every other output is low from the cycle after that, since it comes from a flop that clears at the first edge in reset, until the domain leaves reset. ``apb_pready`` and ``apb_pslverr`` end an access in progress as stated below.
+Each clock domain synchronises its own reset through two flops and uses it synchronously. A domain enters reset at the second rising edge of its clock at which its reset input is sampled low, and leaves it at the second rising edge at which the input is sampled high. With the input held low from before edge 1, the domain is in reset in the cycles after edges 2, 3 and so on, and with the input high again from before edge k, it is out of reset in the cycle after edge k+1. In reset no input is taken and nothing is offered, because every ready and every valid of the domain is low from the cycle in which the domain enters reset. Every other output is low from the cycle after that at the latest, until the domain leaves reset. ``apb_pready`` and ``apb_pslverr`` end an access in progress as stated below.
 
 ================ ============================================================= =====================================
 Reset            What it clears                                                Minimum low time
@@ -219,7 +223,7 @@ Reset            What it clears                                                M
 
 In functional mode both minimum lengths come to 40 ns.
 
-A core reset alone drops every instruction in flight without a writeback beat. The L1 and the shared TLB must drop this block's outstanding requests on the same reset. A return or fill that arrives after the reset for an old request is dropped and counted while its slot is not given out again and no new miss asks for its page. Past that point the block cannot tell an old message from a new one, which is why the L1 and the shared TLB must drop the old requests. An APB access to a core register while the core is in reset, new or in any phase of the handshake, ends with ``apb_pslverr`` and read data zero. An APB reset alone ends any access in progress without a response, leaves core traffic running and leaves the registers as they are. A write that was in progress may or may not take effect.
+A core reset alone drops every instruction in flight without a writeback beat. The L1 and the shared TLB must drop this block's outstanding requests on the same reset. A return or fill that arrives after the reset for an old request is dropped and counted while its slot is not given out again and no new miss asks for its page. Past that point the block cannot tell an old message from a new one, which is why the L1 and the shared TLB must drop the old requests. An APB access to a core register while the core is in reset, new or in any phase of the handshake, ends with ``apb_pslverr`` and read data zero. An access that starts less than three ``pclk`` cycles after the core domain leaves reset may still end with ``apb_pslverr``. An APB reset alone ends any access in progress without a response, leaves core traffic running and leaves the registers as they are. A write that was in progress may or may not take effect.
 
 Registers
 ---------
@@ -234,7 +238,7 @@ Address Name              Type Reset       Meaning
 0x008   ``STATUS``        RO   0x0000_0003 Bit 0 ``FLUSH_DONE``. Bit 1 ``IDLE``: no instruction in flight, where a last beat waiting on the writeback port no longer counts
 0x00C   ``CONFIG``        RO   0x0000_0008 Bits [5:0] ``TLB_ENTRIES``
 0x010   ``STRAY_FILLS``   RW   0           Fills that matched no miss, saturating at 0xFFFF. Any write clears
-0x014   ``STRAY_RETURNS`` RW   0           Returns to slots not awaiting data, saturating at 0xFFFF. Any write clears
+0x014   ``STRAY_RETURNS`` RW   0           Returns dropped as stray (section Returns), saturating at 0xFFFF. Any write clears
 0x018   ``TLB_MISSES``    RO   0           Misses sent to the shared TLB, wrapping at 2^32
 0x01C   ``WARPS``         RO   0           Instructions accepted, wrapping at 2^32
 ======= ================= ==== =========== ===============================================================

@@ -125,6 +125,7 @@ module dcu_back
   lane_entry_t [LANES_PER_GROUP-1:0] written_lane;
   logic [LANES_PER_GROUP-1:0]        written_live;
   logic [INSTR_ID_WIDTH-1:0]      peek_id;
+  logic                           peek_take;
   logic                           peek_valid;
   logic                           peek_store;
   logic [2:0]                     peek_size;
@@ -169,6 +170,7 @@ module dcu_back
     .iq_store_done_id    (iq_store_done_id),
     .pair_release_ptr    (pair_release_ptr),
     .peek_id             (peek_id),
+    .peek_take           (peek_take),
     .peek_valid          (peek_valid),
     .peek_store          (peek_store),
     .peek_size           (peek_size),
@@ -224,6 +226,7 @@ module dcu_back
     .lm_direct_offset   (lm_direct_offset),
     .lm_direct_live     (lm_direct_live),
     .peek_id            (peek_id),
+    .peek_take          (peek_take),
     .peek_valid         (peek_valid),
     .peek_store         (peek_store),
     .peek_size          (peek_size),

@@ -120,9 +120,18 @@ module dcu_front
   logic                         split_store;
   logic [TAG_WIDTH-1:0]         split_tag;
 
-  dcu_split u_split (
-    .clk        (clk),
-    .reset      (reset),
+  logic [TLB_ENTRIES-1:0]            table_valid;
+  logic [TLB_ENTRIES*PAGE_WIDTH-1:0] table_vpn;
+  logic [TLB_ENTRIES-1:0]            table_writable;
+
+  dcu_split #(
+    .TLB_ENTRIES (TLB_ENTRIES)
+  ) u_split (
+    .clk            (clk),
+    .reset          (reset),
+    .table_valid    (table_valid),
+    .table_vpn      (table_vpn),
+    .table_writable (table_writable),
     .load       (warp_take),
     .warp_addr  (warp_addr),
     .warp_mask  (warp_mask),
@@ -236,6 +245,9 @@ module dcu_front
     .flush_apply          (flush_apply),
     .downstream_marked    (downstream_marked),
     .flush_done           (flush_done),
+    .table_valid          (table_valid),
+    .table_vpn            (table_vpn),
+    .table_writable       (table_writable),
     .stray_fill           (stray_fill),
     .tlb_miss_sent        (tlb_miss_sent),
     .idle                 (tlb_idle)
@@ -414,12 +426,18 @@ module dcu_front
   // Flush and idle status
   assign downstream_marked = former_marked | queue_marked | port_marked;
 
+  // The idle flag is a cycle old, so the acceptance flag covers the cycle after an acceptance,
+  // when the warp is in the input register but the flag still shows the cycle before.
+  logic units_idle;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      front_idle <= 1'b0;
+      units_idle <= 1'b0;
     end else begin
-      front_idle <= ~warp_valid & coalescer_idle & tlb_idle & former_idle & queue_idle & port_idle;
+      units_idle <= ~warp_valid & coalescer_idle & tlb_idle & former_idle & queue_idle & port_idle;
     end
   end
+
+  assign front_idle = units_idle & ~warp_accepted;
 
 endmodule

@@ -30,6 +30,7 @@ module dcu_instr_queue
   output logic [PAIR_PTR_WIDTH-1:0]  pair_release_ptr,
 
   input  logic [INSTR_ID_WIDTH-1:0]  peek_id,
+  input  logic                       peek_take,
   output logic                       peek_valid,
   output logic                       peek_store,
   output logic [2:0]                 peek_size,
@@ -48,6 +49,7 @@ module dcu_instr_queue
 );
 
   logic [INSTR_ENTRIES-1:0]                      valid_q;
+  logic [INSTR_ENTRIES-1:0]                      taken_q;
   logic [INSTR_ENTRIES-1:0][TAG_WIDTH-1:0]       tag_q;
   logic [INSTR_ENTRIES-1:0]                      store_q;
   logic [INSTR_ENTRIES-1:0][2:0]                 size_q;
@@ -117,6 +119,14 @@ module dcu_instr_queue
         valid_q[i] <= 1'b0;
       end
 
+      if (reset) begin
+        taken_q[i] <= 1'b0;
+      end else if (iq_alloc_valid && tail_q == INSTR_ID_WIDTH'(i)) begin
+        taken_q[i] <= 1'b0;
+      end else if (peek_take && peek_id == INSTR_ID_WIDTH'(i)) begin
+        taken_q[i] <= 1'b1;
+      end
+
       if (iq_alloc_valid && tail_q == INSTR_ID_WIDTH'(i)) begin
         tag_q[i] <= iq_alloc_tag;
         store_q[i] <= iq_alloc_store;
@@ -149,7 +159,9 @@ module dcu_instr_queue
   end
 
   // Context read
-  assign peek_valid = valid_q[peek_id];
+  // The engine takes each entry once. An entry it has taken stays closed to it until the entry is
+  // allocated again, so that its pointer waits there instead of wrapping onto an older entry.
+  assign peek_valid = valid_q[peek_id] & ~taken_q[peek_id];
   assign peek_store = store_q[peek_id];
   assign peek_size = size_q[peek_id];
   assign peek_groups = groups_q[peek_id];

@@ -58,6 +58,11 @@ module dcu_micro_tlb
   input  logic                   downstream_marked,
   output logic                   flush_done,
 
+  // table contents for the split unit
+  output logic [TLB_ENTRIES-1:0]            table_valid,
+  output logic [TLB_ENTRIES*PAGE_WIDTH-1:0] table_vpn,
+  output logic [TLB_ENTRIES-1:0]            table_writable,
+
   // status
   output logic                   stray_fill,
   output logic                   tlb_miss_sent,
@@ -483,6 +488,14 @@ module dcu_micro_tlb
         entry_ppn[e] <= fill_ppn;
         entry_writable[e] <= fill_writable;
       end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < TLB_ENTRIES; e++) begin
+      table_valid[e] = entry_valid[e];
+      table_vpn[e*PAGE_WIDTH +: PAGE_WIDTH] = entry_vpn[e];
+      table_writable[e] = entry_writable[e];
     end
   end
 

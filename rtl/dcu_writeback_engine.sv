@@ -34,6 +34,7 @@ module dcu_writeback_engine
   input  logic [LANES_PER_GROUP-1:0]     lm_direct_live,
 
   output logic [INSTR_ID_WIDTH-1:0]      peek_id,
+  output logic                           peek_take,
   input  logic                           peek_valid,
   input  logic                           peek_store,
   input  logic [2:0]                     peek_size,
@@ -409,6 +410,7 @@ module dcu_writeback_engine
   assign assign_target = context_valid_q[current_q] ? ~current_q : current_q;
   assign peek_skip = peek_valid && (peek_store || peek_groups == '0);
   assign assign_now = peek_valid && !peek_skip && !context_valid_q[assign_target];
+  assign peek_take = peek_skip || assign_now;
   assign group_event = iq_group_valid ? GROUPS'(1) << iq_group_index : '0;
   assign assign_written = peek_written | (iq_group_id == peek_id ? group_event : '0);
 
@@ -659,7 +661,7 @@ module dcu_writeback_engine
       present_q <= '0;
     end else begin
       current_q <= selected;
-      if (peek_skip || assign_now) begin
+      if (peek_take) begin
         next_id_q <= next_id_q + 1'b1;
       end
 
