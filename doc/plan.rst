@@ -42,7 +42,9 @@ Cycle Unit                  Work
 0     LSU port              ``lsu_req_valid`` and ``lsu_req_ready`` are high, and the warp is captured into the
                             1,581-bit input register at the south edge
 1     split unit            each lane's first and last sector, chunk and page crossing, byte offset and overflow
-                            past the 48-bit space are found and registered
+                            past the 48-bit space are found and registered. For a store, each lane's pages are
+                            compared with the micro-TLB's entries, and a lane on a page held without write
+                            permission loses its needs
 2     coalescer             the chunk with the lowest-numbered unserved need (or the next chunk of a chain) is
                             chosen and every need in it is marked served
 3     micro-TLB             port 0 translates the chunk's page, and port 1 the neighbouring page when a lane in
@@ -62,6 +64,8 @@ Needs are numbered lane 0 first sector, lane 0 last sector, lane 1 first sector 
 A lane that crosses a chunk boundary has one need in each of two adjacent chunks. Its fault is decided once, from the translations of both of its pages, and its other chunk is served immediately afterwards with the same translations. The exact order and the way a flush waits for the end of such a chain are given in the Daphnis-CU interface, sections "Chunk order and held translations" and "Flush". This keeps a lane from getting some bytes and then a fault, and keeps an instruction's slots from being freed while one of its requests is outstanding.
 
 On a micro-TLB miss the chunk waits in cycle 3 and the coalescer stalls behind it. The micro-TLB takes the next chunk into a skid register and offers the loop a ready that comes from that register, so the stall reaches the loop from a flop. Only one miss is outstanding on the shared-TLB port, and a fill is used only when its VPN matches that miss. A lane faults when either of its pages has no translation, when a store meets a page without write permission, or when its last byte would pass the top of the 48-bit space. Its bytes then leave every byte mask, and a sector with no bytes left is not requested.
+
+A chunk whose lanes all fault sends nothing but still takes its cycle in the loop, so a store with k such chunks ahead of its first chunk with bytes would send its first request in cycle 5 + k. On a micro-TLB hit the only fault is a store to a page without write permission, and the split unit catches it in cycle 1: every lane's first and last page is compared with every entry, 512 compares of 32 bits at 8 entries, and a store lane on a page held without write permission is faulted there and gets no needs, like a lane that overflows. The coalescer then never chooses a chunk that a fault on a hit would leave empty, and the first request still leaves in cycle 5. A lane whose page is not held goes the normal way and is decided at its first chunk. The compare array is the cost, about 22,000 cells and 2,400 um2 in a trial synthesis of the array alone.
 
 Stores go through the same stages. Their requests carry ``l1_req_store``, the instruction's tag in the slot field and the lanes whose bytes each sector takes. Every store ends with exactly one request marked ``l1_req_last``, with an empty byte mask when the last chunk has nothing left to write, and the store completes with one writeback beat once the L1 has accepted that request.
 
