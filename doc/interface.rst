@@ -166,9 +166,9 @@ Translation and faults
 
 Pages are 64 KB, so the VPN is VA[47:16] and the PPN is PA[47:16]. A lane faults when any of its bytes lies on a page whose translation reports ``tlb_fill_fault``, when the instruction is a store and any of its pages is not writable, or when its last byte would lie beyond address ``0xFFFF_FFFF_FFFF``. A faulted lane gets no data and no bytes in any request, and its bit is set in ``wb_fault``, even when its other page translates. A lane whose last byte would lie beyond ``0xFFFF_FFFF_FFFF`` has no need: no chunk serves it and it looks up no page.
 
-A store lane is decided before any chunk when the micro-TLB holds one of its pages without write permission. The block looks its pages up in the cycle in which the store leaves the input register, which is the last cycle before ``lsu_req_ready`` rises again (the cycle after the acceptance when the block is idle). A lane found on such a page faults and has no need, so on a hit no chunk of a store is left without bytes by a fault and the first request keeps its latency. Any other lane is decided at its first chunk as below. A fill taken at the edge that closes cycle f is held from cycle f + 2, and a flush clears the table at the edge at which it is applied.
+An active store lane is decided before any chunk when the micro-TLB holds one of its pages without write permission. The block looks its pages up in the cycle in which the store leaves the input register, which is the last cycle before ``lsu_req_ready`` rises again (the cycle after the acceptance when the block is idle). A lane found on such a page faults and has no need, so on a hit no chunk of a store is left without bytes by a fault and the first request keeps its latency. Any other lane is decided at its first chunk as below. A fill taken at the edge that closes cycle f is written into the table at the edge that closes cycle f + 1 and is held from cycle f + 2, unless a flush is applied at that same edge. A flush clears the table at the edge at which it is applied, and a lane faulted at the split before that edge stays faulted. A store with no need left sends only its empty last request.
 
-Example: a store with lanes 0 to 5 each alone in a chunk of read-only page Q and lane 6 on writable page P, both held. Lanes 0 to 5 fault at the split, and the first request is lane 6's, 5 cycles after the acceptance.
+Example: a store with lanes 0 to 5 each alone in a chunk of read-only page Q and lane 6 on writable page P, both held. Lanes 0 to 5 fault at the split, and the first request is lane 6's, 6 cycles after the acceptance.
 
 The micro-TLB holds ``TLB_ENTRIES`` translations (8 as built) in flops and replaces them in round-robin order. A miss sends the VPN on ``tlb_miss_*``. A miss is outstanding from the edge at which ``tlb_miss_ready`` takes it, and its fill may come at that edge or later. A fill before that edge matches no miss. Only one miss is outstanding at a time, and where both pages of a chunk miss, the chunk's own page is asked for first. A fill is used only if its VPN equals the outstanding miss. A fill with ``tlb_fill_fault`` is used by the waiting chunk and not kept. A fill that matches no outstanding miss (including one that arrives after a core reset) is dropped and counted in ``STRAY_FILLS``.
 
@@ -196,10 +196,12 @@ Cycle 0 is the cycle whose closing edge completes a transfer. Without contention
 ============================================================ ========== ===================================
 Figure                                                       Limit      Built
 ============================================================ ========== ===================================
-Address accepted to first ``l1_req_valid`` high, TLB hit     at most 6  5
+Address accepted to first ``l1_req_valid`` high, TLB hit     at most 6  6
 Last needed sector accepted to its group's ``wb_valid``      at most 8  7, 8 on a bank clash or from a fill
 Warp interval, coalesced 8-byte warps hitting the TLB        at most 8  8
 ============================================================ ========== ===================================
+
+The address latency holds for an instruction accepted while the block holds no other instruction, and the TLB hit means that the micro-TLB holds every page of the instruction when it leaves the input register.
 
 The return latency counts from the later of two cycles: the one in which the group's last needed sector is accepted, and the one in which the last fill is taken that the chunks serving the group's lanes wait for. A chunk is translated as a whole, and the faults of the lanes that it serves are decided once both of its pages are known, so the pages counted are those of every lane in those chunks, not only the group's own. For example, lane 3 of group 0 on a page with no translation and lane 8, first served in the same chunk, crossing into a page that misses after it: group 0 counts from the fill of lane 8's page. A wait for a fill is a wait for the shared TLB, which serves one miss at a time. A group whose lane waits for its translation (usually a faulting page, which the micro-TLB does not keep) cannot leave before that lane's fault is known, and its beat then follows 8 cycles after the fill, also when the lane crosses into the faulting page. It also reads 8 when a chained chunk serves the group's last lane one cycle after its other lanes.
 
@@ -235,7 +237,7 @@ Address Name              Type Reset       Meaning
 ======= ================= ==== =========== ===============================================================
 0x000   ``ID``            RO   0x4443_0001 Block identifier
 0x004   ``CONTROL``       WO   0           Bit 0 ``FLUSH``: write 1 to flush the micro-TLB. Reads zero
-0x008   ``STATUS``        RO   0x0000_0003 Bit 0 ``FLUSH_DONE``. Bit 1 ``IDLE``: no instruction in flight, where a last beat waiting on the writeback port no longer counts
+0x008   ``STATUS``        RO   0x0000_0003 Bit 0 ``FLUSH_DONE``. Bit 1 ``IDLE``: no instruction in flight, where an instruction is in flight from the edge that accepts it and a last beat waiting on the writeback port no longer counts
 0x00C   ``CONFIG``        RO   0x0000_0008 Bits [5:0] ``TLB_ENTRIES``
 0x010   ``STRAY_FILLS``   RW   0           Fills that matched no miss, saturating at 0xFFFF. Any write clears
 0x014   ``STRAY_RETURNS`` RW   0           Returns dropped as stray (section Returns), saturating at 0xFFFF. Any write clears

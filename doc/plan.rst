@@ -46,18 +46,20 @@ Cycle Unit                  Work
                             compared with the micro-TLB's entries, and a lane on a page held without write
                             permission loses its needs
 2     coalescer             the chunk with the lowest-numbered unserved need (or the next chunk of a chain) is
-                            chosen and every need in it is marked served
-3     micro-TLB             port 0 translates the chunk's page, and port 1 the neighbouring page when a lane in
+                            chosen, every need in it is marked served and the chunk goes into the loop's
+                            output register
+3     coalescer output      the chunk crosses to the micro-TLB's stage register
+4     micro-TLB             port 0 translates the chunk's page, and port 1 the neighbouring page when a lane in
                             the chunk crosses into it
-4     request former        the fault of every lane first served here is decided, faulted bytes are removed,
+5     request former        the fault of every lane first served here is decided, faulted bytes are removed,
                             byte and lane masks are formed and a slot pair is given out. With the sector
                             request queue empty, the result goes straight into the L1 request port register
-5     L1 request port       ``l1_req_valid`` is high
+6     L1 request port       ``l1_req_valid`` is high
 ===== ===================== ===================================================================================
 
-So the first request leaves 5 cycles after acceptance, one inside the specification's limit of 6. The bypass around the sector request queue is what saves the sixth cycle. When the queue already holds older chunks, the new chunk waits behind them, which counts as contention.
+So the first request leaves 6 cycles after acceptance, at the specification's limit. The bypass around the sector request queue saves a cycle, and the loop's output register spends it. When the queue already holds older chunks, the new chunk waits behind them, which counts as contention.
 
-The loop's chunk and lane masks go straight into the micro-TLB's stage registers in cycle 2, and the stage's lookup decides in cycle 3 whether the chunk goes on. With the micro-TLB in the east column, the path from the loop into the stage registers missed by 275 ps on a global route, because the loop is held in its cluster on the split unit's band. An output register at the loop would cost the sixth cycle, and a warp whose first chunk loses every byte to a fault on a micro-TLB hit would then send its first request in cycle 7. So the micro-TLB is placed against the loop's cluster instead (see Floorplan).
+The loop's chunk and lane masks leave through an output register beside the loop, so the wires into the micro-TLB's stage registers have a cycle of their own. Without it, the path from the loop through those wires into the stage registers was the worst setup path of the block, 77 ps short at sign-off in run resaware-pass, with the micro-TLB already held in a region against the loop's (see Floorplan). The register costs the sixth cycle, which is affordable only because no chunk of a store is left empty by a fault on a hit (below).
 
 Needs are numbered lane 0 first sector, lane 0 last sector, lane 1 first sector and so on. The coalescer loop (priority encode over 64 needs, 64:1 chunk select of 42 bits, broadcast to 64 comparators, served-mask update and the chain decision) must close in one cycle. A misaligned warp of 8-byte lanes touches 9 sectors in 5 chunks, and a two-cycle loop would need 10 cycles for it, which is more than the warp interval of 8.
 
@@ -65,7 +67,7 @@ A lane that crosses a chunk boundary has one need in each of two adjacent chunks
 
 On a micro-TLB miss the chunk waits in cycle 3 and the coalescer stalls behind it. The micro-TLB takes the next chunk into a skid register and offers the loop a ready that comes from that register, so the stall reaches the loop from a flop. Only one miss is outstanding on the shared-TLB port, and a fill is used only when its VPN matches that miss. A lane faults when either of its pages has no translation, when a store meets a page without write permission, or when its last byte would pass the top of the 48-bit space. Its bytes then leave every byte mask, and a sector with no bytes left is not requested.
 
-A chunk whose lanes all fault sends nothing but still takes its cycle in the loop, so a store with k such chunks ahead of its first chunk with bytes would send its first request in cycle 5 + k. On a micro-TLB hit the only fault is a store to a page without write permission, and the split unit catches it in cycle 1: every lane's first and last page is compared with every entry, 512 compares of 32 bits at 8 entries, and a store lane on a page held without write permission is faulted there and gets no needs, like a lane that overflows. The coalescer then never chooses a chunk that a fault on a hit would leave empty, and the first request still leaves in cycle 5. A lane whose page is not held goes the normal way and is decided at its first chunk. The compare array is the cost, about 22,000 cells and 2,400 um2 in a trial synthesis of the array alone.
+A chunk whose lanes all fault sends nothing but still takes its cycle in the loop, so a store with k such chunks ahead of its first chunk with bytes would send its first request in cycle 5 + k. On a micro-TLB hit the only fault is a store to a page without write permission, and the split unit catches it in cycle 1: every lane's first and last page is compared with every entry, 512 compares of 32 bits at 8 entries, and a store lane on a page held without write permission is faulted there and gets no needs, like a lane that overflows. The coalescer then never chooses a chunk that a fault on a hit would leave empty, and the first request still leaves in cycle 6. A lane whose page is not held goes the normal way and is decided at its first chunk. The compare array is the cost, about 22,000 cells and 2,400 um2 in a trial synthesis of the array alone, or about 2,750 cells for each micro-TLB entry.
 
 Stores go through the same stages. Their requests carry ``l1_req_store``, the instruction's tag in the slot field and the lanes whose bytes each sector takes. Every store ends with exactly one request marked ``l1_req_last``, with an empty byte mask when the last chunk has nothing left to write, and the store completes with one writeback beat once the L1 has accepted that request.
 
@@ -164,13 +166,13 @@ Units
 
 The units add up to 54,700 cells before scan, the clock tree and repair. We carry a repair allowance of about 6,600 cells. About 2,900 are hold buffers on the 1,440 macro inputs that switch (64 data bits, two 7-bit addresses and two enables on each of the 18 macros), where about 50 ps of hold takes two delay cells each. About 3,200 are hold buffers on scan shift paths, and about 500 are clock tree buffers. The write masks are left out of the count because every write covers whole 64-bit words.
 
-``TLB_ENTRIES`` (8 to 32, planned 16) is the sizing parameter. It moves the count by about 190 cells an entry and leaves throughput unchanged. After the first synthesis and placement it is set by
+``TLB_ENTRIES`` (8 to 32, planned 16) is the sizing parameter. It moved the count by about 190 cells an entry when it was chosen, and leaves throughput unchanged. After the first synthesis and placement it is set by
 
     TLB_ENTRIES = 16 + (49,000 - N16) / 190, kept within 8 to 32
 
 where N16 is the placed instance count at 16 entries (sign-off's ``placed_cells``, which leaves out fill, decap and taps). On the estimates above, N16 = 54,700 + 6,600 = 61,300, which gives 16 - 65 and so the lower end of 8 entries. That saves about 1,500 cells and still leaves the block about 22% above the specification's 49,000. If the first placement confirms this, the specification's planned size is corrected to the measured count. We do not pad or cut the design to reach a number. Note that ``CONFIG.TLB_ENTRIES`` reports the parameter, so its reset value in the Daphnis-CU interface follows the choice.
 
-The first synthesis confirmed it, and by a wider margin than estimated. The first netlist, at 16 entries, had 105,616 cells, and a later one at 8 entries (with some RTL fixes in between) had 100,215. The micro-TLB synthesised alone costs about 245 cells an entry, so the parameter can take back only about 2,000 cells. ``TLB_ENTRIES`` is therefore 8. The trial placement with setup repair gave 107,351 placed instances (run trial-place), and the frozen RTL of the first landing, with the return-latency change, 105,691 synthesised cells and 112,580 placed instances (run place-d8995c9). The specification's planned size is corrected accordingly, from about 49,000 to about 113,000 placed instances. The unit estimates above are kept as they were planned, and the units that grew most are the writeback engine (16,000 cells), the staging write path with its arrived bits (15,000), the request former (14,500) and the crossbar (14,000).
+The first synthesis confirmed it, and by a wider margin than estimated. The first netlist, at 16 entries, had 105,616 cells, and a later one at 8 entries (with some RTL fixes in between) had 100,215. The micro-TLB synthesised alone costs about 245 cells an entry, so the parameter can take back only about 2,000 cells. ``TLB_ENTRIES`` is therefore 8. Since the split unit compares every lane's pages with every entry (Load path), an entry costs about 3,000 cells, so 16 entries would take the synthesised count past sign-off's 1.5 times the planned 98,000 cells, and 14 is the most that fits. The trial placement with setup repair gave 107,351 placed instances (run trial-place), and the frozen RTL of the first landing, with the return-latency change, 105,691 synthesised cells and 112,580 placed instances (run place-d8995c9). The specification's planned size is corrected accordingly, from about 49,000 to about 113,000 placed instances. The unit estimates above are kept as they were planned, and the units that grew most are the writeback engine (16,000 cells), the staging write path with its arrived bits (15,000), the request former (14,500) and the crossbar (14,000).
 
 Separately, sign-off's size check holds the synthesised netlist to 1.5 times the locked planned count of 98,000 cells, which the corrected size passes.
 

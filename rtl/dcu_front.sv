@@ -160,6 +160,8 @@ module dcu_front
   logic                   chunk_opens;
   logic                   chunk_empty;
   logic                   chunk_chained;
+  logic [LANES-1:0]       chunk_crosses;
+  logic                   chunk_closes;
   logic                   coalescer_idle;
 
   dcu_coalescer u_coalescer (
@@ -181,6 +183,8 @@ module dcu_front
     .item_opens       (chunk_opens),
     .item_empty       (chunk_empty),
     .item_chained     (chunk_chained),
+    .item_crosses     (chunk_crosses),
+    .item_closes      (chunk_closes),
     .idle             (coalescer_idle)
   );
 
@@ -214,11 +218,11 @@ module dcu_front
     .item_head_lanes      (chunk_head_lanes),
     .item_tail_lanes      (chunk_tail_lanes),
     .item_new_lanes       (chunk_new_lanes),
-    .item_crosses         (split_crosses),
+    .item_crosses         (chunk_crosses),
     .item_opens           (chunk_opens),
     .item_empty           (chunk_empty),
     .item_chained         (chunk_chained),
-    .coalescer_busy       (chunk_valid),
+    .item_closes          (chunk_closes),
     .out_valid            (translated_valid),
     .out_ready            (translated_ready),
     .out_index            (translated_index),
