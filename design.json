@@ -7,6 +7,7 @@
     "rtl/dcu_reset_sync.sv",
     "rtl/dcu_sram_128x64.sv",
     "rtl/dcu_input_reg.sv",
+    "rtl/dcu_store_check.sv",
     "rtl/dcu_split.sv",
     "rtl/dcu_coalescer.sv",
     "rtl/dcu_micro_tlb.sv",

@@ -46,7 +46,11 @@ opt
 setundef -zero
 
 # Logic
-log_cmd abc {*}$abc_args
+# The store check compares every lane's pages with every micro-TLB entry and has its cycle to
+# itself, so its array is mapped for area and everything else for speed.
+set area_args [lreplace $abc_args 1 1 $::env(SCRIPTS_DIR)/abc_area.script]
+log_cmd abc {*}$area_args dcu_store_check*
+log_cmd abc {*}$abc_args * dcu_store_check* %d
 
 # Flat netlist
 setattr -mod -unset keep_hierarchy *

@@ -124,14 +124,23 @@ module dcu_front
   logic [TLB_ENTRIES*PAGE_WIDTH-1:0] table_vpn;
   logic [TLB_ENTRIES-1:0]            table_writable;
 
-  dcu_split #(
+  logic [LANES-1:0] read_only;
+
+  dcu_store_check #(
     .TLB_ENTRIES (TLB_ENTRIES)
-  ) u_split (
-    .clk            (clk),
-    .reset          (reset),
+  ) u_store_check (
+    .warp_addr      (warp_addr),
+    .warp_size      (warp_size),
     .table_valid    (table_valid),
     .table_vpn      (table_vpn),
     .table_writable (table_writable),
+    .read_only      (read_only)
+  );
+
+  dcu_split u_split (
+    .clk            (clk),
+    .reset          (reset),
+    .read_only      (read_only),
     .load       (warp_take),
     .warp_addr  (warp_addr),
     .warp_mask  (warp_mask),

@@ -3,21 +3,16 @@
 // Each lane touches the bytes from its address to address plus size. We register the 64-byte chunk
 // of its first byte (head) and of its last byte (tail), whether the two differ, and the low address
 // bits that the request former needs. A lane whose last byte lies past the top of the 48-bit space
-// has no needs and is reported faulted downstream. So has a store lane with a page that the
-// micro-TLB holds as read-only in this cycle, so that no chunk of the store is left without bytes
-// by a fault that a hit already tells.
+// has no needs and is reported faulted downstream, and so has a store lane that the store check
+// finds on a read-only page.
 module dcu_split
   import dcu_pkg::*;
-#(
-  parameter int TLB_ENTRIES = 16
-) (
+(
   input  logic                         clk,
   input  logic                         reset,
 
-  // micro-TLB contents
-  input  logic [TLB_ENTRIES-1:0]       table_valid,
-  input  logic [TLB_ENTRIES*PAGE_WIDTH-1:0] table_vpn,
-  input  logic [TLB_ENTRIES-1:0]       table_writable,
+  // store lanes on read-only held pages
+  input  logic [LANES-1:0]             read_only,
 
   // input register
   input  logic                         load,
@@ -46,7 +41,6 @@ module dcu_split
   logic [OFFSET_WIDTH-1:0] lane_offset [LANES];
   logic [LANES-1:0]        lane_crosses;
   logic [LANES-1:0]        lane_overflow;
-  logic [LANES-1:0]        lane_read_only;
 
   // Lane decoders
   always_comb begin
@@ -64,33 +58,12 @@ module dcu_split
     end
   end
 
-  // Read-only pages held by the micro-TLB
-  // The tail chunk's page is the head chunk's page unless the lane crosses into the next page.
-  always_comb begin
-    for (int j = 0; j < LANES; j++) begin
-      logic [PAGE_WIDTH-1:0] head_page;
-      logic [PAGE_WIDTH-1:0] tail_page;
-
-      head_page = lane_head[j][CHUNK_WIDTH-1 -: PAGE_WIDTH];
-      tail_page = lane_tail[j][CHUNK_WIDTH-1 -: PAGE_WIDTH];
-      lane_read_only[j] = 1'b0;
-      for (int e = 0; e < TLB_ENTRIES; e++) begin
-        logic [PAGE_WIDTH-1:0] entry_page;
-
-        entry_page = table_vpn[e*PAGE_WIDTH +: PAGE_WIDTH];
-        if (table_valid[e] & ~table_writable[e] & ((head_page == entry_page) | (tail_page == entry_page))) begin
-          lane_read_only[j] = 1'b1;
-        end
-      end
-    end
-  end
-
   // Split registers
   always_ff @(posedge clk) begin
     if (reset) begin
       needs <= '0;
     end else if (load) begin
-      needs <= warp_mask & ~lane_overflow & ~({LANES{warp_store}} & lane_read_only);
+      needs <= warp_mask & ~lane_overflow & ~({LANES{warp_store}} & read_only);
     end
   end
 
