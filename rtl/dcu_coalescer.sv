@@ -5,8 +5,6 @@
 // chain walks down from its start chunk while the lanes just served begin in the chunk below, then
 // up from the start while they end in the chunk above. Pick, compares and served update close in
 // one cycle, so the chain candidates come from registers and the chain decision is the last mux.
-// Each chunk leaves through an output register beside the loop, so the wires to the micro-TLB
-// have a cycle of their own.
 module dcu_coalescer
   import dcu_pkg::*;
 (
@@ -34,8 +32,6 @@ module dcu_coalescer
   output logic                         item_opens,
   output logic                         item_empty,
   output logic                         item_chained,
-  output logic [LANES-1:0]             item_crosses,
-  output logic                         item_closes,
 
   // status
   output logic                         idle
@@ -155,73 +151,23 @@ module dcu_coalescer
   assign new_lanes = (match_head & ~served_tail) | (match_tail & ~served_head);
 
   // Hand-over
-  logic emit;
   logic advance;
   logic done;
-  logic out_valid_q;
-  logic out_take;
 
-  assign emit = loaded & (fresh | chained | any_unserved);
-  assign out_take = ~out_valid_q | item_ready;
-  assign advance = emit & out_take;
+  assign item_valid = loaded & (fresh | chained | any_unserved);
+  assign advance = item_valid & item_ready;
   assign done = loaded & ~fresh & ~chained & ~any_unserved;
   assign load = warp_valid & (~loaded | (done & handed));
 
-  assign idle = ~emit & ~out_valid_q;
+  assign item_chunk = pick;
+  assign item_head_lanes = match_head;
+  assign item_tail_lanes = match_tail;
+  assign item_new_lanes = new_lanes;
+  assign item_opens = fresh;
+  assign item_empty = ~chained & ~any_unserved;
+  assign item_chained = chained;
 
-  // Output register
-  // A chunk is the instruction's last when the loop has nothing to emit in the next cycle.
-  // Load and advance never meet, so that cycle still belongs to the same instruction, and
-  // the answer is kept while the chunk waits for the micro-TLB. The split unit's crossing
-  // flags are taken with the chunk, since the next warp can load before a waiting chunk leaves.
-  logic                   out_fresh_q;
-  logic                   out_closes_q;
-  logic [CHUNK_WIDTH-1:0] out_chunk_q;
-  logic [LANES-1:0]       out_head_q;
-  logic [LANES-1:0]       out_tail_q;
-  logic [LANES-1:0]       out_new_q;
-  logic [LANES-1:0]       out_crosses_q;
-  logic                   out_opens_q;
-  logic                   out_empty_q;
-  logic                   out_chained_q;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      out_valid_q <= 1'b0;
-      out_fresh_q <= 1'b0;
-    end else begin
-      out_valid_q <= advance | (out_valid_q & ~item_ready);
-      out_fresh_q <= advance;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      out_chunk_q <= pick;
-      out_head_q <= match_head;
-      out_tail_q <= match_tail;
-      out_new_q <= new_lanes;
-      out_crosses_q <= crosses;
-      out_opens_q <= fresh;
-      out_empty_q <= ~chained & ~any_unserved;
-      out_chained_q <= chained;
-    end
-
-    if (out_fresh_q) begin
-      out_closes_q <= ~emit;
-    end
-  end
-
-  assign item_valid = out_valid_q;
-  assign item_chunk = out_chunk_q;
-  assign item_head_lanes = out_head_q;
-  assign item_tail_lanes = out_tail_q;
-  assign item_new_lanes = out_new_q;
-  assign item_crosses = out_crosses_q;
-  assign item_opens = out_opens_q;
-  assign item_empty = out_empty_q;
-  assign item_chained = out_chained_q;
-  assign item_closes = out_fresh_q ? ~emit : out_closes_q;
+  assign idle = ~item_valid;
 
   // Loop state
   always_ff @(posedge clk) begin

@@ -125,12 +125,19 @@ module dcu_front
   logic [TLB_ENTRIES-1:0]            table_writable;
 
   logic [LANES-1:0] read_only;
+  logic             warp_checked;
 
   dcu_store_check #(
     .TLB_ENTRIES (TLB_ENTRIES)
   ) u_store_check (
+    .clk            (clk),
+    .reset          (reset),
+    .warp_valid     (warp_valid),
+    .warp_take      (warp_take),
+    .warp_store     (warp_store),
     .warp_addr      (warp_addr),
     .warp_size      (warp_size),
+    .warp_checked   (warp_checked),
     .table_valid    (table_valid),
     .table_vpn      (table_vpn),
     .table_writable (table_writable),
@@ -169,8 +176,6 @@ module dcu_front
   logic                   chunk_opens;
   logic                   chunk_empty;
   logic                   chunk_chained;
-  logic [LANES-1:0]       chunk_crosses;
-  logic                   chunk_closes;
   logic                   coalescer_idle;
 
   dcu_coalescer u_coalescer (
@@ -180,7 +185,7 @@ module dcu_front
     .chunk_tail       (chunk_tail),
     .crosses          (split_crosses),
     .needs            (split_needs),
-    .warp_valid       (warp_valid),
+    .warp_valid       (warp_valid & warp_checked),
     .load             (warp_take),
     .descriptor_taken (descriptor_taken),
     .item_valid       (chunk_valid),
@@ -192,8 +197,6 @@ module dcu_front
     .item_opens       (chunk_opens),
     .item_empty       (chunk_empty),
     .item_chained     (chunk_chained),
-    .item_crosses     (chunk_crosses),
-    .item_closes      (chunk_closes),
     .idle             (coalescer_idle)
   );
 
@@ -227,11 +230,11 @@ module dcu_front
     .item_head_lanes      (chunk_head_lanes),
     .item_tail_lanes      (chunk_tail_lanes),
     .item_new_lanes       (chunk_new_lanes),
-    .item_crosses         (chunk_crosses),
+    .item_crosses         (split_crosses),
     .item_opens           (chunk_opens),
     .item_empty           (chunk_empty),
     .item_chained         (chunk_chained),
-    .item_closes          (chunk_closes),
+    .coalescer_busy       (chunk_valid),
     .out_valid            (translated_valid),
     .out_ready            (translated_ready),
     .out_index            (translated_index),

@@ -24,7 +24,7 @@ module dcu_micro_tlb
   input  logic                   item_opens,
   input  logic                   item_empty,
   input  logic                   item_chained,
-  input  logic                   item_closes,
+  input  logic                   coalescer_busy,
 
   // translated items
   output logic                   out_valid,
@@ -77,6 +77,7 @@ module dcu_micro_tlb
   // result does not reach the coalescer loop. A chunk goes straight to the stage register when
   // the stage is free and waits in the skid register otherwise.
   logic                   skid_valid;
+  logic                   skid_fresh;
   logic                   skid_closes;
   logic [CHUNK_WIDTH-1:0] skid_chunk;
   logic [LANES-1:0]       skid_head;
@@ -88,6 +89,7 @@ module dcu_micro_tlb
   logic                   skid_chained;
 
   logic                   stage_valid;
+  logic                   stage_fresh;
   logic                   stage_closes;
   logic [CHUNK_WIDTH-1:0] stage_chunk;
   logic [LANES-1:0]       stage_head;
@@ -113,10 +115,14 @@ module dcu_micro_tlb
   always_ff @(posedge clk) begin
     if (reset) begin
       skid_valid <= 1'b0;
+      skid_fresh <= 1'b0;
       stage_valid <= 1'b0;
+      stage_fresh <= 1'b0;
     end else begin
       skid_valid <= skid_load | (skid_valid & ~stage_free);
+      skid_fresh <= skid_load;
       stage_valid <= stage_load | (stage_valid & ~advance);
+      stage_fresh <= stage_load & ~skid_valid;
     end
   end
 
@@ -130,7 +136,6 @@ module dcu_micro_tlb
       skid_opens <= item_opens;
       skid_empty <= item_empty;
       skid_chained <= item_chained;
-      skid_closes <= item_closes;
     end
 
     if (stage_load & skid_valid) begin
@@ -142,7 +147,6 @@ module dcu_micro_tlb
       stage_opens <= skid_opens;
       stage_empty <= skid_empty;
       stage_chained <= skid_chained;
-      stage_closes <= skid_closes;
     end else if (stage_load) begin
       stage_chunk <= item_chunk;
       stage_head <= item_head_lanes;
@@ -152,7 +156,26 @@ module dcu_micro_tlb
       stage_opens <= item_opens;
       stage_empty <= item_empty;
       stage_chained <= item_chained;
-      stage_closes <= item_closes;
+    end
+  end
+
+  // The coalescer has emitted a chunk one cycle before it is fresh in either register, and in
+  // that cycle its busy flag says whether the instruction has more chunks. We keep the answer.
+  logic skid_closes_now;
+  logic closes;
+
+  assign skid_closes_now = skid_fresh ? ~coalescer_busy : skid_closes;
+  assign closes = stage_fresh ? ~coalescer_busy : stage_closes;
+
+  always_ff @(posedge clk) begin
+    if (skid_fresh) begin
+      skid_closes <= ~coalescer_busy;
+    end
+
+    if (stage_load & skid_valid) begin
+      stage_closes <= skid_closes_now;
+    end else if (stage_fresh) begin
+      stage_closes <= ~coalescer_busy;
     end
   end
 
@@ -279,7 +302,7 @@ module dcu_micro_tlb
   assign out_tail_lanes = stage_tail;
   assign out_new_lanes = stage_new;
   assign out_opens = stage_opens;
-  assign out_closes = stage_closes;
+  assign out_closes = closes;
   assign out_empty = stage_empty;
 
   always_comb begin
