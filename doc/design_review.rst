@@ -192,8 +192,8 @@ Commit ``236608d`` changed the architecture after the freeze: an output register
    * - T1
      - A store whose first chunk holds only lane 0, on a page that the micro-TLB holds as read-only, while lanes 1 to 31 hit a writable page in the next chunks. The first chunk loses every byte to the fault and sends no request, so with the coalescer's output register the first request left in cycle 7.
      - serious
-     - The output register is taken out again and the micro-TLB is placed in a region against the loop's region, so that the loop's wires into its stage registers stay short (implementation plan, Load path). The case then reads 6 cycles. A store lane that crosses from a writable page into a read-only one, alone in both of its chunks, leaves two empty chunks and reads 7 cycles with or without the register. That case is open.
-     - latency, read-only first chunk (covered, passes at 6); latency, two empty chunks (reads 7 against the limit of 6 and fails sign-off's address-latency goal, a listed miss)
+     - A store lane on a page that the micro-TLB holds without write permission is faulted in the split unit and has no need, so no chunk of a store is left empty by a fault on a hit (``8252c57``, ``ec3124c``). The case reads 6 cycles, and so does a lane that crosses from a writable page into a read-only one, alone in both of its chunks, which read 7 before.
+     - latency, read-only first chunk and two empty chunks (planned at 6)
    * - T2
      - The pass registers were said to sit in the macro channels. The path from the pass choice would then still cross the staging block's full width in one cycle.
      - serious
@@ -233,4 +233,39 @@ Commit ``236608d`` changed the architecture after the freeze: an output register
      - The frozen outline's core of 41,339 um2 should be 41,381 um2 (13,979.0 + 5,056.1 um2 at 46%).
      - minor
      - Corrected.
+     - none needed (document)
+
+Review of the store fault in the split unit
+-------------------------------------------
+
+Commit ``8252c57`` changed the architecture again: a store lane on a page that the micro-TLB holds without write permission is faulted in the split unit and has no need. The review below read that change as a one-cycle check of both pages of every lane, and commit ``ec3124c`` then spread the check over the store's two cycles in the input register, which the findings' fixes follow. The changed plan and interface were read by a reviewer who had no part in the change and who had only the specification, the plan and the interface. The review ran no tool, and its figures are estimates from the documents' own numbers. It found no serious fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - U1
+     - An older instruction waits on a miss for write-protected page Q when a store with lanes 0 to 5 alone in chunks of Q and lane 6 on a held page is accepted. The store's look-up does not find Q, the fill arrives one cycle later, and the six chunks on Q each hit and come out empty, so the first request leaves in cycle 11.
+     - minor
+     - The store was not accepted into an idle block, so the limit does not apply. The interface now states the conditions of the address latency: an instruction accepted while the block holds no other instruction, with every page held when it leaves the input register.
+     - none needed (document)
+   * - U2
+     - With a compare array of 512 compares an entry costs about 3,000 cells, so the planned 16 entries would take the synthesised count past sign-off's 1.5 times 98,000 cells.
+     - minor
+     - ``TLB_ENTRIES`` stays 8, and the two-cycle check halves the array. The plan gives the measured cost under RTL freeze.
+     - sign-off ``size``
+   * - U3
+     - The plan kept the loop's output register out because a first chunk emptied by a fault on a hit would then send its first request in cycle 7, while the change says that no such chunk is chosen.
+     - minor
+     - The output register stays out, since the two-cycle store check (``ec3124c``) takes the cycle that it would need. A load's first request leaves in cycle 5 and a store's in cycle 6.
+     - latency (planned)
+   * - U4
+     - The interface left open whether a fill written at the edge where a flush is applied survives it, whether a lane faulted at the split stays faulted after a later flush, which lanes are looked up, what a store with no need left sends, and when an instruction counts as in flight for ``STATUS.IDLE``.
+     - minor
+     - The interface now says that such a fill is cleared, that the fault stays, that only active lanes are looked up, that such a store sends only its empty last request, and that an instruction is in flight from the edge that accepts it.
      - none needed (document)

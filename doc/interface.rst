@@ -166,7 +166,7 @@ Translation and faults
 
 Pages are 64 KB, so the VPN is VA[47:16] and the PPN is PA[47:16]. A lane faults when any of its bytes lies on a page whose translation reports ``tlb_fill_fault``, when the instruction is a store and any of its pages is not writable, or when its last byte would lie beyond address ``0xFFFF_FFFF_FFFF``. A faulted lane gets no data and no bytes in any request, and its bit is set in ``wb_fault``, even when its other page translates. A lane whose last byte would lie beyond ``0xFFFF_FFFF_FFFF`` has no need: no chunk serves it and it looks up no page.
 
-An active store lane is decided before any chunk when the micro-TLB holds one of its pages without write permission. The block looks its pages up in the cycle in which the store leaves the input register, which is the last cycle before ``lsu_req_ready`` rises again (the cycle after the acceptance when the block is idle). A lane found on such a page faults and has no need, so on a hit no chunk of a store is left without bytes by a fault and the first request keeps its latency. Any other lane is decided at its first chunk as below. A fill taken at the edge that closes cycle f is written into the table at the edge that closes cycle f + 1 and is held from cycle f + 2, unless a flush is applied at that same edge. A flush clears the table at the edge at which it is applied, and a lane faulted at the split before that edge stays faulted. A store with no need left sends only its empty last request.
+An active store lane is decided before any chunk when the micro-TLB holds one of its pages without write permission. A store stays at least two cycles in the input register. The page of each lane's first byte is looked up in the first of them (the cycle after the acceptance), and the next page of each lane whose bytes run into it in the cycle in which the store leaves, which is the last cycle before ``lsu_req_ready`` rises again (the second cycle after the acceptance when the block is idle). A lane found on such a page faults and has no need, so on a hit no chunk of a store is left without bytes by a fault and the first request keeps its latency. Any other lane is decided at its first chunk as below. A fill taken at the edge that closes cycle f is written into the table at the edge that closes cycle f + 1 and is held from cycle f + 2, unless a flush is applied at that same edge. A flush clears the table at the edge at which it is applied, and a lane faulted at the split before that edge stays faulted. A store with no need left sends only its empty last request.
 
 Example: a store with lanes 0 to 5 each alone in a chunk of read-only page Q and lane 6 on writable page P, both held. Lanes 0 to 5 fault at the split, and the first request is lane 6's, 6 cycles after the acceptance.
 
@@ -196,7 +196,7 @@ Cycle 0 is the cycle whose closing edge completes a transfer. Without contention
 ============================================================ ========== ===================================
 Figure                                                       Limit      Built
 ============================================================ ========== ===================================
-Address accepted to first ``l1_req_valid`` high, TLB hit     at most 6  6
+Address accepted to first ``l1_req_valid`` high, TLB hit     at most 6  5 for a load, 6 for a store
 Last needed sector accepted to its group's ``wb_valid``      at most 8  7, 8 on a bank clash or from a fill
 Warp interval, coalesced 8-byte warps hitting the TLB        at most 8  8
 ============================================================ ========== ===================================

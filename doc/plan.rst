@@ -42,24 +42,21 @@ Cycle Unit                  Work
 0     LSU port              ``lsu_req_valid`` and ``lsu_req_ready`` are high, and the warp is captured into the
                             1,581-bit input register at the south edge
 1     split unit            each lane's first and last sector, chunk and page crossing, byte offset and overflow
-                            past the 48-bit space are found and registered. For a store, each lane's pages are
-                            compared with the micro-TLB's entries, and a lane on a page held without write
-                            permission loses its needs
+                            past the 48-bit space are found and registered. A store spends one more cycle here
+                            (see below)
 2     coalescer             the chunk with the lowest-numbered unserved need (or the next chunk of a chain) is
-                            chosen, every need in it is marked served and the chunk goes into the loop's
-                            output register
-3     coalescer output      the chunk crosses to the micro-TLB's stage register
-4     micro-TLB             port 0 translates the chunk's page, and port 1 the neighbouring page when a lane in
+                            chosen and every need in it is marked served
+3     micro-TLB             port 0 translates the chunk's page, and port 1 the neighbouring page when a lane in
                             the chunk crosses into it
-5     request former        the fault of every lane first served here is decided, faulted bytes are removed,
+4     request former        the fault of every lane first served here is decided, faulted bytes are removed,
                             byte and lane masks are formed and a slot pair is given out. With the sector
                             request queue empty, the result goes straight into the L1 request port register
-6     L1 request port       ``l1_req_valid`` is high
+5     L1 request port       ``l1_req_valid`` is high
 ===== ===================== ===================================================================================
 
-So the first request leaves 6 cycles after acceptance, at the specification's limit. The bypass around the sector request queue saves a cycle, and the loop's output register spends it. When the queue already holds older chunks, the new chunk waits behind them, which counts as contention.
+So the first request of a load leaves 5 cycles after acceptance, one inside the specification's limit of 6. The bypass around the sector request queue is what saves the sixth cycle, and a store spends it on the check described below. When the queue already holds older chunks, the new chunk waits behind them, which counts as contention.
 
-The loop's chunk and lane masks leave through an output register beside the loop, so the wires into the micro-TLB's stage registers have a cycle of their own. Without it, the path from the loop through those wires into the stage registers was the worst setup path of the block, 77 ps short at sign-off in run resaware-pass, with the micro-TLB already held in a region against the loop's (see Floorplan). The register costs the sixth cycle, which is affordable only because no chunk of a store is left empty by a fault on a hit (below).
+The loop's chunk and lane masks go straight into the micro-TLB's stage registers in cycle 2, and the stage's lookup decides in cycle 3 whether the chunk goes on. With the micro-TLB in the east column, the path from the loop into the stage registers missed by 275 ps on a global route, because the loop is held in its cluster on the split unit's band, so the micro-TLB is placed against the loop's cluster (see Floorplan). An output register at the loop would cost the sixth cycle, which the store check below needs.
 
 Needs are numbered lane 0 first sector, lane 0 last sector, lane 1 first sector and so on. The coalescer loop (priority encode over 64 needs, 64:1 chunk select of 42 bits, broadcast to 64 comparators, served-mask update and the chain decision) must close in one cycle. A misaligned warp of 8-byte lanes touches 9 sectors in 5 chunks, and a two-cycle loop would need 10 cycles for it, which is more than the warp interval of 8.
 
@@ -67,7 +64,7 @@ A lane that crosses a chunk boundary has one need in each of two adjacent chunks
 
 On a micro-TLB miss the chunk waits in cycle 3 and the coalescer stalls behind it. The micro-TLB takes the next chunk into a skid register and offers the loop a ready that comes from that register, so the stall reaches the loop from a flop. Only one miss is outstanding on the shared-TLB port, and a fill is used only when its VPN matches that miss. A lane faults when either of its pages has no translation, when a store meets a page without write permission, or when its last byte would pass the top of the 48-bit space. Its bytes then leave every byte mask, and a sector with no bytes left is not requested.
 
-A chunk whose lanes all fault sends nothing but still takes its cycle in the loop, so a store with k such chunks ahead of its first chunk with bytes would send its first request in cycle 5 + k. On a micro-TLB hit the only fault is a store to a page without write permission, and the split unit catches it in cycle 1: every lane's first and last page is compared with every entry, 512 compares of 32 bits at 8 entries, and a store lane on a page held without write permission is faulted there and gets no needs, like a lane that overflows. The coalescer then never chooses a chunk that a fault on a hit would leave empty, and the first request still leaves in cycle 6. A lane whose page is not held goes the normal way and is decided at its first chunk. The compare array is the cost, about 22,000 cells and 2,400 um2 in a trial synthesis of the array alone, or about 2,750 cells for each micro-TLB entry.
+A chunk whose lanes all fault sends nothing but still takes its cycle in the loop, so a store with k such chunks ahead of its first chunk with bytes would send its first request in cycle 5 + k. On a micro-TLB hit the only fault is a store to a page without write permission, and the store check catches it before the coalescer. A store stays two cycles in the input register. In cycle 1 the check compares each lane's own page with every entry, and in cycle 2 the page that the lane's bytes run into, as the entry's page minus one, so one array of 256 compares of 32 bits (at 8 entries) serves both cycles. A store lane on a page held without write permission is faulted in the split unit and gets no needs, like a lane that overflows. The coalescer then never chooses a chunk that a fault on a hit would leave empty, and the store's first request leaves in cycle 6. A lane whose page is not held goes the normal way and is decided at its first chunk. Both pages in one cycle would need 512 compares, which took 4,150 um2 of cells in the flow's synthesis (56.1% of the frozen core), and would leave the cycle for the loop's output register. The two-cycle check halves the array.
 
 Stores go through the same stages. Their requests carry ``l1_req_store``, the instruction's tag in the slot field and the lanes whose bytes each sector takes. Every store ends with exactly one request marked ``l1_req_last``, with an empty byte mask when the last chunk has nothing left to write, and the store completes with one writeback beat once the L1 has accepted that request.
 
@@ -172,7 +169,7 @@ The units add up to 54,700 cells before scan, the clock tree and repair. We carr
 
 where N16 is the placed instance count at 16 entries (sign-off's ``placed_cells``, which leaves out fill, decap and taps). On the estimates above, N16 = 54,700 + 6,600 = 61,300, which gives 16 - 65 and so the lower end of 8 entries. That saves about 1,500 cells and still leaves the block about 22% above the specification's 49,000. If the first placement confirms this, the specification's planned size is corrected to the measured count. We do not pad or cut the design to reach a number. Note that ``CONFIG.TLB_ENTRIES`` reports the parameter, so its reset value in the Daphnis-CU interface follows the choice.
 
-The first synthesis confirmed it, and by a wider margin than estimated. The first netlist, at 16 entries, had 105,616 cells, and a later one at 8 entries (with some RTL fixes in between) had 100,215. The micro-TLB synthesised alone costs about 245 cells an entry, so the parameter can take back only about 2,000 cells. ``TLB_ENTRIES`` is therefore 8. Since the split unit compares every lane's pages with every entry (Load path), an entry costs about 3,000 cells, so 16 entries would take the synthesised count past sign-off's 1.5 times the planned 98,000 cells, and 14 is the most that fits. The trial placement with setup repair gave 107,351 placed instances (run trial-place), and the frozen RTL of the first landing, with the return-latency change, 105,691 synthesised cells and 112,580 placed instances (run place-d8995c9). The specification's planned size is corrected accordingly, from about 49,000 to about 113,000 placed instances. The unit estimates above are kept as they were planned, and the units that grew most are the writeback engine (16,000 cells), the staging write path with its arrived bits (15,000), the request former (14,500) and the crossbar (14,000).
+The first synthesis confirmed it, and by a wider margin than estimated. The first netlist, at 16 entries, had 105,616 cells, and a later one at 8 entries (with some RTL fixes in between) had 100,215. The micro-TLB synthesised alone costs about 245 cells an entry, so the parameter can take back only about 2,000 cells. ``TLB_ENTRIES`` is therefore 8. Since the store check compares every lane's page with every entry (Load path), an entry costs more than that, as given under RTL freeze. The trial placement with setup repair gave 107,351 placed instances (run trial-place), and the frozen RTL of the first landing, with the return-latency change, 105,691 synthesised cells and 112,580 placed instances (run place-d8995c9). The specification's planned size is corrected accordingly, from about 49,000 to about 113,000 placed instances. The unit estimates above are kept as they were planned, and the units that grew most are the writeback engine (16,000 cells), the staging write path with its arrived bits (15,000), the request former (14,500) and the crossbar (14,000).
 
 Separately, sign-off's size check holds the synthesised netlist to 1.5 times the locked planned count of 98,000 cells, which the corrected size passes.
 
@@ -467,6 +464,15 @@ Changes after the freeze
    * - ``9035ff6``
      - The staging banks select write address and data by each channel's bank alone, and only the write enables wait for the stray check
      - Trial ``cluster16-trial``: -165.5 ps on the global route from ``return_slot[0]`` through the stray check's arrived-bit lookup into the write data of bank 3's macros
+   * - ``8252c57``
+     - The instruction queue marks an entry taken when the writeback engine steps over it or gives it a context, and shows it to the engine again only after its next allocation
+     - A load after fifteen stores was written back with the head load's context: the engine's pointer wrapped onto the head load, whose last beat still waited, and gave it a second context
+   * - ``8252c57``
+     - ``STATUS.IDLE`` is also low while the input register's acceptance flag is high
+     - ``STATUS`` read 0x3 in the cycle after an acceptance, because the front's idle flag is a cycle old
+   * - ``8252c57``, ``ec3124c``
+     - A store lane on a page that the micro-TLB holds without write permission is faulted in the split unit and has no need. The store check (``dcu_store_check``) compares the lanes' pages with the entries over the store's two cycles in the input register (Load path)
+     - A store whose first k lanes each lay alone in a chunk of a read-only page sent its first request 5 + k cycles after acceptance (review finding T1 was the case k = 2)
 
 The change is about 60 lines in three modules. Synthesis of commit ``1b4cfe0`` gives 105,387 cells (356 more) and 13,992.2 um2 of cells, and the floorplan keeps the die of 260.064 x 162.540 um at 46.05%.
 
