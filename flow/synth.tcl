@@ -47,8 +47,15 @@ setundef -zero
 
 # Logic
 # The store check compares every lane's pages with every micro-TLB entry and has its cycle to
-# itself, so its array is mapped for area and everything else for speed.
-set area_args [lreplace $abc_args 1 1 $::env(SCRIPTS_DIR)/abc_area.script]
+# itself. Mapped with the flow's scripts and the clock period, its array came out at twice the
+# area of ABC's own script without a delay target, so it is mapped that way and everything
+# else for speed.
+set area_args {}
+foreach {option value} $abc_args {
+  if {$option ni {-script -constr -D}} {
+    lappend area_args $option $value
+  }
+}
 log_cmd abc {*}$area_args dcu_store_check*
 log_cmd abc {*}$abc_args * dcu_store_check* %d
 
