@@ -1,7 +1,7 @@
 Daphnis-CU verification
 =======================
 
-The top-level testbench drives Daphnis-CU through its ports only and checks every instruction against a reference model of the whole block. Both were written from the Daphnis-CU interface document, without reading the RTL. The sorting of final lane-map writes below also uses the return path of the implementation plan. So does the loads run's case of lanes 8 and 9 behind a held load, which takes the staging banks of slots from the plan and was aimed at a mutant that we understood by reading the writeback engine's RTL. The bench is built by Verilator (``--binary --timing``) and runs once for each entry of the test plan below. A run passes when its last line is ``BENCH PASS``. Any mismatch prints a line that starts with ``ERROR`` and the cycle, and the run then ends with ``BENCH FAIL``. With ``+verbose`` the bench also traces every instruction, request, return, miss and beat.
+The top-level testbench drives Daphnis-CU through its ports only and checks every instruction against a reference model of the whole block. Both were written from the Daphnis-CU interface document. The sorting of final lane-map writes below also uses the return path of the implementation plan. So does the loads run's case of lanes 8 and 9 behind a held load, which takes the staging banks of slots from the plan and was aimed at a mutant that we understood by reading the writeback engine's RTL. The early store faults and the apb run's hand-over case take their rules from the interface, but we also read the RTL change that brought the early faults in, and the register block's RTL to see which core edge a read shows. The bench is built by Verilator (``--binary --timing``) and runs once for each entry of the test plan below. A run passes when its last line is ``BENCH PASS``. Any mismatch prints a line that starts with ``ERROR`` and the cycle, and the run then ends with ``BENCH FAIL``. With ``+verbose`` the bench also traces every instruction, request, return, miss, beat and early store fault.
 
 Bench structure
 ---------------
@@ -11,25 +11,41 @@ The design stands once as ``dut`` in ``daphnis_cu_tb``. Around it, one model sta
 ========================== ============================================================================================
 File                       Contents
 ========================== ============================================================================================
-``model/dcu_reference.sv`` Reference model (package ``dcu_reference``): page table, memory image, instruction, and the
-                           expected outcome of one instruction
-``tb/tb_common.sv``        Cycle count, error count, a seeded random generator, port bundles and ready patterns
+``model/dcu_reference.sv`` Reference model (package ``dcu_reference``): page table, memory image, instruction, the
+                           expected outcome of one instruction and the contents of the micro-TLB
+``tb/tb_common.sv``        Cycle count, error count, a seeded random generator, port bundles, ready patterns and the
+                           built micro-TLB size and address-latency limit
 ``tb/tb_stimulus.sv``      Instruction builders and the page set of the random runs
 ``tb/tb_lsu_driver.sv``    LSU driver: offers instructions in order and holds each one until it is taken
 ``tb/tb_l1_model.sv``      L1 model: memory image, store placement, load returns in any order and on either channel
 ``tb/tb_tlb_model.sv``     Shared-TLB model: one fill for each miss after a delay, held fills, stray fills
 ``tb/tb_wb_sink.sv``       Writeback sink under a ready pattern
-``tb/tb_scoreboard.sv``    Scoreboard: requests and beats against the reference model, latency figures
+``tb/tb_scoreboard.sv``    Scoreboard: requests and beats against the reference model, early store faults, latency
 ``tb/tb_apb_master.sv``    APB master on ``pclk``, with a time-out and an abort on the APB reset
 ``tb/tb_port_checker.sv``  Protocol and reset checks that use no model
 ``tb/daphnis_cu_tb.sv``    Clocks, resets, the block, the models and the twelve runs
 ========================== ============================================================================================
 
-The reference model takes an instruction (lane addresses, mask, size, store, tag), the page table and the memory image. It gives the chunk order, every sector request with its physical sector address, byte mask and lane mask, the store's request marked last (empty when nothing is left to write), the fault mask, the beats that the instruction sends and the data of every lane. For the return latency it also gives the chunk at which each lane is served and the pages that each chunk looks up in the micro-TLB, following the interface's chunk order: the chunk's own page first, then a neighbour page that a lane served there for the first time crosses into, leaving out pages that the chunk's chain already holds. A store's effect on memory follows the placement rule of the interface, lane by lane in ascending order, so the higher lane wins where two lanes write one byte.
+The reference model takes an instruction (lane addresses, mask, size, store, tag), the page table and, for a store, the lanes that fault as it leaves the input register (its early faults). It gives the chunk order, every sector request with its physical sector address, byte mask and lane mask, the store's request marked last (empty when nothing is left to write), the fault mask, the beats that the instruction sends and the physical address of every byte of each lane that is not faulted. A lane with an early fault has no need. No chunk serves it, it looks up no page and takes no part in the chunk order, and the store's final chunk is the final one among the needs of the other lanes. For the return latency the model also gives the chunk at which each lane is served and the pages that each chunk looks up in the micro-TLB, following the interface's chunk order: the chunk's own page first, then a neighbour page that a lane served there for the first time crosses into, leaving out pages that the chunk's chain already holds. A store's effect on memory follows the placement rule of the interface, lane by lane in ascending order, so the higher lane wins where two lanes write one byte.
 
-When the block takes an instruction, the scoreboard asks the model for its outcome, using the page table and the reference memory at that moment, and applies a store to the reference memory at once. Requests leave in program order and the L1 keeps that order, so the memory that a load reads in the L1 model is the memory that the model saw when the load was taken. At the end of each run the L1 model's memory must equal the reference memory.
+When the block takes an instruction, the scoreboard asks the model for its outcome, using the page table at that moment. A store is evaluated again with its early faults once it leaves the input register (section Micro-TLB contents). Its effect on the reference memory is applied when its beat is transferred, and a load's data is read from the reference memory when its first beat is transferred. Instructions complete in the order in which they were taken, requests leave in program order and the L1 keeps that order, so this is the memory that the L1 model read for the load's requests. At the end of each phase of a run the L1 model's memory must equal the reference memory.
 
 The L1 model reads a load's sector when it takes the request and answers each request exactly once with its slot. It can answer in order at once, in random order after random delays, in directed pairs on chosen channels, or hold chosen sectors back until the test releases them. It places store data with the rule of the interface, from the lane mask, the lane's address bits [5:0] and the size, and checks that the bytes it places are exactly the request's byte mask. On a core reset it drops every outstanding request, as the integration notes require of the L1. The shared-TLB model looks each miss up in the page table when it takes the miss, so a fill that arrives after a remap carries the old mapping. It also drops its outstanding miss on a core reset, unless a test keeps the fill back to send it later as a stray.
+
+Micro-TLB contents
+------------------
+
+A store lane with a page (of its first or its last byte) that the micro-TLB holds without write permission faults in the cycle in which the store leaves the input register. The interface gives that cycle as the last one before ``lsu_req_ready`` rises again after the acceptance, and the scoreboard takes the store's early faults from what the micro-TLB holds in it. It follows the table from the ports:
+
+* A miss taken by ``tlb_miss_ready`` is numbered from the core reset and is outstanding until a fill with its VPN arrives, at that edge or later.
+* A fill that answers the outstanding miss without ``tlb_fill_fault`` is kept. Taken at the edge that closes cycle f, it is held from cycle f + 2.
+* The table has ``TLB_ENTRIES`` entries (8 as built), replaced in round-robin order from entry 0 after a core reset, so it holds the newest eight fills kept since it was last cleared. A core reset clears it, and so does a flush at the edge at which it is applied.
+
+The ports do not show the edge at which a flush is applied. After it, only the fills of misses sent later can be held, since the flush clears every entry and marks an outstanding miss stale. The model therefore describes a flush by the number of the first miss whose fill it leaves. From the start of the APB write of ``CONTROL.FLUSH`` until a later ``STATUS`` read shows ``FLUSH_DONE`` high, the flush may be pending, so both the table without it and the table after it, applied before any of the misses sent since the write, are possible. ``FLUSH_DONE`` rises only once the flush has been applied, so after that read only the misses sent while the flush was pending are in doubt, and the doubt ends once eight newer fills have been kept. The bench assumes that a write acts in the core before its APB access ends, as a four-phase handshake on the register path implies.
+
+For a store that leaves the input register while the table is in doubt, the scoreboard evaluates the store once for each different set of early faults that the possible tables give, and accepts any of them. Each request keeps only the outcomes whose next request it matches, the fault mask of the last beat picks among those left, and the store's effect on memory follows the outcome kept. Each run prints ``INFO stores leaving the input register`` with the number of stores decided, of those with early faults, of those with more than one outcome and of those that their requests told apart. Loads are not affected, since a load lane never faults on a hit.
+
+The tlb run builds this case. Page R is held without write permission when it is remapped as writable, and while the flush is written, a store with lane 0 on R and lane 1 on a writable held page is taken every 8 cycles. Until the flush is applied lane 0 faults as the store leaves the input register, and after it R misses and lane 0 writes. The run fails unless some stores do each. In the sign-off run of the function checks on this bench 3 stores faulted lane 0 and 9 wrote it, and all 12 had two outcomes, told apart by their first request. No other store of the twelve runs had more than one outcome.
 
 Checks
 ------
@@ -43,6 +59,8 @@ Requests                       Each L1 request against the model's next request 
                                has requests: channel, physical sector, byte mask, lane mask, store and last bits, the
                                tag in the slot field of a store, an even slot on channel 0 and an odd one on channel 1,
                                one pair for the two requests of a chunk, and both requests of a chunk in one cycle
+Early store faults             The requests, fault mask and memory effect of each store with the lanes that the
+                               micro-TLB contents give as faulting when it leaves the input register
 Slots                          A slot named in a load request stays with its load up to the first cycle in which the
                                load's last beat is offered, and a new request may name it from the next cycle on, also
                                while ``wb_ready`` holds that beat back. No slot is requested twice before it has been
@@ -50,6 +68,8 @@ Slots                          A slot named in a load request stays with its loa
 Beats                          Instruction order, tag, store bit, group, one beat per expected group, the data of the
                                four lanes, ``wb_last`` on the final beat only, ``wb_fault`` on that beat, and a load's
                                beat only after every sector of its group has returned (a store's after its last request)
+Address latency                Every address latency that the scoreboard measures (section Timing figures) at most
+                               6 cycles, the specification's limit
 Memory                         L1 model's memory against the reference memory at the end of each phase
 Registers                      ``WARPS``, ``TLB_MISSES``, ``STRAY_FILLS``, ``STRAY_RETURNS`` and ``STATUS`` against the
                                bench's own counts at the end of each run
@@ -70,30 +90,32 @@ Three figures are measured, each only where its conditions hold.
 
 ``warp_interval_cycles`` comes from the workload run. After one warm-up load has put the page into the micro-TLB, 250 misaligned 8-byte loads with all lanes active (lane i at ``base + 256w + 4 + 8i``) are offered back to back, with ``wb_ready`` and ``l1_req_ready`` high and the L1 model answering in order in the cycle after each request. The figure is the spacing of the warps' last beats, (cycle of the last warp's last beat minus cycle of the first warp's last beat) / 249. The run also prints ``workload_start_ns`` and ``workload_end_ns``, the times of the first measured warp's acceptance and of the end of the stream, which bound the window for power.
 
-``address_latency_cycles`` is the worst, over instructions taken while nothing was in flight, of the cycle of the first ``l1_req_valid`` minus the cycle of the LSU transfer. An instruction is dropped from the figure when a TLB miss is sent or ``l1_req_ready`` is low before its first request.
+``address_latency_cycles`` is the worst, over instructions taken while nothing was in flight, of the cycle of the first ``l1_req_valid`` minus the cycle of the LSU transfer. An instruction is dropped from the figure when a TLB miss is sent or ``l1_req_ready`` is low before its first request. Every latency measured this way must be at most 6 cycles, the specification's limit, or the run fails with an ``ERROR`` line that names the instruction. A scratch copy of the bench with the limit set to 4 failed the latency and workload runs at their first measured instructions, which read 5 cycles. On an RTL in which a store lane on a read-only held page faults only at its first chunk, the latency run failed the two-empty-chunk store below at 7 cycles and the stores with k read-only lanes ahead at 5 + k cycles for k from 2 to 6 (36 cycles for 31 lanes).
 
-The latency run also holds two stores of finding T1 against the specification's limit of 6 cycles. In the first, the first chunk holds only lane 0, on a page that an earlier load has put into the micro-TLB as readable but not writable, and sends no request, while lanes 1 to 31 lie in the next chunks of a writable page that also hits. The run fails unless neither page misses, lane 0 alone faults, the address latency is measured and the first request leaves at most 6 cycles after acceptance. The case reads 6 cycles and the eight other shapes 5 (sign-off run of the bench with the T1 case). A scratch copy of the bench with the limit set to 5 failed this case alone, at 6 cycles.
+The latency run holds three sets of stores into an idle block against that limit, each with every page held in the micro-TLB. Each case fails unless no page misses, exactly the stated lanes fault as the store leaves the input register and have no need, and its address latency is measured and is at most 6 cycles.
 
-In the second store, lane 0 crosses from a writable page into one that the micro-TLB holds as readable but not writable, and it is alone in both of its chunks. Both chunks lose every byte to the fault and send no request. Lanes 1 to 31 lie in the first four chunks of the next page, which is writable, and an earlier load of the same lanes puts all three pages into the micro-TLB. The run fails unless no page misses, lane 0 alone faults, the store sends eight requests from those four chunks and none for lane 0, only the odd sector of the final chunk is marked last and the address latency is measured. The case reads 7 cycles, one over the specification's limit, because the two empty chunks pass the micro-TLB and the request former one a cycle ahead of the first chunk with bytes, and the fault that empties them is known only after both have been chosen. The miss is listed in ``signoff/pending``. The case prints a warning and does not fail the run, since coverage and the mutant check need every run to pass, and a first version that failed the run left both checks unable to run. The latency run then prints ``address_latency_cycles 7``, so sign-off's ``bench_max_address_latency_cycles`` reads 7 and its goal of at most 6 fails, while the bench, coverage and the mutant check pass (sign-off run of the function checks with the two-empty-chunk case). In the first version's run, sign-off left the failed run's figures out, so that goal read 5 and the miss showed only as the failed run. The first store still reads 6 cycles and the eight shapes 5. Scratch copies of the bench failed the case's other checks on a second page that is writable, on a store with no earlier load and on a store with lane 31 inactive.
+* The store of finding T1 whose first chunk holds only lane 0, on a page held as readable but not writable, while lanes 1 to 31 lie in the next chunks of a writable page.
+* A store whose lane 0 crosses from a writable page into one held as readable but not writable and is alone in both of its chunks, while lanes 1 to 31 lie in the first four chunks of the next page, which is writable. It must send eight requests from four chunks, none for lane 0, with only the odd sector of the final chunk marked last.
+* Stores whose lanes 0 to k-1 each lie alone in a chunk of read-only page Q while lane k writes to writable page P, for k from 1 to 6, and one with lanes 0 to 30 on Q and lane 31 on P. Each must send a single request, lane k's, marked last.
+
+All of them and the eight other shapes of the run read 5 cycles (sign-off run of the function checks on this bench).
 
 ``return_latency_cycles`` is the worst, over beats without contention, of the cycle of ``wb_valid`` minus the group's start cycle. As the interface defines it, the start is the later of two cycles: the one in which the group's last needed sector was taken on the return port, and the one in which the last fill was taken that the chunks serving the group's lanes wait for. The scoreboard places each miss at the first lookup of its page that a chunk still to be translated makes, in program order, and a request of a chunk shows that every lookup up to that chunk is done. A chunk is translated as a whole and decides the faults of its lanes once both of its pages are known. So a lane waits for every fill that its chain took from the chain's first chunk up to the chunk that serves the lane first, also for a page that only another lane of those chunks uses.
 
-A beat counts only when its instruction was already the oldest in flight at the start, ``wb_ready`` stayed high, no other beat was transferred in between, and no sector needed by another group was returned from three cycles before the start until the beat. This is stricter than the interface's definition of contention. The figure may leave out a beat that would qualify, but it does not count one that another beat could have held up. A beat is also left out when the bench cannot tell which fills its lanes used. That happens for every instruction in flight when a miss matches no predicted lookup, and when a miss or a fill follows a flush before the block has emptied, because a chunk may then drop its pages and ask again. Each run prints how many beats were measured, how many of them counted from a fill and how many were left out this way. In the sign-off run of that bench every miss of the twelve runs matched a predicted lookup and no beat was left out, and so it was in seeds 1 to 30 of the random run, run by hand on the same bench.
+A beat counts only when its instruction was already the oldest in flight at the start, ``wb_ready`` stayed high, no other beat was transferred in between, and no sector needed by another group was returned from three cycles before the start until the beat. This is stricter than the interface's definition of contention. The figure may leave out a beat that would qualify, but it does not count one that another beat could have held up. A beat is also left out when the bench cannot tell which fills its lanes used. That happens for every instruction in flight when a miss matches no predicted lookup, and when a miss or a fill follows a flush before the block has emptied, because a chunk may then drop its pages and ask again. Each run prints how many beats were measured, how many of them counted from a fill and how many were left out this way. In the sign-off run of the function checks on this bench no beat was left out this way. Every miss matched a predicted lookup except one in the tlb run, where a store of the remap case misses on R while its first outcome, in which lane 0 has faulted, is still open. Seeds 1 to 30 of the random run, run by hand on the same bench, all passed with every miss matched.
 
-A beat that the contention rules leave out is not counted anywhere in that line. So each run also prints ``INFO return latency from a fill`` with the number of beats whose start was a fill that came after the group's last sector, and how many of those the contention rules left out. In the sign-off run of the bench with the T1 case, the latency run had 12 such beats and none was left out. The runs ``reset_apb`` and ``reset_both`` had one each, and the contention rules left both out. The random run (seed 7) had none. A scratch copy of that bench with the former start rule, which counted only the fills of the group's own lanes' pages, printed the same counts and figures in all twelve runs apart from shape 3 of the last page fill case. So did seeds 1 to 30 of the random run, run by hand on both builds. In those seeds every run passed, the worst return latency was 8 cycles, 25 beats waited for a fill after their last sector, and the contention rules left out 22 of them, so 3 were measured from a fill. No beat was left out because a fill could not be placed. Only fills that answer a miss matched to a predicted lookup can start a beat. A miss is matched to the first lookup of its page that is still to come, and only a request moves that point on. So if a chunk hits on a page and a later chunk of the same instruction misses on it again (an entry replaced in the meantime) with no request between them, the fill is given to the earlier lookup, and the beat counts from its last sector. No run builds that case.
+A beat that the contention rules leave out is not counted anywhere in that line. So each run also prints ``INFO return latency from a fill`` with the number of beats whose start was a fill that came after the group's last sector, and how many of those the contention rules left out. In the sign-off run of the function checks on this bench, the latency run had 12 such beats and none was left out. The runs ``reset_core``, ``reset_apb`` and ``reset_both`` had one each, and the contention rules left all three out. The random run (seed 7) had none. In seeds 1 to 30 of the random run the worst return latency was 8 cycles, 26 beats waited for a fill after their last sector and the contention rules left out 23 of them, so 3 were measured from a fill. Only fills that answer a miss matched to a predicted lookup can start a beat. A miss is matched to the first lookup of its page that is still to come, and only a request moves that point on. So if a chunk hits on a page and a later chunk of the same instruction misses on it again (an entry replaced in the meantime) with no request between them, the fill is given to the earlier lookup, and the beat counts from its last sector. No run builds that case.
 
-In the latency run, a group whose lane waits for a faulting page's fill now writes back 8 cycles after the fill, also when the lane crosses into that page, so the run prints ``return_latency_cycles 8`` (sign-off run of the bench at the commit that shortens the fault's path to writeback). Before that change the same two beats read 12 and 13 cycles from the fill, and 33 and 35 from the last sector.
+In the latency run, a group whose lane waits for a faulting page's fill writes back 8 cycles after the fill, also when the lane crosses into that page, so the run prints ``return_latency_cycles 8``. The run holds each directed beat that waits for a fill against the specification's limit of 8 cycles from that fill. In each of those loads the group waits for the load's last fill, and the run fails when such a beat is not measured, counts from another cycle than that fill, or leaves later. A scratch copy of the bench with that limit set to 7 failed all six of those beats at 8 cycles (the two fault fill rounds and the last page fill shapes 0 to 3).
 
-The latency run also holds each directed beat that waits for a fill against the specification's limit of 8 cycles from that fill. In each of those loads the group waits for the load's last fill, and the run fails when such a beat is not measured, counts from another cycle than that fill, or leaves later. A scratch copy of the bench with that limit set to 7 failed all six of those beats at 8 cycles (the two fault fill rounds and the last page fill shapes 0 to 3). The scratch copy with the former start rule failed shape 3 alone, counted from the fill of lane 3's page 27 cycles before the load's last fill and at 35 cycles over the limit.
-
-Cycle numbers are those of the cycle in which a condition is sampled high, so a latency is the difference of two such cycles. Apart from the directed cases above, the bench compares no figure with its limit. The limits are held by sign-off against the figures.
+Cycle numbers are those of the cycle in which a condition is sampled high, so a latency is the difference of two such cycles. The bench holds every measured address latency and the directed return-latency beats against the specification's limits, and sign-off holds the printed figures against the same limits.
 
 Final lane-map writes
 ---------------------
 
 A group whose last lanes to be served all fault on a fill gets a final lane-map write that brings no sector, and the block then closes the group with that write. Two timings of this are hard to reach. The write can meet a pass of the same group that is still in the crossbar, and it can arrive in the cycle in which the group's last sectors are read. The bench cannot see passes, so it sorts such beats by the offset of the group's last sector from that fill, as seen at the ports. The beat follows 8 cycles after the fill and leaves the assembly register 2 cycles before ``wb_valid``, so the write closes the group 6 cycles after the fill. In the return path of the implementation plan, a sector taken in cycle r is read in r + 2 and crosses the crossbar in r + 3 and r + 4. A last sector taken 2 or 3 cycles after the fill therefore still has its pass in the crossbar at the write, and one taken 4 cycles after the fill is read in the cycle of the write. Only beats that count for the return latency are sorted, since contention moves both timings.
 
-Each run prints ``INFO final lane-map writes`` with the number of such beats and of the two timings. The latency run builds them on purpose and fails unless it reaches 6 of the first and 3 of the second. In the sign-off run of the bench at the commit that adds the final-write and held-beat cases, it printed 29 beats, 6 and 3, and the 27 directed beats read return latencies of 7 or 8 cycles. In the sign-off run of the function checks with the two-empty-chunk case it printed 33 beats, 6 and 3, with the same latencies for the directed beats. A probe on the writeback engine, in a scratch build outside the twelve runs, showed the completion riding with a pass in flight at offsets 2 and 3 and an empty pass carrying it at offset 4, in all three shapes of that run. Every such beat goes through the Beats check like any other.
+Each run prints ``INFO final lane-map writes`` with the number of such beats and of the two timings. The latency run builds them on purpose and fails unless it reaches 6 of the first and 3 of the second. In the sign-off run of the function checks on this bench it printed 33 beats, 6 and 3, and the 27 directed beats read return latencies of 7 or 8 cycles. Every such beat goes through the Beats check like any other.
 
 Test plan
 ---------
@@ -111,26 +133,26 @@ Findings R1 to R9 and m1 to m7 are those of the plan review, S1 to S4 those of t
      - The sustained stream of coalesced misaligned 8-byte loads that hit the micro-TLB, with no back-pressure. Prints the three figures and the power window. Fails if any warp after the warm-up misses in the micro-TLB.
      - warp interval target
    * - ``+test=latency``
-     - Address latency of eight shapes of load and store into an idle block, and of the two stores of T1. The first must read at most 6 cycles. The second, whose lane 0 leaves two empty chunks, reads 7, which fails sign-off's goal on the address latency (a listed miss). Return latency of one lane group at a time. The case of lanes 0 to 3 each crossing a different chunk boundary, with the first sectors returned two by two and then the second sectors, each pair on both channels into one bank. The last two sectors of one group returned together into one bank. Group 6 taking the odd sectors of four chunks in a row, two of them in bank 3, with both bank-3 sectors returned together after the other two and, in a second load, before them. Group 0 with lane 3 on a page that has no translation (its chunk last, the fill 24 cycles after the miss), and again with lane 3 crossing into such a page, so that lanes 0 to 2 have returned before the fault is known. The run fails unless those two beats are measured from the fill and leave at most 8 cycles after it. Group 0 again waits for a fill after lanes 0 to 2 have returned, in four shapes. In shape 0 lane 3 crosses from a page with no translation into a mapped page that misses after it, so the beat counts from the fill of the lane's last page. In shape 1 lanes 1 and 3 lie on one page with no translation in two chains, and lane 3's chunk must miss on it again because a faulting fill is not kept. Shape 2 repeats shape 1 in a new load, which must miss twice again. In shape 3 lane 3 lies in the last chunk of a page with no translation, and lane 8, first served in the same chunk, crosses into a mapped page that misses after lane 3's page, so group 0 counts from the fill of lane 8's page. Each shape fails unless its misses are as stated and group 0 is measured from the load's last fill and leaves at most 8 cycles after it. All four read 8 cycles (sign-off run of the bench with the T1 case). In shape 3 that fill comes 27 cycles after the fill of lane 3's page. Then 27 loads in which group 0 is closed by a final lane that faults on a fill while the other lanes' last sectors are held back and returned at each offset from 2 cycles before the fill to 6 cycles after it, in three shapes: lane 3 on a page with no translation, lane 3 crossing into such a page, and lane 2 inactive with the last sectors of lanes 0 and 1 returned together. The run fails unless the final write meets a pass in the crossbar 6 times and the read of the last sectors 3 times, as counted above.
-     - S4, B2, B3, T1
+     - Address latency of eight shapes of load and store into an idle block, and of the stores whose lanes on read-only held pages fault as they leave the input register: the two stores of T1 and the stores with 1 to 6 and 31 lanes alone in chunks of a read-only page ahead of one lane on a writable page (section Timing figures). Return latency of one lane group at a time. The case of lanes 0 to 3 each crossing a different chunk boundary, with the first sectors returned two by two and then the second sectors, each pair on both channels into one bank. The last two sectors of one group returned together into one bank. Group 6 taking the odd sectors of four chunks in a row, two of them in bank 3, with both bank-3 sectors returned together after the other two and, in a second load, before them. Group 0 with lane 3 on a page that has no translation (its chunk last, the fill 24 cycles after the miss), and again with lane 3 crossing into such a page, so that lanes 0 to 2 have returned before the fault is known. The run fails unless those two beats are measured from the fill and leave at most 8 cycles after it. Group 0 again waits for a fill after lanes 0 to 2 have returned, in four shapes. In shape 0 lane 3 crosses from a page with no translation into a mapped page that misses after it, so the beat counts from the fill of the lane's last page. In shape 1 lanes 1 and 3 lie on one page with no translation in two chains, and lane 3's chunk must miss on it again because a faulting fill is not kept. Shape 2 repeats shape 1 in a new load, which must miss twice again. In shape 3 lane 3 lies in the last chunk of a page with no translation, and lane 8, first served in the same chunk, crosses into a mapped page that misses after lane 3's page, so group 0 counts from the fill of lane 8's page. Each shape fails unless its misses are as stated and group 0 is measured from the load's last fill and leaves at most 8 cycles after it. All four read 8 cycles. Then 27 loads in which group 0 is closed by a final lane that faults on a fill while the other lanes' last sectors are held back and returned at each offset from 2 cycles before the fill to 6 cycles after it, in three shapes: lane 3 on a page with no translation, lane 3 crossing into such a page, and lane 2 inactive with the last sectors of lanes 0 and 1 returned together. The run fails unless the final write meets a pass in the crossbar 6 times and the read of the last sectors 3 times, as counted above.
+     - S4, B2, B3, T1, address latency behind read-only lanes
    * - ``+test=loads``
      - Sector 0 of an aligned load held back 40 cycles: groups 1 to 7 must be written back first. The same load with its sectors released one by one, for each group's latency. Lane i at 0x101C + 32i with the sectors in slots 1 and 3 returned last, together. Lanes 0 and 31 in one chunk and the rest scattered, with a fast L1. Every size from 1 to 8 bytes at misaligned addresses across sectors, chunks and a page boundary. 40 random loads in random return order. A chain that goes down and then up from one head. Lanes 8 and 9 each crossing a chunk boundary, so that their second parts lie in two slots of one staging bank, behind an older load whose only sector is held back, so that all four sectors have arrived by group 2's first pass. The release moves by a cycle over four cases, in two rounds one load apart, so that the loads change contexts between the rounds if the engine hands contexts out in turn. The run fails unless the two slots are in one bank and all four sectors have returned before the release. A load with no active lane. A second return of a slot already returned, and one slot named on both channels in one cycle, both counted in ``STRAY_RETURNS``.
      - R1, R2, m2
    * - ``+test=stores``
-     - Lane 0 at 0x1_0000_0100 and lane 1 at 0x2_0000_0100, with the L1 model placing the data from the lane mask. A store to a read-only page, a store with an empty mask, a store with every lane faulted, and a store whose final chunk faults after an earlier chunk was written, each ending with exactly one request marked last. Two stores that differ only in lane order, which must leave different bytes in memory. Eleven overlapping lanes, where the higher lane wins. Loads right behind stores to the same sectors. Random stores of every size under a stalling L1.
+     - Lane 0 at 0x1_0000_0100 and lane 1 at 0x2_0000_0100, with the L1 model placing the data from the lane mask. A store to a read-only page, a store with an empty mask, a store with every lane faulted, and a store with lane 0 on a writable page and lane 1 on the read-only page, which the micro-TLB then holds, so that lane 1 faults as the store leaves the input register and lane 0's request is marked last. Each ends with exactly one request marked last. Two stores that differ only in lane order, which must leave different bytes in memory. Eleven overlapping lanes, where the higher lane wins. Loads right behind stores to the same sectors. Random stores of every size under a stalling L1, a quarter of their lanes on the read-only page.
      - R3, R4, S2
    * - ``+test=faults``
      - A fault on the second page of a crossing lane, and on its first page, for loads and stores, with the other lanes of the chunk still served. A crossing store onto a read-only page. One lane group entirely on a missing page. A load whose lanes all fault (no request, one beat for each group with an active lane). Lanes that end on the last byte of the 48-bit space and lanes that pass it. A fill with a fault is not kept, so each chunk misses again, and a later mapping of the page is used.
      - R4
    * - ``+test=tlb``
-     - Miss order when both pages of a chunk miss, from a chunk at the end of a page and from a chunk at the start of one, and a miss on the neighbour page alone. A flush and a remap while a chunk holds page A and waits for A+1: the stale fill is dropped without being counted, both pages are asked for again and no request uses the old mapping. S1 as a two-chunk lane and as a 33-chunk chain that the L1 stalls mid-way, with the neighbour page unmapped and flushed. A chain that enters a page its head never looked up. ``FLUSH_DONE`` low while a store translated before a flush waits at the port. A fill for a miss made before a core reset, arriving while the next miss is outstanding. Stray fills, merged flushes and round-robin replacement over ``CONFIG.TLB_ENTRIES`` pages.
-     - R5, R7, S1, S3
+     - Miss order when both pages of a chunk miss, from a chunk at the end of a page and from a chunk at the start of one, and a miss on the neighbour page alone. A flush and a remap while a chunk holds page A and waits for A+1: the stale fill is dropped without being counted, both pages are asked for again and no request uses the old mapping. S1 as a two-chunk lane and as a 33-chunk chain that the L1 stalls mid-way, with the neighbour page unmapped and flushed. A chain that enters a page its head never looked up. ``FLUSH_DONE`` low while a store translated before a flush waits at the port. Stores taken while a flush is written after a remap from read-only to writable (section Micro-TLB contents). A fill for a miss made before a core reset, arriving while the next miss is outstanding. Stray fills, merged flushes and round-robin replacement over ``CONFIG.TLB_ENTRIES`` pages.
+     - R5, R7, S1, S3, early store faults under a flush
    * - ``+test=queues``
-     - Every return held until the instruction queue is full, then until 256 slot pairs are in use. The sector request queue full behind an L1 that takes nothing. Writeback stalls of 100 to 300 cycles under random traffic. All of these at once under random back-pressure. Then the ring full again, behind two loads whose lanes all fault and with writeback stopped: the oldest load's first sector returns, then a copy of it with other data, then two returns to the unrequested half of that pair, and ``STRAY_RETURNS`` must count the copy and the second of the two. Finally the ring full behind an oldest load of eight pairs with both beats complete, writeback stopped and a younger load waiting for a pair. The first beat leaves, and ``wb_ready`` is low again in the first cycle of the last beat. Two copies of the load's first return, one on each half of its first pair, are taken in that cycle and must be counted as strays, and a new request must name a slot of that load while its last beat is still held. Last, 256 rounds with the ring full, held so by loads of 17 single-sector chunks on even sectors in one load and odd ones in the next, in which each oldest load's first pair is the next pair to be given out. Each round returns the oldest load's first sector with a copy, on channel 1 in the same cycle or alone a few cycles later, then the unrequested half of that pair twice, and then the load's other sectors. The copy and the second return to the unrequested half must be counted in ``STRAY_RETURNS``. The ring moves on by 17 pairs a round, and the run fails unless both slots of every one of the 256 pairs have been returned twice this way.
-     - queue limits
+     - Every return held until the instruction queue is full, then until 256 slot pairs are in use. The sector request queue full behind an L1 that takes nothing. Writeback stalls of 100 to 300 cycles under random traffic. All of these at once under random back-pressure. Then the ring full again, behind two loads whose lanes all fault and with writeback stopped: the oldest load's first sector returns, then a copy of it with other data, then two returns to the unrequested half of that pair, and ``STRAY_RETURNS`` must count the copy and the second of the two. Then the ring full behind an oldest load of eight pairs with both beats complete, writeback stopped and a younger load waiting for a pair. The first beat leaves, and ``wb_ready`` is low again in the first cycle of the last beat. Two copies of the load's first return, one on each half of its first pair, are taken in that cycle and must be counted as strays, and a new request must name a slot of that load while its last beat is still held. Then 256 rounds with the ring full, held so by loads of 17 single-sector chunks on even sectors in one load and odd ones in the next, in which each oldest load's first pair is the next pair to be given out. Each round returns the oldest load's first sector with a copy, on channel 1 in the same cycle or alone a few cycles later, then the unrequested half of that pair twice, and then the load's other sectors. The copy and the second return to the unrequested half must be counted in ``STRAY_RETURNS``. The ring moves on by 17 pairs a round, and the run fails unless both slots of every one of the 256 pairs have been returned twice this way. Last, the instruction table reuse case in three shapes. Load A of 32 one-byte lanes in one sector (lane i at P:0x1000 + i, P held) holds its first beat on the port with ``wb_ready`` low, while stores S1 to S15 of lane 0 (4 bytes at P:0x2000 + 0x100i) are taken and send their requests, and then load B with lanes 15, 24 and 31 of 6 bytes at P:0x80FC, P:0x82E1 and P:0x80BF is taken while the table holds A and the 15 stores. After 300 cycles ``wb_ready`` rises, and every instruction must complete, B with its own bytes in lanes 15, 24 and 31 and zero elsewhere. The second shape holds A's return in the L1 instead of its beat, and the third takes 16 stores, the last of them waiting ahead of the table with B.
+     - queue limits, instruction table reuse
    * - ``+test=apb``
-     - Reset values of every register, address bits [1:0] ignored, unmapped addresses and writes to read-only registers ending with ``apb_pslverr`` and changing nothing, ``WARPS`` and ``TLB_MISSES`` following the traffic, ``STATUS.IDLE`` low with a load in flight, ``STRAY_RETURNS`` and ``STRAY_FILLS`` counting and cleared by any write, a flush with nothing in flight, and ``STRAY_RETURNS`` saturating at 0xFFFF.
-     - register map
+     - Reset values of every register, address bits [1:0] ignored, unmapped addresses and writes to read-only registers ending with ``apb_pslverr`` and changing nothing, ``WARPS`` and ``TLB_MISSES`` following the traffic, ``STATUS.IDLE`` low with a load in flight, ``STATUS.IDLE`` at a hand-over (below), ``STRAY_RETURNS`` and ``STRAY_FILLS`` counting and cleared by any write, a flush with nothing in flight, and ``STRAY_RETURNS`` saturating at 0xFFFF.
+     - register map, ``STATUS.IDLE`` at a hand-over
    * - ``+test=reset_core``
      - A long core reset in mid-traffic with the LSU still offering, and an APB read and write inside it ending with ``apb_pslverr`` and zero data. A slow L1 return dropped across a reset of minimum length and a stray to the old slot after it, counted. An LSU request in the first cycle after the reset ends, and one held valid through the reset. A core reset of minimum length starting in each of twelve cycles of an APB access. A minimum-length reset in mid-traffic, followed by the reset values.
      - R6, R7, m1, m3
@@ -144,20 +166,30 @@ Findings R1 to R9 and m1 to m7 are those of the plan review, S1 to S4 those of t
      - 160 random loads and stores over 20 pages (adjacent pairs, a missing neighbour, a read-only page, the top page), with random back-pressure on every port, random return order and stray fills.
      - general
 
+STATUS at a hand-over
+~~~~~~~~~~~~~~~~~~~~~
+
+A read of ``STATUS`` shows the block as it stands after one core edge, and the hand-over case places that edge on a chosen cycle. The clocks start at fixed times and never stop, so the bench knows every edge in advance. It starts each read only at a pclk edge whose next 16 pclk edges all keep the widest distance from the clk edges that the two periods allow (77 ps with a 943 ps core clock), and only within half that distance of the best phase. The clk edges then fall in the same places among the pclk edges of every such read, so each read shows the block after the edge that closes the same cycle, counted from its first pclk edge. The bench finds that count from the interface's rule that a last beat waiting on the writeback port no longer counts. With load A alone in flight, a read reads ``IDLE`` high when the cycle is the first in which A offers its last beat and low when it is the cycle before, and a binary search over the release of A's return gives 11 cycles.
+
+In the case itself, instruction A (a one-lane load or store on a held page) offers its only beat in the same cycle in which instruction B is taken. A load A is released by the return of its sector and a store A by the acceptance of its request, at a lead measured on the same shape just before. B stays in flight, its sector held back or its request kept waiting. The read shows the block after the edge that takes B, after each of the next two edges, and after the edge before, and must read 0x1 (``IDLE`` low, ``FLUSH_DONE`` high) every time. The four pairings of load and store run, and so does B into an idle block, where the read after the edge before B must read 0x3. The case fails when A's last beat is not first offered in the cycle of B's acceptance. On an RTL whose idle flag lags the acceptance by a cycle, all six pairings read 0x3 after the edge that takes B.
+
 What the bench leaves out
 -------------------------
 
 Some behaviour of the interface is not reached or not checked by these runs.
 
-* A counter write and an increment in the same cycle, and a flush written in the same cycle as a fill. APB accesses cannot be placed on one core cycle from outside the block.
+* A counter write and an increment in the same cycle, and a flush written in the same cycle as a fill. Only the hand-over case places an APB access on a chosen core cycle, and it only reads.
 * ``STRAY_FILLS`` saturation, which needs 65,535 fills at one a cycle, and the wrap of ``WARPS`` and ``TLB_MISSES`` at 2\ :sup:`32`.
+* The edge at which a flush is applied. While it is in doubt, a store's early faults may follow any of the tables described in section Micro-TLB contents, so a block that applied a pending flush at any edge of that time passes.
+* The cycle in which a store leaves the input register is taken from ``lsu_req_ready`` as the interface gives it. When the pipeline backs up, no case places a fill or an eviction in the cycles around that one.
+* The order of replacement in the micro-TLB under fills with a fault. The bench takes such a fill to leave the order alone, and only the tlb run's replacement case, whose fills are all kept, checks the order directly.
 * The order of beats within one instruction, which the interface leaves free. The bench checks only that each expected group leaves once and that the final beat carries ``wb_last``.
 * When ``lsu_req_ready`` falls. The bench checks that the block stalls with its queues full and loses nothing, and it prints how many instructions were taken.
 * An APB access in the first cycle after a core reset. The core reset reaches the APB side through its own synchroniser, and the interface does not say when such an access may first succeed, so the bench waits six ``pclk`` cycles.
 * The scan ports. ``scan_en`` and ``scan_in`` are held at 0 and ``scan_out`` is not read.
 * X propagation, since Verilator simulates two states.
 * The time from the fill to the beat of a group whose active lanes all fault. Such a group has no needed sector, so the interface gives it no return latency, and the bench checks only its beat.
-* The cycle in which a freed pair is given out again, outside one case. The Slots check sees a pair only when a request names it, and a request can leave after its pair is given out. So a block that gave a pair out in the first cycle of the last beat would pass that check unless the request left in the same cycle. Only the last case of the queues run pins that cycle, with returns taken in it that must be strays. In the block as built, the first request that names a freed slot leaves 2 cycles after the last beat is first offered (sign-off run of the bench at the commit that adds the final-write and held-beat cases).
+* The cycle in which a freed pair is given out again, outside one case. The Slots check sees a pair only when a request names it, and a request can leave after its pair is given out. So a block that gave a pair out in the first cycle of the last beat would pass that check unless the request left in the same cycle. Only the queues run's case of the held last beat pins that cycle, with returns taken in it that must be strays. In the block as built, the first request that names a freed slot leaves 2 cycles after the last beat is first offered (sign-off run of the function checks on this bench).
 * Passes in the crossbar. The two timings of a final lane-map write are sorted by port offsets taken from the implementation plan, so the counts show that the stimulus reached those offsets, not that the block did what the plan says. The latency run builds them only for group 0 of loads with one group and lane 3 served last, and not for a group whose beat is not the last of its instruction or one that waits behind another.
 * The fill from which a final lane-map write is sorted. The bench takes it from the closing lanes' own pages, while the block decides their fault once every page of their chunk is known. Where that chunk also looks up a page for another lane, a beat in the random runs may be sorted by the wrong offset. The chunks of the latency run's 27 directed loads look up no other page.
 * A second pass over a sector that two lanes of one group share. It moves the group's beat by a cycle and changes no data. The bench compares no beat with a fixed latency, so such a change shows only where it lifts the return-latency figure that sign-off holds against its limit.
@@ -166,20 +198,19 @@ Some behaviour of the interface is not reached or not checked by these runs.
 Mutants
 -------
 
-The sign-off mutant check catches 30 of 30 mutants over all modules and 20 of 20 in control logic, on the RTL that takes the coalescer's output register out again (sign-off run of the mutant check on the bench with the T1 case). The queues run catches the arrived-bit clear below, which had survived every earlier run of the check.
+The sign-off mutant check catches 30 of 30 mutants over all modules and 20 of 20 in control logic (sign-off run of the function checks on this bench). Among them, the latency run catches an inverted index bit in the read of the micro-TLB's write permission for the split unit.
 
-Before that, the check caught 29 of 30 and 20 of 20 (sign-off run of the bench with the case of lanes 8 and 9 behind a held load). The same draw without that case caught 28 of 30 and 20 of 20. On the RTL that registers the coalescer's output it caught 29 of 30 and 20 of 20 again, both with the bench before the ring sweep of the queues run and with the sweep's first form, which sent copies to the requested half of each pair only (two sign-off runs of the mutant check, the second on a copy of the bench without shape 3 of the last page fill case, since the check needs every run to pass with no mutant on). One mutant survived both.
+Four cases are aimed at mutants of particular nets.
 
-* ``rtl/dcu_staging.sv``, the arrived-bit clear with ``pair_alloc_valid`` stuck at 1. The netlist of the check gives each arrived bit its own clear, and the mutant sits on the clear of slot 355 alone, the odd half of pair 177. It clears that bit in every cycle in which pair 177 is the next pair to be given out. For a pair in use that happens only while all 256 pairs are in use and pair 177 is the first pair of the oldest load that holds slots. A second return to slot 355 in that time is then written and not counted in ``STRAY_RETURNS``, and if it comes before the engine reads the first one, its data reaches the beat. The earlier ring-full cases of the queues run put other pairs first, and the first form of the sweep returned copies to even slots only. The sweep now returns both halves of every pair twice with the pair first and the ring full. Scratch builds with the clear of one slot forced on in the same way failed the queues run with ``STRAY_RETURNS`` one short, for slots 355, 354, 0 and 511. For slot 0 the copy taken in the same cycle also gave wrong data in lane 0 of that load. The first form of the sweep passed with slot 355, as in the sign-off run. In the sign-off run of the mutant check on the bench with the T1 case, which has the final form of the sweep, the queues run catches it.
-
-Three earlier survivors got better tests: a down-going chain whose crossing lanes are 17 and 31, a stray counter that must count again straight after the write that cleared it, and the shared-slot flag of group 2 in the writeback engine. The check describes the last as bit 8 of the value after ``direct_hit[c] && direct_group_q == 3'(g)`` inverted in the logic of ``same_q``. Bit 8 tells whether entries 1 and 3 of the group, the second sectors of lanes 8 and 9, use one staging slot. The inversion sits on the flag's hold path too, so in the context that has it the flag flips in every cycle in which the group is not loaded from the lane map. A pass that finds both sectors ready in a cycle where the flag is wrong takes lane 9's second part from lane 8's sector when the two are different slots of one bank. The loads run's case of lanes 8 and 9 behind a held load now catches it with wrong data for lane 9 at two of the four release offsets of one round. A scratch build with the same inversion in the other context failed the other round in the same way. Where the two second parts share one sector, a wrong flag only adds a pass, and no check of the bench sees the beat that leaves a cycle later (see above).
-
-The lowest-one pick of group 6, listed here before as a survivor that looked equivalent at the ports (``~seen`` stuck at 0 in ``g_choice[6].pick_x``), is no longer in the draw. The draw now holds an inverted bit of the same pick in the second context, which the stores run catches.
+* ``rtl/dcu_staging.sv``, the arrived-bit clear with ``pair_alloc_valid`` stuck at 1. The check's netlist gives each arrived bit its own clear, and such a mutant on one slot clears that bit in every cycle in which its pair is the next pair to be given out. For a pair in use that happens only while all 256 pairs are in use and the pair is the first pair of the oldest load that holds slots. A second return to the slot in that time is then written and not counted in ``STRAY_RETURNS``, and if it comes before the engine reads the first one, its data reaches the beat. The queues run's sweep returns both halves of every pair twice with the pair first and the ring full. Scratch builds with the clear of one slot forced on in this way failed the queues run with ``STRAY_RETURNS`` one short, for slots 355, 354, 0 and 511, and for slot 0 the copy taken in the same cycle also gave wrong data in lane 0 of that load.
+* A down-going chain whose crossing lanes are 17 and 31 (loads run).
+* A stray counter that must count again straight after the write that cleared it (apb run).
+* The shared-slot flag of group 2 in the writeback engine, which tells whether entries 1 and 3 of the group, the second sectors of lanes 8 and 9, use one staging slot. An inversion on the flag's hold path flips it in every cycle in which the group is not loaded from the lane map, and a pass that finds both sectors ready while the flag is wrong takes lane 9's second part from lane 8's sector when the two are different slots of one bank. The loads run's case of lanes 8 and 9 behind a held load catches it with wrong data for lane 9, and a scratch build with the same inversion in the other context failed the other round in the same way. Where the two second parts share one sector, a wrong flag only adds a pass, and no check of the bench sees the beat that leaves a cycle later.
 
 Coverage
 --------
 
-Over the twelve runs, sign-off's coverage check reaches 100% of the RTL's lines (1,193 of 1,193) and of its branches (413 of 413), with no exclusion (sign-off run of the bench with the case of lanes 8 and 9 behind a held load). On the RTL that registers the coalescer's output it reaches 1,208 of 1,208 lines and 412 of 412 branches, with the bench before the ring sweep and with the sweep's first form (the two runs of the mutant check above). On the RTL that takes that register out again it reaches 1,198 of 1,198 lines and 413 of 413 branches (sign-off run of the mutant check on the bench with the T1 case). It runs in the test command, ``make function``.
+Over the twelve runs, sign-off's coverage check reaches 100% of the RTL's lines (1,221 of 1,221) and of its branches (419 of 419), with no exclusion (sign-off run of the function checks on this bench). It runs in the test command, ``make function``.
 
 Checks beside the bench
 -----------------------

@@ -1,4 +1,4 @@
-// Reference model of Daphnis-CU, giving the requests, load data, faults and store effects of one instruction
+// Reference model of Daphnis-CU: requests, load data, faults and store effects of one instruction, and the micro-TLB's contents
 package dcu_reference;
 
   timeunit 1ns;
@@ -175,6 +175,8 @@ package dcu_reference;
     int chain_start [$];
     int lane_position [LANES];
     page_t lane_pages [LANES][$];
+    bit [31:0] live;
+    address_t lane_bytes [LANES][8];
 
     function new();
       foreach (data[i]) begin
@@ -183,10 +185,21 @@ package dcu_reference;
       end
       fault = '0;
       groups = '0;
+      live = '0;
     endfunction
 
     function int beat_count();
       return $countones(groups);
+    endfunction
+
+    // Load data from the memory image as it stands when the load reads it
+    function void read_data(Memory memory, bit [2:0] size);
+      foreach (data[i]) begin
+        data[i] = '0;
+        if (live[i])
+          for (int j = 0; j <= int'(size); j++)
+            data[i][8*j +: 8] = memory.read(lane_bytes[i][j]);
+      end
     endfunction
   endclass
 
@@ -328,7 +341,9 @@ package dcu_reference;
     end
   endfunction
 
-  function automatic Expectation evaluate(Instruction instruction, PageTable pages, Memory memory);
+  // A store lane in early_fault has a page that the micro-TLB held without write permission when the
+  // store left the input register. It faults there and has no need
+  function automatic Expectation evaluate(Instruction instruction, PageTable pages, bit [31:0] early_fault = '0);
     Expectation outcome;
     need_t needs [$];
     bit [31:0] live;
@@ -344,6 +359,10 @@ package dcu_reference;
         continue;
       first = instruction.addr[i];
       last = first + 48'(instruction.size);
+      if (instruction.store && early_fault[i]) begin
+        outcome.fault[i] = 1'b1;
+        continue;
+      end
       if (lane_faults(pages, first, instruction.size, instruction.store))
         outcome.fault[i] = 1'b1;
       need.lane = i;
@@ -358,6 +377,7 @@ package dcu_reference;
         outcome.lane_pages[i].push_back(last[47:16]);
     end
     live = instruction.mask & ~outcome.fault;
+    outcome.live = live;
 
     order_chunks(needs, outcome.chunk_order, outcome.chain_start);
 
@@ -417,7 +437,7 @@ package dcu_reference;
       end
     end
 
-    // load data and the sectors each group waits for
+    // physical bytes of each live lane and the sectors each group waits for
     for (int i = 0; i < LANES; i++) begin
       if (!live[i])
         continue;
@@ -425,8 +445,7 @@ package dcu_reference;
         address_t physical;
         bit seen;
         physical = translate(pages, instruction.addr[i] + 48'(j));
-        if (!instruction.store)
-          outcome.data[i][8*j +: 8] = memory.read(physical);
+        outcome.lane_bytes[i][j] = physical;
         seen = 1'b0;
         foreach (outcome.group_sectors[i/4][k])
           if (outcome.group_sectors[i/4][k] == physical[47:5])
@@ -449,15 +468,144 @@ package dcu_reference;
   endfunction
 
   // Store effect on memory: lanes in ascending order, so the highest lane wins on an overlap
-  function automatic void apply_store(Instruction instruction, Expectation outcome, PageTable pages, Memory memory);
+  function automatic void apply_store(Instruction instruction, Expectation outcome, Memory memory);
     if (!instruction.store)
       return;
     for (int i = 0; i < LANES; i++) begin
-      if (!instruction.mask[i] || outcome.fault[i])
+      if (!outcome.live[i])
         continue;
       for (int j = 0; j <= int'(instruction.size); j++)
-        memory.write(translate(pages, instruction.addr[i] + 48'(j)), instruction.data[i][8*j +: 8]);
+        memory.write(outcome.lane_bytes[i][j], instruction.data[i][8*j +: 8]);
     end
   endfunction
+
+  // One translation that the micro-TLB keeps, with the cycle of its fill and the number of its miss
+  typedef struct {
+    page_t vpn;
+    bit writable;
+    int unsigned fill_cycle;
+    int miss_number;
+  } held_fill_t;
+
+  // Translations that the micro-TLB holds, followed from the miss and fill ports. The table holds the
+  // newest TLB_ENTRIES kept fills, each from two cycles after its fill. A flush is described by the
+  // number of the first miss whose fill it leaves (its cut). The ports do not show when a flush is
+  // applied, so from the write until FLUSH_DONE is read high again every cut from the first miss after
+  // the write on is possible, and so is the cut of the table before it. After that read the cut lies
+  // among the misses sent while the flush was pending
+  class MicroTlbContents;
+    int entries;
+    held_fill_t kept [$];
+    int misses;
+    bit outstanding;
+    page_t outstanding_vpn;
+    int outstanding_number;
+    int cut_low;
+    int cut_high;
+    bit flush_pending;
+    int pending_from;
+
+    function new(int table_entries);
+      entries = table_entries;
+      reset();
+    endfunction
+
+    function void reset();
+      kept.delete();
+      misses = 0;
+      outstanding = 1'b0;
+      outstanding_vpn = '0;
+      outstanding_number = 0;
+      cut_low = 0;
+      cut_high = 0;
+      flush_pending = 1'b0;
+      pending_from = 0;
+    endfunction
+
+    function void miss_taken(page_t vpn);
+      outstanding = 1'b1;
+      outstanding_vpn = vpn;
+      outstanding_number = misses;
+      misses++;
+    endfunction
+
+    function void fill_taken(page_t vpn, bit fault, bit writable, int unsigned now);
+      held_fill_t fill;
+      if (!outstanding || vpn != outstanding_vpn)
+        return;
+      outstanding = 1'b0;
+      if (fault)
+        return;
+      fill.vpn = vpn;
+      fill.writable = writable;
+      fill.fill_cycle = now;
+      fill.miss_number = outstanding_number;
+      kept.push_back(fill);
+      if (kept.size() > 4 * entries + 64)
+        void'(kept.pop_front());
+    endfunction
+
+    function void flush_written();
+      if (!flush_pending)
+        pending_from = misses;
+      flush_pending = 1'b1;
+    endfunction
+
+    function void flush_done_seen();
+      if (!flush_pending)
+        return;
+      cut_low = pending_from;
+      cut_high = misses;
+      flush_pending = 1'b0;
+    endfunction
+
+    function bit ambiguous();
+      return flush_pending || cut_low != cut_high;
+    endfunction
+
+    // Pages held in cycle now after the given cut, newest first
+    function void held(int cut, int unsigned now, ref held_fill_t pages [$]);
+      pages.delete();
+      for (int k = kept.size() - 1; k >= 0 && pages.size() < entries; k--)
+        if (kept[k].miss_number >= cut && kept[k].fill_cycle + 2 <= now)
+          pages.push_back(kept[k]);
+    endfunction
+
+    // Every cut that the ports allow in cycle now. When the newest TLB_ENTRIES fills held at the
+    // highest settled cut all come from misses after it, the settled cuts give one table from then on
+    function void cuts(int unsigned now, ref int options [$]);
+      held_fill_t pages [$];
+      options.delete();
+      held(cut_low, now, pages);
+      if (pages.size() == entries && pages[entries - 1].miss_number >= cut_high)
+        cut_low = cut_high;
+      for (int cut = cut_low; cut <= cut_high; cut++)
+        options.push_back(cut);
+      if (flush_pending)
+        for (int cut = pending_from; cut <= misses; cut++)
+          if (cut > cut_high)
+            options.push_back(cut);
+    endfunction
+
+    // Active lanes of a store with a page held without write permission in cycle now
+    function bit [31:0] read_only_lanes(Instruction instruction, int cut, int unsigned now);
+      held_fill_t pages [$];
+      bit [31:0] lanes;
+      held(cut, now, pages);
+      lanes = '0;
+      for (int i = 0; i < LANES; i++) begin
+        address_t first;
+        address_t last;
+        if (!instruction.mask[i] || lane_overflows(instruction.addr[i], instruction.size))
+          continue;
+        first = instruction.addr[i];
+        last = first + 48'(instruction.size);
+        foreach (pages[k])
+          if (!pages[k].writable && (pages[k].vpn == first[47:16] || pages[k].vpn == last[47:16]))
+            lanes[i] = 1'b1;
+      end
+      return lanes;
+    endfunction
+  endclass
 
 endpackage

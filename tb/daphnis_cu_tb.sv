@@ -22,9 +22,7 @@ module daphnis_cu_tb;
   localparam logic [11:0] REG_TLB_MISSES = 12'h018;
   localparam logic [11:0] REG_WARPS = 12'h01C;
   localparam logic [31:0] ID_VALUE = 32'h4443_0001;
-  localparam int TLB_ENTRIES_BUILT = 8;
   localparam int RETURN_LATENCY_LIMIT = 8;
-  localparam int ADDRESS_LATENCY_LIMIT = 6;
 
   localparam real PCLK_PERIOD = 10.0;
   localparam real PCLK_START = 2.3;
@@ -428,6 +426,8 @@ module daphnis_cu_tb;
     u_apb.access(1'b0, address, '0, data, error, done);
     if (!done)
       fail($sformatf("APB read of 0x%03h did not complete", address));
+    else if (address[11:2] == REG_STATUS[11:2] && !error && data[0])
+      scoreboard.flush_done_seen();
   endtask
 
   task automatic apb_write(logic [11:0] address, logic [31:0] value, output bit error);
@@ -690,6 +690,73 @@ module daphnis_cu_tb;
     return count;
   endfunction
 
+  // Exactly the lanes in faulted must fault as the store leaves the input register
+  function automatic void expect_early_faults(string what, Record entry, bit [31:0] faulted);
+    if (entry == null)
+      return;
+    if (entry.early_faults.size() != 1 || entry.early_faults[0] != faulted)
+      fail($sformatf("%s: the bench expected lanes %08h to fault as the store leaves the input register, not %08h (of %0d outcomes)",
+                     what, faulted, entry.early_faults[0], entry.early_faults.size()));
+    if (entry.outcome.fault != faulted)
+      fail($sformatf("%s: the bench expected fault mask %08h, not %08h", what, faulted, entry.outcome.fault));
+    for (int i = 0; i < LANES; i++)
+      if (faulted[i] && entry.outcome.lane_position[i] >= 0)
+        fail($sformatf("%s: the bench expected lane %0d to have no need, but chunk %0d serves it", what, i,
+                       entry.outcome.lane_position[i]));
+  endfunction
+
+  // The case must be measured and meet the specification's address latency
+  function automatic void expect_address_latency(string what, Record entry);
+    int latency;
+    if (entry == null)
+      return;
+    if (!entry.address_clean || !entry.first_request_seen) begin
+      fail($sformatf("%s: no address latency was measured", what));
+      return;
+    end
+    latency = int'(entry.first_request_cycle - entry.accept_cycle);
+    $display("INFO address latency, %s: %0d cycles", what, latency);
+    if (latency > ADDRESS_LATENCY_LIMIT)
+      fail($sformatf("%s: first request %0d cycles after acceptance, over the specification's limit of %0d",
+                     what, latency, ADDRESS_LATENCY_LIMIT));
+  endfunction
+
+  // Stores whose first lanes each lie alone in a chunk of read-only page q ahead of one lane on
+  // writable page p, with both pages held. A load of the same lanes puts both pages into the
+  // micro-TLB just before each store
+  task automatic read_only_behind(page_t q, page_t p);
+    Instruction instruction;
+    Record entry;
+    pages.map(q, 32'h0007_7040, 1'b0);
+    pages.map(p, 32'h0007_7041, 1'b1);
+    for (int k = 1; k <= 7; k++) begin
+      int unsigned misses_before;
+      int faulted_lanes;
+      string what;
+      faulted_lanes = k == 7 ? 31 : k;
+      what = $sformatf("%0d read-only lanes ahead", faulted_lanes);
+      instruction = make_instruction(1'b0, 8, faulted_lanes == 31 ? 32'hFFFF_FFFF : (32'h2 << faulted_lanes) - 1);
+      for (int i = 0; i < faulted_lanes; i++)
+        instruction.addr[i] = page_base(q) + 48'(32'h400 * k) + 48'(64 * i) + 48'(8 * (i % 7));
+      instruction.addr[faulted_lanes] = page_base(p) + 48'(32'h400 * k) + 48'h13;
+      lsu.push(instruction);
+      wait_quiet({what, ", warm-up"});
+
+      instruction = instruction.copy();
+      instruction.store = 1'b1;
+      misses_before = tlb.misses;
+      issue(instruction, entry, what);
+      wait_quiet(what);
+      if (tlb.misses != misses_before)
+        fail($sformatf("%s: %0d micro-TLB misses, expected both pages to hit", what, tlb.misses - misses_before));
+      expect_early_faults(what, entry, (32'h1 << faulted_lanes) - 1);
+      if (entry != null && (entry.outcome.requests.size() != 1 || entry.outcome.requests[0].lanes != 32'h1 << faulted_lanes
+                            || !entry.outcome.requests[0].last))
+        fail($sformatf("%s: the bench expected a single request marked last, for lane %0d", what, faulted_lanes));
+      expect_address_latency(what, entry);
+    end
+  endtask
+
   // Run workload: sustained coalesced misaligned 8-byte loads that hit the micro-TLB
   task automatic test_workload();
     localparam int WARPS = 250;
@@ -780,8 +847,8 @@ module daphnis_cu_tb;
     end
 
     // T1: a store whose first chunk holds only lane 0, on a page that the micro-TLB holds as
-    // read-only, while lanes 1 to 31 lie in the next chunks of a writable page. Both pages hit, and
-    // the first chunk sends no request
+    // read-only, while lanes 1 to 31 lie in the next chunks of a writable page. Both pages hit, so
+    // lane 0 faults as the store leaves the input register and its chunk is not served
     pages.map(vpn + 32'h20, 32'h0007_7020, 1'b0);
     pages.map(vpn + 32'h21, 32'h0007_7021, 1'b1);
     lsu.push(strided(page_base(vpn + 32'h20) + 48'hFF00, 8, 8));
@@ -789,32 +856,20 @@ module daphnis_cu_tb;
     wait_quiet("read-only first chunk, warm-up");
     begin
       int unsigned misses_before;
-      int latency;
       instruction = strided(page_base(vpn + 32'h21) - 48'h8, 8, 8, 1'b1);
       misses_before = tlb.misses;
       issue(instruction, entry, "read-only first chunk");
       wait_quiet("read-only first chunk");
       if (tlb.misses != misses_before)
         fail($sformatf("read-only first chunk: %0d micro-TLB misses, expected both pages to hit", tlb.misses - misses_before));
-      if (entry != null && entry.outcome.fault != 32'h0000_0001)
-        fail($sformatf("read-only first chunk: the bench expected lane 0 alone to fault, not %08h", entry.outcome.fault));
-      if (entry != null && entry.outcome.requests.size() > 0 && entry.outcome.requests[0].chunk_position == 0)
-        fail("read-only first chunk: the bench expected the first chunk to send no request");
-      if (entry != null && !entry.address_clean) begin
-        fail("read-only first chunk: no address latency was measured");
-      end else if (entry != null) begin
-        latency = int'(entry.first_request_cycle - entry.accept_cycle);
-        $display("INFO address latency, read-only first chunk: %0d cycles", latency);
-        if (latency > ADDRESS_LATENCY_LIMIT)
-          fail($sformatf("read-only first chunk: first request %0d cycles after acceptance, over the specification's limit of %0d",
-                         latency, ADDRESS_LATENCY_LIMIT));
-      end
+      expect_early_faults("read-only first chunk", entry, 32'h0000_0001);
+      expect_address_latency("read-only first chunk", entry);
     end
 
     // T1, two empty chunks: lane 0 of a store crosses from a writable page into one that the
     // micro-TLB holds as read-only and is alone in both of its chunks, while lanes 1 to 31 lie in
-    // the first chunks of the next page, which is writable. All three pages hit, and lane 0's two
-    // chunks send no request
+    // the first chunks of the next page, which is writable. All three pages hit, so lane 0 faults as
+    // the store leaves the input register and neither of its chunks is served
     pages.map(vpn + 32'h30, 32'h0007_7030, 1'b1);
     pages.map(vpn + 32'h31, 32'h0007_7031, 1'b0);
     pages.map(vpn + 32'h32, 32'h0007_7032, 1'b1);
@@ -828,7 +883,6 @@ module daphnis_cu_tb;
       int unsigned misses_before;
       int unsigned store_requests_before;
       int last_requests;
-      int latency;
       instruction = instruction.copy();
       instruction.store = 1'b1;
       misses_before = tlb.misses;
@@ -837,8 +891,7 @@ module daphnis_cu_tb;
       wait_quiet("two empty chunks");
       if (tlb.misses != misses_before)
         fail($sformatf("two empty chunks: %0d micro-TLB misses, expected all three pages to hit", tlb.misses - misses_before));
-      if (entry != null && entry.outcome.fault != 32'h0000_0001)
-        fail($sformatf("two empty chunks: the bench expected lane 0 alone to fault, not %08h", entry.outcome.fault));
+      expect_early_faults("two empty chunks", entry, 32'h0000_0001);
 
       // eight requests from the four chunks of lanes 1 to 31, the final one marked last
       if (entry != null && entry.outcome.requests.size() > 0) begin
@@ -848,14 +901,13 @@ module daphnis_cu_tb;
         foreach (entry.outcome.requests[r])
           if (entry.outcome.requests[r].last)
             last_requests++;
-        if (entry.outcome.chunk_order.size() != 6 || entry.outcome.requests.size() != 8
-            || entry.outcome.requests[0].chunk_position != 2)
-          fail($sformatf("two empty chunks: the bench expected 8 requests from chunks 2 to 5 of 6, not %0d requests from chunk %0d of %0d",
-                         entry.outcome.requests.size(), entry.outcome.requests[0].chunk_position, entry.outcome.chunk_order.size()));
+        if (entry.outcome.chunk_order.size() != 4 || entry.outcome.requests.size() != 8)
+          fail($sformatf("two empty chunks: the bench expected 8 requests from 4 chunks, not %0d requests from %0d chunks",
+                         entry.outcome.requests.size(), entry.outcome.chunk_order.size()));
         foreach (entry.outcome.requests[r])
           if (entry.outcome.requests[r].lanes[0])
             fail($sformatf("two empty chunks: the bench expected no request to carry lane 0, but request %0d does", r));
-        if (last_requests != 1 || !final_request.last || final_request.channel != 1'b1 || final_request.chunk_position != 5
+        if (last_requests != 1 || !final_request.last || final_request.channel != 1'b1 || final_request.chunk_position != 3
             || final_request.lanes != 32'hE000_0000 || final_request.byte_mask != 32'h00FF_FFFF)
           fail($sformatf("two empty chunks: the bench expected one request marked last, on the odd sector of the final chunk with lanes 29 to 31, not %0d ending with channel %0d lanes %08h mask %08h",
                          last_requests, final_request.channel, final_request.lanes, final_request.byte_mask));
@@ -864,20 +916,14 @@ module daphnis_cu_tb;
       end else if (entry != null) begin
         fail("two empty chunks: the bench expected the store to have requests");
       end
-
-      if (entry != null && !entry.address_clean) begin
-        fail("two empty chunks: no address latency was measured");
-      end else if (entry != null) begin
-        // The design sends the first request a cycle late here. The miss is not a run failure,
-        // since coverage and the mutant check need every run to pass. It reaches sign-off in
-        // this run's address latency figure, whose goal it fails.
-        latency = int'(entry.first_request_cycle - entry.accept_cycle);
-        $display("INFO address latency, two empty chunks: %0d cycles", latency);
-        if (latency > ADDRESS_LATENCY_LIMIT)
-          $display("WARNING two empty chunks: first request %0d cycles after acceptance, over the specification's limit of %0d",
-                   latency, ADDRESS_LATENCY_LIMIT);
-      end
+      expect_address_latency("two empty chunks", entry);
     end
+
+    // Lanes 0 to k-1 of a store each lie alone in a chunk of read-only page Q and lane k writes to
+    // writable page P, both held, for k from 1 to 6, and then lanes 0 to 30 on Q with lane 31 on P.
+    // Every lane on Q faults as the store leaves the input register, so lane k's chunk is the first
+    // and only one
+    read_only_behind(vpn + 32'h40, vpn + 32'h41);
 
     // return latency, one lane group at a time with returns after a delay
     l1.delay_min = 6;
@@ -1688,6 +1734,9 @@ module daphnis_cu_tb;
     wait_quiet("case 3");
     flush_tlb();
 
+    // stores while a flush after a remap may be pending
+    remap_under_flush(32'h0000_0E10);
+
     // R7: a fill for a miss made before a core reset arrives while the next miss is outstanding
     flush_tlb();
     tlb.hold_fills = 1'b1;
@@ -1756,6 +1805,58 @@ module daphnis_cu_tb;
     wait_quiet("replacement, oldest page");
     expected = '{32'h0000_1000};
     void'(misses_match(from, expected, "replacement evicts the oldest entry"));
+  endtask
+
+  // Stores taken every 8 cycles while a flush is written after page R was remapped from read-only
+  // to writable. Until the flush is applied the micro-TLB still holds R without write permission,
+  // so lane 0 on R either faults as a store leaves the input register or misses and writes. The
+  // scoreboard accepts either outcome, and the case fails unless both happen
+  task automatic remap_under_flush(page_t remapped);
+    Instruction instruction;
+    Record entries [$];
+    int unsigned two_outcomes_before;
+    int faulted;
+    int written;
+
+    pages.map(remapped, 32'h000E_1000, 1'b0);
+    pages.map(remapped + 1, 32'h000E_1100, 1'b1);
+    instruction = make_instruction(1'b0, 8, 32'h0000_0003);
+    instruction.addr[0] = page_base(remapped) + 48'h40;
+    instruction.addr[1] = page_base(remapped + 1) + 48'h40;
+    lsu.push(instruction);
+    wait_quiet("remap under a flush, warm-up");
+
+    pages.map(remapped, 32'h000E_1000, 1'b1);
+    two_outcomes_before = scoreboard.stores_two_outcomes;
+    fork
+      expect_write(REG_CONTROL, 32'h1, 1'b0, "flush after a remap to writable");
+      for (int n = 0; n < 12; n++) begin
+        Record entry;
+        instruction = make_instruction(1'b1, 8, 32'h0000_0003);
+        instruction.addr[0] = page_base(remapped) + 48'h100 + 48'(64 * n);
+        instruction.addr[1] = page_base(remapped + 1) + 48'h100 + 48'(64 * n);
+        issue(instruction, entry, "remap under a flush");
+        entries.push_back(entry);
+        wait_cycles(7);
+      end
+    join
+    wait_quiet("remap under a flush");
+    expect_flush_done(1'b1, "remap under a flush");
+
+    faulted = 0;
+    written = 0;
+    foreach (entries[k])
+      if (entries[k] != null) begin
+        if (entries[k].outcome.fault == 32'h0000_0001)
+          faulted++;
+        else if (entries[k].outcome.fault == 32'h0)
+          written++;
+      end
+    $display("INFO remap under a flush: %0d stores with lane 0 faulted as they left the input register, %0d with it written, %0d of the 12 with two outcomes",
+             faulted, written, scoreboard.stores_two_outcomes - two_outcomes_before);
+    if (faulted == 0 || written == 0 || faulted + written != 12)
+      fail($sformatf("remap under a flush: %0d stores faulted lane 0 and %0d wrote it, expected some of each and 12 in all",
+                     faulted, written));
   endtask
 
   // Run queues: every queue of the block full at once, and long writeback stalls
@@ -1934,7 +2035,80 @@ module daphnis_cu_tb;
     wait_quiet("held last beat");
 
     ring_full_every_pair();
+    table_reuse(1'b0, 15);
+    table_reuse(1'b1, 15);
+    table_reuse(1'b0, 16);
     check_memory("queues");
+  endtask
+
+  // The writeback engine takes each entry of the instruction table once. Load A of 32 one-byte lanes
+  // in one sector holds its first beat on the port, or waits for its return in the L1, while stores
+  // S1 to S15 fill the table behind it and load B is taken into the pipeline ahead of the table. With
+  // 16 stores the last one waits ahead of the table as well. After 300 cycles writeback or the
+  // return resumes, and B must complete with its own six bytes in lanes 15, 24 and 31
+  task automatic table_reuse(bit hold_returns, int stores);
+    page_t vpn;
+    address_t base;
+    Instruction load_a;
+    Instruction load_b;
+    Record first;
+    Record last;
+    int unsigned stores_before;
+    int unsigned taken_before;
+    int unsigned requests_before;
+    string what;
+
+    what = $sformatf("table reuse, %0d stores behind a load whose %s", stores, hold_returns ? "return is held" : "first beat is held");
+    vpn = 32'h0000_0130;
+    pages.map(vpn, 32'h0001_3000, 1'b1);
+    base = page_base(vpn);
+    lsu.push(strided(base + 48'h40, 8, 8, 1'b0, 32'h0000_0001));
+    wait_quiet({what, ", warm-up"});
+
+    // A's first beat waits on the port, or its return in the L1
+    if (hold_returns)
+      l1.hold_new = 1'b1;
+    else
+      wb.ready.set(READY_LOW);
+    load_a = strided(base + 48'h1000, 1, 1);
+    requests_before = l1.load_requests;
+    issue(load_a, first, what);
+    if (hold_returns) begin
+      wait_load_requests(requests_before + 1, what);
+      wait_cycles(20);
+    end else begin
+      for (int waited = 0; waited < 100 && !(seen.wb_valid && seen.wb_tag == load_a.tag); waited++)
+        wait_cycles(1);
+      if (!seen.wb_valid || seen.wb_tag != load_a.tag)
+        fail($sformatf("%s: A's first beat is not waiting on the port", what));
+    end
+
+    stores_before = l1.store_requests;
+    taken_before = lsu.taken;
+    for (int i = 1; i <= stores; i++)
+      lsu.push(strided(base + 48'h2000 + 48'(32'h100 * i), 4, 4, 1'b1, 32'h0000_0001));
+    wait_taken(taken_before + stores, what);
+    for (int waited = 0; waited < 200 && l1.store_requests - stores_before < 15; waited++)
+      wait_cycles(1);
+    if (l1.store_requests - stores_before < 15)
+      fail($sformatf("%s: %0d of the first 15 stores sent their requests", what, l1.store_requests - stores_before));
+
+    load_b = make_instruction(1'b0, 6, 32'h8100_8000);
+    load_b.addr[15] = base + 48'h80FC;
+    load_b.addr[24] = base + 48'h82E1;
+    load_b.addr[31] = base + 48'h80BF;
+    issue(load_b, last, what);
+    if (last != null && last.instruction != load_b)
+      fail($sformatf("%s: the block took another instruction in place of B", what));
+    if (first != null && (scoreboard.inflight.size() == 0 || scoreboard.inflight[0] != first))
+      fail($sformatf("%s: A completed before B was taken", what));
+
+    wait_cycles(300);
+    l1.release_all();
+    wb.ready.set(READY_ALWAYS);
+    wait_quiet(what);
+    if (last != null && (last.beats != 3 || last.beats_seen != 8'hC8))
+      fail($sformatf("%s: B wrote back groups %02h, expected groups 3, 6 and 7", what, last.beats_seen));
   endtask
 
   // With all 256 pairs in use, the next pair to be given out is the first pair of the oldest load,
@@ -2092,6 +2266,9 @@ module daphnis_cu_tb;
     wait_quiet("IDLE");
     expect_register(REG_STATUS, 32'h3, "STATUS after the load");
 
+    // IDLE at a hand-over from one instruction to the next
+    idle_at_hand_over(vpn);
+
     // stray returns and fills count, and any write clears them
     for (int n = 0; n < 3; n++)
       l1.inject(100 + 2 * n, {8{32'h5A5A_A5A5}}, n % 2);
@@ -2142,6 +2319,280 @@ module daphnis_cu_tb;
       expect_register(REG_STRAY_RETURNS, 32'h0000_FFFF, "STRAY_RETURNS saturated");
       expect_write(REG_STRAY_RETURNS, 32'h0, 1'b0, "STRAY_RETURNS clear after saturation");
       expect_register(REG_STRAY_RETURNS, 32'h0, "STRAY_RETURNS cleared after saturation");
+    end
+  endtask
+
+  // APB accesses placed on chosen core cycles
+
+  longint clk_period_ps = 0;
+  longint best_phase_ps = 0;
+  longint phase_margin_ps = 0;
+
+  function automatic longint now_ps();
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
+  endfunction
+
+  function automatic longint clk_edge_distance(longint phase);
+    phase = phase % clk_period_ps;
+    return phase < clk_period_ps - phase ? phase : clk_period_ps - phase;
+  endfunction
+
+  // The clocks start at fixed times and never stop, so every edge is known in advance. An access
+  // starts only at a pclk edge whose next 16 pclk edges keep the widest distance from the clk edges
+  // that the two periods allow, and only within half that distance of the best phase. No clk edge
+  // then changes places with a pclk edge of the access from one such access to the next, so the
+  // core takes each of them the same number of cycles after its first edge
+  function automatic void choose_pclk_phase();
+    longint pclk_period_ps;
+    clk_period_ps = longint'(period_ns * 1000.0);
+    pclk_period_ps = longint'(PCLK_PERIOD * 1000.0);
+    phase_margin_ps = -1;
+    for (longint phase = 0; phase < clk_period_ps; phase++) begin
+      longint margin;
+      margin = clk_period_ps;
+      for (int k = 0; k < 16; k++)
+        if (clk_edge_distance(phase + k * pclk_period_ps) < margin)
+          margin = clk_edge_distance(phase + k * pclk_period_ps);
+      if (margin > phase_margin_ps) begin
+        phase_margin_ps = margin;
+        best_phase_ps = phase;
+      end
+    end
+  endfunction
+
+  // First such pclk edge at least lead core cycles ahead, and the number of clk edges before it
+  function automatic longint aligned_pclk_edge(int unsigned lead, output int unsigned edges_before);
+    longint clk_start_ps;
+    longint pclk_start_ps;
+    longint pclk_period_ps;
+    longint start_edge;
+    if (clk_period_ps == 0)
+      choose_pclk_phase();
+    clk_start_ps = longint'(CLK_START * 1000.0);
+    pclk_start_ps = longint'(PCLK_START * 1000.0);
+    pclk_period_ps = longint'(PCLK_PERIOD * 1000.0);
+    start_edge = pclk_start_ps + pclk_period_ps * ((now_ps() + longint'(lead) * clk_period_ps - pclk_start_ps) / pclk_period_ps + 1);
+    while (clk_edge_distance(start_edge - clk_start_ps - best_phase_ps) > phase_margin_ps / 2)
+      start_edge += pclk_period_ps;
+    edges_before = int'((start_edge - clk_start_ps) / clk_period_ps) + 1;
+    return start_edge;
+  endfunction
+
+  task automatic read_at_edge(longint start_edge, int unsigned edges_before, logic [11:0] address, output logic [31:0] data,
+                              output bit error);
+    logic [31:0] value;
+    bit failed;
+    #(real'(start_edge - now_ps() - 3000) / 1000.0);
+    fork
+      apb_read(address, value, failed);
+      begin
+        @(posedge pclk);
+        if (now_ps() != start_edge || cycle != edges_before)
+          fail($sformatf("APB read at a chosen edge: the edge came at %0d ps after %0d core cycles, not at %0d ps after %0d",
+                         now_ps(), cycle, start_edge, edges_before));
+      end
+    join
+    data = value;
+    error = failed;
+  endtask
+
+  task automatic wait_until_cycle(int unsigned target, string what);
+    if (cycle > target)
+      fail($sformatf("%s: cycle %0d has passed, the bench is in cycle %0d", what, target, cycle));
+    while (cycle < target)
+      wait_cycles(1);
+  endtask
+
+  function automatic string kind_name(bit present, bit store);
+    if (!present)
+      return "idle";
+    return store ? "store" : "load";
+  endfunction
+
+  // Instruction A offers its only beat in the hand-over cycle, unless the block starts idle, and B
+  // is taken in that cycle, unless there is no B. The hand-over comes handover_after cycles after
+  // the first pclk edge of a STATUS read. B stays in flight, its sector held back or its request
+  // kept waiting. A load A is released by the return of its sector and a store A by the acceptance
+  // of its request, lead cycles before its beat. With handover_after below zero there is no read,
+  // and the task measures lead instead
+  task automatic hand_over(page_t vpn, bit has_first, bit first_store, bit has_second, bit second_store,
+                           int handover_after, int lead, int trial, output int measured, output logic [31:0] status);
+    Instruction first;
+    Instruction second;
+    Record first_entry;
+    Record second_entry;
+    longint start_edge;
+    int unsigned edges_before;
+    int unsigned handover;
+    bit error;
+    address_t spot;
+    string what;
+
+    what = $sformatf("idle at a hand-over, %s then %s", kind_name(has_first, first_store), kind_name(has_second, second_store));
+    spot = page_base(vpn) + 48'h8000 + 48'(32'h100 * (trial % 64));
+    measured = -1;
+    status = 'x;
+    first = strided(spot, 8, 8, first_store, 32'h0000_0001);
+    second = strided(spot + 48'h80, 8, 8, second_store, 32'h0000_0001);
+    first_entry = null;
+    second_entry = null;
+
+    // A waits with its sector held back or its request at the port
+    if (has_first) begin
+      int unsigned requests_before;
+      requests_before = l1.load_requests;
+      if (first_store)
+        l1.request_ready.set(READY_LOW);
+      else
+        l1.hold_sector(physical_sector(first.addr[0]));
+      issue(first, first_entry, what);
+      if (first_store)
+        for (int waited = 0; waited < 100 && l1_req_valid == 0; waited++)
+          wait_cycles(1);
+      else
+        wait_load_requests(requests_before + 1, what);
+      wait_cycles(4);
+    end
+    if (has_second && !second_store)
+      l1.hold_sector(physical_sector(second.addr[0]));
+
+    if (handover_after < 0) begin
+      handover = cycle;
+      release_first(first, first_store);
+      for (int waited = 0; waited < 100 && !first_entry.last_offered; waited++)
+        wait_cycles(1);
+      measured = first_entry.last_offered ? int'(first_entry.last_offer_cycle - handover) : -1;
+      if (!first_store && (!first_entry.arrival.exists(physical_sector(first.addr[0]))
+                           || first_entry.arrival[physical_sector(first.addr[0])] != handover))
+        fail($sformatf("%s: the sector held back did not return in cycle %0d", what, handover));
+    end else begin
+      start_edge = aligned_pclk_edge(lead + 8, edges_before);
+      handover = edges_before + handover_after;
+      fork
+        read_at_edge(start_edge, edges_before, REG_STATUS, status, error);
+        begin
+          if (has_first) begin
+            wait_until_cycle(handover - lead, what);
+            release_first(first, first_store);
+          end
+          if (has_second) begin
+            wait_until_cycle(handover, what);
+            issue(second, second_entry, what);
+            if (second_store)
+              l1.request_ready.set(READY_LOW);
+          end
+          wait_until_cycle(handover + 1, what);
+        end
+      join
+      if (error)
+        fail($sformatf("%s: STATUS read ended with pslverr", what));
+      if ((has_first && (!first_entry.last_offered || first_entry.last_offer_cycle != handover))
+          || (has_second && (second_entry == null || second_entry.accept_cycle != handover)))
+        fail($sformatf("%s: A's beat was first offered in cycle %0d and B taken in cycle %0d, expected both in cycle %0d",
+                       what, first_entry != null && first_entry.last_offered ? first_entry.last_offer_cycle : 0,
+                       second_entry != null ? second_entry.accept_cycle : 0, handover));
+    end
+    if (has_second)
+      l1.release_sector(physical_sector(second.addr[0]));
+    l1.request_ready.set(READY_ALWAYS);
+    wait_quiet(what);
+  endtask
+
+  task automatic release_first(Instruction first, bit first_store);
+    if (!first_store) begin
+      l1.release_sector(physical_sector(first.addr[0]));
+    end else begin
+      l1.request_ready.set(READY_ALWAYS);
+      wait_cycles(1);
+      l1.request_ready.set(READY_LOW);
+    end
+  endtask
+
+  // A read shows the block as it stands after one core edge. We count the cycles from the read's
+  // first pclk edge to the cycle that this edge closes. A last beat waiting on the writeback port no
+  // longer counts, so with load A alone in flight a read reads IDLE high when that cycle is the
+  // first in which A offers its last beat, and low when it is the cycle before
+  task automatic find_read_delay(page_t vpn, int lead, output int delay);
+    int low;
+    int high;
+    int trial;
+    int unused;
+    logic [31:0] status;
+    low = 1;
+    high = 64;
+    trial = 0;
+    hand_over(vpn, 1'b1, 1'b0, 1'b0, 1'b0, low, lead, trial++, unused, status);
+    if (!status[1])
+      fail($sformatf("read delay: IDLE low in a read with the last beat first offered %0d cycles after its first pclk edge", low));
+    hand_over(vpn, 1'b1, 1'b0, 1'b0, 1'b0, high, lead, trial++, unused, status);
+    if (status[1])
+      fail($sformatf("read delay: IDLE high in a read with the last beat first offered %0d cycles after its first pclk edge", high));
+    while (high - low > 1) begin
+      int middle;
+      middle = (low + high) / 2;
+      hand_over(vpn, 1'b1, 1'b0, 1'b0, 1'b0, middle, lead, trial++, unused, status);
+      if (status[1])
+        low = middle;
+      else
+        high = middle;
+    end
+    delay = low;
+    $display("INFO idle at a hand-over: a read shows the block after the edge that closes the cycle %0d cycles after its first pclk edge (IDLE high with the last beat first offered in that cycle, low with it offered a cycle later)",
+             delay);
+  endtask
+
+  // B is taken at the edge that closes the cycle in which A first offers its last beat. A read that
+  // shows the block after that edge, or after one of the two edges that follow, must read IDLE low,
+  // since B is in flight. So must one that shows it after the edge before, since A's last beat has
+  // not yet been offered. With no A the block is idle before B is taken
+  task automatic idle_at_hand_over(page_t vpn);
+    int load_lead;
+    int delay;
+    int trial;
+    logic [31:0] unused;
+    lsu.push(strided(page_base(vpn) + 48'h8000, 8, 8, 1'b0, 32'h0000_0001));
+    wait_quiet("idle at a hand-over, warm-up");
+    hand_over(vpn, 1'b1, 1'b0, 1'b0, 1'b0, -1, 0, 0, load_lead, unused);
+    find_read_delay(vpn, load_lead, delay);
+    trial = 0;
+    for (int shape = 0; shape < 6; shape++) begin
+      bit has_first;
+      bit first_store;
+      bit second_store;
+      int lead;
+      int offsets [4];
+      string reads;
+      string what;
+      has_first = shape < 4;
+      first_store = shape == 1 || shape == 3;
+      second_store = shape == 2 || shape == 3 || shape == 5;
+      what = $sformatf("idle at a hand-over, %s then %s", kind_name(has_first, first_store), kind_name(1'b1, second_store));
+      lead = 0;
+      if (has_first) begin
+        hand_over(vpn, has_first, first_store, 1'b0, 1'b0, -1, 0, trial++, lead, unused);
+        if (lead < 1) begin
+          fail($sformatf("%s: A's beat did not follow its release", what));
+          continue;
+        end
+      end
+      offsets = '{0, 1, 2, -1};
+      reads = "";
+      foreach (offsets[k]) begin
+        int measured;
+        logic [31:0] status;
+        logic [31:0] expected;
+        expected = !has_first && offsets[k] < 0 ? 32'h3 : 32'h1;
+        hand_over(vpn, has_first, first_store, 1'b1, second_store, delay - offsets[k], lead, trial++, measured, status);
+        reads = {reads, $sformatf(", STATUS %08h after the edge %0d cycles from the hand-over", status, offsets[k])};
+        if (status !== expected)
+          fail($sformatf("%s: STATUS after the edge %0d cycles from the hand-over edge reads %08h, expected %08h",
+                         what, offsets[k], status, expected));
+      end
+      if (has_first)
+        reads = {$sformatf(", beat %0d cycles after the release", lead), reads};
+      $display("INFO %s%s", what, reads);
     end
   endtask
 
@@ -2410,6 +2861,8 @@ module daphnis_cu_tb;
              scoreboard.closed_groups, scoreboard.closed_in_flight, scoreboard.closed_with_read);
     $display("INFO slots: %0d named in a new request while the load that held them waited with its last beat offered",
              scoreboard.slots_taken_over);
+    $display("INFO stores leaving the input register: %0d, %0d with lanes faulted there, %0d with more than one outcome while a flush could be pending, %0d of those told apart by their requests",
+             scoreboard.stores_decided, scoreboard.stores_early_faults, scoreboard.stores_two_outcomes, scoreboard.stores_narrowed);
     if (scoreboard.unmatched_misses > 0)
       $display("INFO %0d misses matched no lookup that the bench predicted", scoreboard.unmatched_misses);
     $display("INFO %0d cycles, %0d instructions taken, %0d requests checked, %0d beats, %0d core resets",

@@ -6,6 +6,10 @@ package tb_common;
 
   import dcu_reference::*;
 
+  // Built size of the micro-TLB, and the specification's limit on the address latency on a micro-TLB hit
+  localparam int TLB_ENTRIES_BUILT = 8;
+  localparam int ADDRESS_LATENCY_LIMIT = 6;
+
   int unsigned cycle = 0;
   int unsigned errors = 0;
   int unsigned error_print_limit = 40;
@@ -115,13 +119,14 @@ package tb_common;
 
   // What the port models report to the scoreboard
   virtual class Monitor;
+    pure virtual function void input_ready(int unsigned now, bit ready);
     pure virtual function void accept(Instruction instruction, int unsigned now);
     pure virtual function void check_requests(int unsigned now, core_outputs_t outputs);
     pure virtual function void sector_returned(int unsigned slot, int unsigned now);
     pure virtual function void beat_offered(int unsigned now, core_outputs_t outputs);
     pure virtual function void beat(int unsigned now, core_outputs_t outputs);
     pure virtual function void miss_sent(page_t vpn);
-    pure virtual function void fill_taken(page_t vpn, bit answers_miss, int unsigned now);
+    pure virtual function void fill_taken(page_t vpn, bit fault, bit writable, bit answers_miss, int unsigned now);
     pure virtual function void flush_written();
     pure virtual function void request_stalled();
     pure virtual function void wb_ready_low(int unsigned now);

@@ -70,6 +70,7 @@ package tb_lsu_driver;
     endfunction
 
     function void sample(core_outputs_t outputs, core_inputs_t inputs);
+      scoreboard.input_ready(cycle, outputs.lsu_req_ready);
       if (offering && inputs.lsu_req_valid && outputs.lsu_req_ready) begin
         if (current.store)
           l1.store_data(current);

@@ -12,6 +12,9 @@ package tb_scoreboard;
     int unsigned seq;
     Instruction instruction;
     Expectation outcome;
+    Expectation choices [$];
+    bit [31:0] early_faults [$];
+    bit data_read;
     int unsigned accept_cycle;
     int unsigned head_cycle;
     bit is_head;
@@ -35,6 +38,9 @@ package tb_scoreboard;
       seq = number;
       instruction = offered;
       outcome = expected;
+      choices.push_back(expected);
+      early_faults.push_back('0);
+      data_read = 1'b0;
       accept_cycle = now;
       head_cycle = 0;
       is_head = 1'b0;
@@ -56,6 +62,53 @@ package tb_scoreboard;
 
     function bit requests_done();
       return next_request >= outcome.requests.size();
+    endfunction
+
+    // Outcomes of a store whose early faults the bench cannot tell apart, one for each set of lanes
+    function void set_choices(Expectation outcomes [$], bit [31:0] faults [$]);
+      choices = outcomes;
+      early_faults = faults;
+      outcome = choices[0];
+      next_lookup = 0;
+      lookup_fill.delete();
+      foreach (outcome.lookups[k])
+        lookup_fill.push_back(-1);
+    endfunction
+
+    // Keep the outcomes whose next request is the one seen, if any is
+    function void narrow(bit channel, sector_t sector, bit [31:0] byte_mask, bit [31:0] lanes, bit last);
+      Expectation kept [$];
+      bit [31:0] kept_faults [$];
+      if (choices.size() < 2)
+        return;
+      foreach (choices[k]) begin
+        request_t next;
+        if (next_request >= choices[k].requests.size())
+          continue;
+        next = choices[k].requests[next_request];
+        if (next.channel == channel && next.sector == sector && next.byte_mask == byte_mask && next.lanes == lanes
+            && next.last == last) begin
+          kept.push_back(choices[k]);
+          kept_faults.push_back(early_faults[k]);
+        end
+      end
+      if (kept.size() > 0 && kept.size() < choices.size()) begin
+        int lookups_done;
+        lookups_done = next_lookup;
+        set_choices(kept, kept_faults);
+        next_lookup = lookups_done < outcome.lookups.size() ? lookups_done : outcome.lookups.size();
+      end
+    endfunction
+
+    // Keep the outcome whose fault mask the last beat carries, if any does
+    function void narrow_fault(bit [31:0] fault);
+      foreach (choices[k])
+        if (choices[k].fault == fault) begin
+          outcome = choices[k];
+          choices = '{choices[k]};
+          early_faults = '{early_faults[k]};
+          return;
+        end
     endfunction
 
     // Last fill that the chunks serving the group's lanes wait for, or -1. A lane is served once the
@@ -143,6 +196,8 @@ package tb_scoreboard;
   class Scoreboard extends Monitor;
     PageTable pages;
     Memory memory;
+    MicroTlbContents contents;
+    Record leaving;
     Record inflight [$];
     Record slot_owner [int unsigned];
     int unsigned next_seq;
@@ -187,10 +242,22 @@ package tb_scoreboard;
     int unsigned closed_in_flight;
     int unsigned closed_with_read;
 
+    // stores decided as they leave the input register
+    int unsigned stores_decided;
+    int unsigned stores_early_faults;
+    int unsigned stores_two_outcomes;
+    int unsigned stores_narrowed;
+
     function new(PageTable page_table, Memory image);
       super.new();
       pages = page_table;
       memory = image;
+      contents = new(TLB_ENTRIES_BUILT);
+      leaving = null;
+      stores_decided = 0;
+      stores_early_faults = 0;
+      stores_two_outcomes = 0;
+      stores_narrowed = 0;
       next_seq = 0;
       accepted = 0;
       completed = 0;
@@ -229,13 +296,16 @@ package tb_scoreboard;
       return inflight[$];
     endfunction
 
-    // LSU transfer
+    // LSU transfer. A store's early faults are decided once it leaves the input register, and its
+    // effect on memory is applied when it completes. Instructions complete in order, so a load reads
+    // the memory left by every older store and by no younger one
     virtual function void accept(Instruction instruction, int unsigned now);
       Record entry;
       Expectation outcome;
-      outcome = evaluate(instruction, pages, memory);
-      apply_store(instruction, outcome, pages, memory);
+      outcome = evaluate(instruction, pages);
       entry = new(next_seq, instruction, outcome, now);
+      if (instruction.store)
+        leaving = entry;
       next_seq++;
       entry.address_clean = inflight.size() == 0;
       if (inflight.size() == 0) begin
@@ -251,18 +321,57 @@ package tb_scoreboard;
 
     // Recompute an instruction that has sent nothing yet, with the page table it will now see
     function void reevaluate(Record entry, PageTable table_now);
+      Expectation outcomes [$];
       if (entry.next_request != 0)
         fail($sformatf("instruction #%0d re-evaluated after its first request", entry.seq));
-      entry.outcome = evaluate(entry.instruction, table_now, memory);
-      entry.lookup_fill.delete();
-      foreach (entry.outcome.lookups[k])
-        entry.lookup_fill.push_back(-1);
-      entry.next_lookup = 0;
+      foreach (entry.early_faults[k])
+        outcomes.push_back(evaluate(entry.instruction, table_now, entry.early_faults[k]));
+      entry.set_choices(outcomes, entry.early_faults);
+    endfunction
+
+    // lsu_req_ready in each cycle. The store taken last leaves the input register in the last cycle
+    // before lsu_req_ready rises again, and its lanes on pages that the micro-TLB then holds without
+    // write permission fault there. Every cut that a pending flush allows gives one set of such lanes,
+    // and each different set is kept as an outcome that the store may follow
+    virtual function void input_ready(int unsigned now, bit ready);
+      int unsigned leave_cycle;
+      int options [$];
+      bit [31:0] faults [$];
+      Expectation outcomes [$];
+      if (leaving == null || !ready || now <= leaving.accept_cycle)
+        return;
+      leave_cycle = now - 1 > leaving.accept_cycle + 1 ? now - 1 : leaving.accept_cycle + 1;
+      contents.cuts(leave_cycle, options);
+      foreach (options[k]) begin
+        bit [31:0] lanes;
+        bit known;
+        lanes = contents.read_only_lanes(leaving.instruction, options[k], leave_cycle);
+        known = 1'b0;
+        foreach (faults[f])
+          if (faults[f] == lanes)
+            known = 1'b1;
+        if (!known)
+          faults.push_back(lanes);
+      end
+      foreach (faults[k])
+        outcomes.push_back(evaluate(leaving.instruction, pages, faults[k]));
+      leaving.set_choices(outcomes, faults);
+      stores_decided++;
+      if (faults.size() > 1)
+        stores_two_outcomes++;
+      else if (faults[0] != 0)
+        stores_early_faults++;
+      trace($sformatf("store #%0d leaves the input register in cycle %0d, early faults%s", leaving.seq, leave_cycle,
+                      faults.size() > 1 ? " of one of several cuts:" : ""));
+      foreach (faults[k])
+        trace($sformatf("  %08h", faults[k]));
+      leaving = null;
     endfunction
 
     // A miss spoils the address latency of instructions still waiting. It is also matched to the
     // first lookup of its page that the chunks still to translate make, in program order
     virtual function void miss_sent(page_t vpn);
+      contents.miss_taken(vpn);
       foreach (inflight[i])
         if (!inflight[i].first_request_seen)
           inflight[i].address_clean = 1'b0;
@@ -291,7 +400,8 @@ package tb_scoreboard;
       forget_translations();
     endfunction
 
-    virtual function void fill_taken(page_t vpn, bit answers_miss, int unsigned now);
+    virtual function void fill_taken(page_t vpn, bit fault, bit writable, bit answers_miss, int unsigned now);
+      contents.fill_taken(vpn, fault, writable, now);
       if (answers_miss && translation_blind)
         forget_translations();
       if (!answers_miss || miss_record == null)
@@ -305,6 +415,12 @@ package tb_scoreboard;
     // before the block has emptied leaves every instruction in flight unmeasured
     virtual function void flush_written();
       translation_blind = 1'b1;
+      contents.flush_written();
+    endfunction
+
+    // STATUS read with FLUSH_DONE high after a flush was written, so every flush written has been applied
+    function void flush_done_seen();
+      contents.flush_done_seen();
     endfunction
 
     function void forget_translations();
@@ -366,6 +482,15 @@ package tb_scoreboard;
           fail($sformatf("L1 request with no instruction expecting one: %s", seen));
           continue;
         end
+        if (entry.choices.size() > 1) begin
+          int outcomes_before;
+          outcomes_before = entry.choices.size();
+          entry.narrow(c[0], sector, byte_mask, lanes, last);
+          if (entry.choices.size() < outcomes_before)
+            trace($sformatf("store #%0d follows %0d of its %0d outcomes", entry.seq, entry.choices.size(), outcomes_before));
+          if (entry.choices.size() == 1)
+            stores_narrowed++;
+        end
         expected = entry.outcome.requests[entry.next_request];
         channel_owner[c] = entry;
         channel_position[c] = expected.chunk_position;
@@ -421,6 +546,9 @@ package tb_scoreboard;
             if (latency > address_worst)
               address_worst = latency;
             trace($sformatf("address latency of #%0d: %0d", entry.seq, latency));
+            if (latency > ADDRESS_LATENCY_LIMIT)
+              fail($sformatf("address latency of #%0d (%s): first request %0d cycles after acceptance, over the specification's limit of %0d",
+                             entry.seq, entry.instruction.describe(), latency, ADDRESS_LATENCY_LIMIT));
           end
         end
         entry.next_request++;
@@ -495,6 +623,12 @@ package tb_scoreboard;
 
       if (outputs.wb_tag != entry.instruction.tag || outputs.wb_store != entry.instruction.store)
         fail($sformatf("beat tag %0d store %0d, expected #%0d %s", outputs.wb_tag, outputs.wb_store, entry.seq, entry.instruction.describe()));
+      if (entry.instruction.store && entry.choices.size() > 1 && outputs.wb_last)
+        entry.narrow_fault(outputs.wb_fault);
+      if (!entry.instruction.store && !entry.data_read) begin
+        entry.outcome.read_data(memory, entry.instruction.size);
+        entry.data_read = 1'b1;
+      end
       if (!entry.outcome.groups[group])
         fail($sformatf("beat for group %0d of #%0d, which expects groups %02h", group, entry.seq, entry.outcome.groups));
       else if (entry.beats_seen[group])
@@ -659,6 +793,7 @@ package tb_scoreboard;
       foreach (entry.slots[s])
         if (slot_owner.exists(entry.slots[s]) && slot_owner[entry.slots[s]] == entry)
           slot_owner.delete(entry.slots[s]);
+      apply_store(entry.instruction, entry.outcome, memory);
       void'(inflight.pop_front());
       completed++;
       if (log_completions) begin
@@ -675,6 +810,8 @@ package tb_scoreboard;
       if (inflight.size() > 0)
         trace($sformatf("core reset drops %0d instructions", inflight.size()));
       inflight.delete();
+      leaving = null;
+      contents.reset();
       slot_owner.delete();
       recent_returns.delete();
       translation_blind = 1'b0;

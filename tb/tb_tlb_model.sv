@@ -122,7 +122,7 @@ package tb_tlb_model;
         trace($sformatf("TLB miss %08h", outputs.tlb_miss_vpn));
       end
       if (filling) begin
-        scoreboard.fill_taken(fill_now.vpn, fill_answers_miss, cycle);
+        scoreboard.fill_taken(fill_now.vpn, fill_now.fault, fill_now.writable, fill_answers_miss, cycle);
         if (fill_answers_miss)
           void'(outstanding.pop_front());
         fills_sent++;
