@@ -23,6 +23,31 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 
+# Cells out of the keep-out
+# The placer counts the keep-out's blockage only as density, and with the store check the
+# block is dense enough that timing-driven placement left seven of its buffers inside it. Each
+# cell that overlaps a full blockage moves to the nearer of the blockage's west and south
+# edges, and detailed placement legalises it there.
+set moved 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
+  set box [$blockage getBBox]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isFixed]} continue
+    set cell [$inst getBBox]
+    if {[$cell xMax] <= [$box xMin] || [$cell xMin] >= [$box xMax] || [$cell yMax] <= [$box yMin] || [$cell yMin] >= [$box yMax]} continue
+    set west [expr {[$cell xMax] - [$box xMin]}]
+    set south [expr {[$cell yMax] - [$box yMin]}]
+    if {$west <= $south} {
+      $inst setLocation [expr {[$box xMin] - [$cell getDX]}] [$cell yMin]
+    } else {
+      $inst setLocation [$cell xMin] [expr {[$box yMin] - [$cell getDY]}]
+    }
+    incr moved
+  }
+}
+utl::info FLW 83 "Moved $moved cells out of full placement blockages."
+
 global_connect
 report_design_area
 write_db $flow_build/global_place.odb

@@ -27,7 +27,10 @@ proc overlaps {box x0 y0 x1 y1} {
   return [expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}]
 }
 
-# Utilization at the floorplan: cells and macros over the core, taps and end caps aside
+# Outline at the floorplan
+# The RTL freeze fixed the outline where the frozen RTL's cells and macros filled 46% of the
+# core. RTL changes after the freeze keep that outline and move the utilization, so the die is
+# held to the frozen figures and the utilization (taps and end caps aside) is reported.
 set floorplan [open_database floorplan]
 set area 0.0
 foreach inst [$floorplan getInsts] {
@@ -37,7 +40,15 @@ foreach inst [$floorplan getInsts] {
 }
 set core [$floorplan getCoreArea]
 set utilization [expr {$area / ([$core dx] * double([$core dy]))}]
-verdict utilization [expr {abs($utilization - 0.46) <= 0.005}] [format "%.2f%% of the core at the floorplan, target 46%%" [expr {100 * $utilization}]]
+set floorplan_die [$floorplan getDieArea]
+set dbu [[$floorplan getTech] getDbUnitsPerMicron]
+set frozen_width 260.064
+set frozen_height 162.540
+set width [expr {[$floorplan_die dx] / double($dbu)}]
+set height [expr {[$floorplan_die dy] / double($dbu)}]
+verdict outline [expr {abs($width - $frozen_width) < 0.0005 && abs($height - $frozen_height) < 0.0005}] \
+  [format "die %.3f x %.3f um, frozen at %.3f x %.3f um; cells and macros fill %.2f%% of the core (46%% at the freeze)" \
+    $width $height $frozen_width $frozen_height [expr {100 * $utilization}]]
 
 # The placed design
 read_db $flow_build/global_place.odb
