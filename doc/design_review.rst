@@ -269,3 +269,35 @@ Commit ``8252c57`` changed the architecture again: a store lane on a page that t
      - minor
      - The interface now says that such a fill is cleared, that the fault stays, that only active lanes are looked up, that such a store sends only its empty last request, and that an instruction is in flight from the edge that accepts it.
      - none needed (document)
+
+The two-cycle check of ``ec3124c`` was read again in the same way, by another reviewer with only the specification, the plan, the interface and this table. It found no serious fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - U5
+     - A store leaves the input register with every page held, and a flush is applied at the next edge. Its first chunk misses, and ``l1_req_valid`` rises in cycle 8, although the interface called the store a hit.
+     - minor
+     - The interface now defines the hit for the address latency as every page held from the cycle after the acceptance until the first request, with no flush applied in between.
+     - none needed (document)
+   * - U6
+     - A fill for read-only page Q becomes held in the cycle after the store's own-page look-up, while an older load waits on that miss. Lane 0 alone in a chunk of Q is not faulted early, and its chunk comes out empty, against the interface's claim.
+     - minor
+     - The claim now holds only for pages held from the cycle after the acceptance. The store was not accepted into an idle block, so the latency limit does not apply.
+     - latency or tlb, two look-ups told apart (planned)
+   * - U7
+     - The plan gave no area for the check as built and still said 5 cycles for the address latency, and placed the next-page look-up in cycle 2 while the interface placed it in the leaving cycle.
+     - minor
+     - The plan gives the synthesised cells and area of the check, the units table has a row for it, and the latency and the look-up cycles read as in the interface.
+     - none needed (document)
+   * - U8
+     - The interface said a fill is held from cycle f + 2 unless a flush is applied at the edge that writes it, while the Flush section says the outstanding miss is marked stale. Read one way, a fill taken at the edge where a flush is applied would survive the flush.
+     - minor
+     - The interface now says that a flush applied at the edge that takes the fill or at the next one drops it.
+     - tlb (a flush while a chunk waits for its fill, covered, passes); a flush at the fill's own edge is not tested

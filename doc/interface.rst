@@ -166,7 +166,7 @@ Translation and faults
 
 Pages are 64 KB, so the VPN is VA[47:16] and the PPN is PA[47:16]. A lane faults when any of its bytes lies on a page whose translation reports ``tlb_fill_fault``, when the instruction is a store and any of its pages is not writable, or when its last byte would lie beyond address ``0xFFFF_FFFF_FFFF``. A faulted lane gets no data and no bytes in any request, and its bit is set in ``wb_fault``, even when its other page translates. A lane whose last byte would lie beyond ``0xFFFF_FFFF_FFFF`` has no need: no chunk serves it and it looks up no page.
 
-An active store lane is decided before any chunk when the micro-TLB holds one of its pages without write permission. A store stays at least two cycles in the input register. The page of each lane's first byte is looked up in the first of them (the cycle after the acceptance), and the next page of each lane whose bytes run into it in the cycle in which the store leaves, which is the last cycle before ``lsu_req_ready`` rises again (the second cycle after the acceptance when the block is idle). A lane found on such a page faults and has no need, so on a hit no chunk of a store is left without bytes by a fault and the first request keeps its latency. Any other lane is decided at its first chunk as below. A fill taken at the edge that closes cycle f is written into the table at the edge that closes cycle f + 1 and is held from cycle f + 2, unless a flush is applied at that same edge. A flush clears the table at the edge at which it is applied, and a lane faulted at the split before that edge stays faulted. A store with no need left sends only its empty last request.
+An active store lane is decided before any chunk when the micro-TLB holds one of its pages without write permission at the look-up below. A store stays at least two cycles in the input register. The page of each lane's first byte is looked up in the first of them (the cycle after the acceptance), and the next page of each lane whose bytes run into it in the cycle in which the store leaves, which is the last cycle before ``lsu_req_ready`` rises again (the second cycle after the acceptance when the block is idle). A lane found on such a page faults and has no need. So when every page of the store is held from the cycle after the acceptance on, no chunk of the store is left without bytes by a fault and the first request keeps its latency. Any other lane is decided at its first chunk as below. A fill taken at the edge that closes cycle f is written into the table at the edge that closes cycle f + 1 and is held from cycle f + 2. A flush applied at either of those edges drops it, as the Flush section describes. A flush clears the table at the edge at which it is applied, and a look-up in the cycle that this edge closes still sees the old table. A lane faulted by it stays faulted. A store with no need left sends only its empty last request.
 
 Example: a store with lanes 0 to 5 each alone in a chunk of read-only page Q and lane 6 on writable page P, both held. Lanes 0 to 5 fault at the split, and the first request is lane 6's, 6 cycles after the acceptance.
 
@@ -201,7 +201,7 @@ Last needed sector accepted to its group's ``wb_valid``      at most 8  7, 8 on 
 Warp interval, coalesced 8-byte warps hitting the TLB        at most 8  8
 ============================================================ ========== ===================================
 
-The address latency holds for an instruction accepted while the block holds no other instruction, and the TLB hit means that the micro-TLB holds every page of the instruction when it leaves the input register.
+The address latency holds for an instruction accepted while the block holds no other instruction, and the TLB hit means that the micro-TLB holds every page of the instruction from the cycle after the acceptance until its first request, with no flush applied in between.
 
 The return latency counts from the later of two cycles: the one in which the group's last needed sector is accepted, and the one in which the last fill is taken that the chunks serving the group's lanes wait for. A chunk is translated as a whole, and the faults of the lanes that it serves are decided once both of its pages are known, so the pages counted are those of every lane in those chunks, not only the group's own. For example, lane 3 of group 0 on a page with no translation and lane 8, first served in the same chunk, crossing into a page that misses after it: group 0 counts from the fill of lane 8's page. A wait for a fill is a wait for the shared TLB, which serves one miss at a time. A group whose lane waits for its translation (usually a faulting page, which the micro-TLB does not keep) cannot leave before that lane's fault is known, and its beat then follows 8 cycles after the fill, also when the lane crosses into the faulting page. It also reads 8 when a chained chunk serves the group's last lane one cycle after its other lanes.
 

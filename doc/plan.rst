@@ -20,7 +20,7 @@ Setup and hold corner                      SS, 0.63 V, 100 C, 5%    hold also at
                                            OCV
 SLVT cells                                 at most 28%              only where a path needs it, mainly the loop
 Static IR drop                             2% per rail              M8 and M9 mesh, supply pins on M9
-Address latency                            6 cycles                 5 cycles
+Address latency                            6 cycles                 5 cycles for a load, 6 for a store
 Return latency                             8 cycles                 7 cycles, 8 on a bank clash
 Warp interval (coalesced, TLB hits)        8 cycles                 8 cycles, set by the writeback port
 Routed-database rule report                clean                    reserved M7 tracks, clock trunk layers,
@@ -42,8 +42,8 @@ Cycle Unit                  Work
 0     LSU port              ``lsu_req_valid`` and ``lsu_req_ready`` are high, and the warp is captured into the
                             1,581-bit input register at the south edge
 1     split unit            each lane's first and last sector, chunk and page crossing, byte offset and overflow
-                            past the 48-bit space are found and registered. A store spends one more cycle here
-                            (see below)
+                            past the 48-bit space are found and registered. A store stays one more cycle in
+                            the input register first (see below)
 2     coalescer             the chunk with the lowest-numbered unserved need (or the next chunk of a chain) is
                             chosen and every need in it is marked served
 3     micro-TLB             port 0 translates the chunk's page, and port 1 the neighbouring page when a lane in
@@ -64,7 +64,7 @@ A lane that crosses a chunk boundary has one need in each of two adjacent chunks
 
 On a micro-TLB miss the chunk waits in cycle 3 and the coalescer stalls behind it. The micro-TLB takes the next chunk into a skid register and offers the loop a ready that comes from that register, so the stall reaches the loop from a flop. Only one miss is outstanding on the shared-TLB port, and a fill is used only when its VPN matches that miss. A lane faults when either of its pages has no translation, when a store meets a page without write permission, or when its last byte would pass the top of the 48-bit space. Its bytes then leave every byte mask, and a sector with no bytes left is not requested.
 
-A chunk whose lanes all fault sends nothing but still takes its cycle in the loop, so a store with k such chunks ahead of its first chunk with bytes would send its first request in cycle 5 + k. On a micro-TLB hit the only fault is a store to a page without write permission, and the store check catches it before the coalescer. A store stays two cycles in the input register. In cycle 1 the check compares each lane's own page with every entry, and in cycle 2 the page that the lane's bytes run into, as the entry's page minus one, so one array of 256 compares of 32 bits (at 8 entries) serves both cycles. A store lane on a page held without write permission is faulted in the split unit and gets no needs, like a lane that overflows. The coalescer then never chooses a chunk that a fault on a hit would leave empty, and the store's first request leaves in cycle 6. A lane whose page is not held goes the normal way and is decided at its first chunk. Both pages in one cycle would need 512 compares, which took 4,150 um2 of cells in the flow's synthesis (56.1% of the frozen core), and would leave the cycle for the loop's output register. The two-cycle check halves the array.
+A chunk whose lanes all fault sends nothing but still takes its cycle in the loop, so a store with k such chunks ahead of its first chunk with bytes would send its first request in cycle 5 + k. On a micro-TLB hit the only fault is a store to a page without write permission, and the store check catches it before the coalescer. A store stays at least two cycles in the input register. In cycle 1 the check compares each lane's own page with every entry, and in the cycle in which the store leaves (cycle 2 in an idle block) the page that the lane's bytes run into, as the entry's page minus one, so one array of 256 compares of 32 bits (at 8 entries) serves both cycles. A store lane on a page held without write permission is faulted in the split unit and gets no needs, like a lane that overflows. The coalescer then never chooses a chunk that a fault on a hit would leave empty, and the store's first request leaves in cycle 6. A lane whose page is not held goes the normal way and is decided at its first chunk. Both pages in one cycle would need 512 compares, which took 4,150 um2 of cells in the flow's synthesis (56.1% of the frozen core), and would leave the cycle for the loop's output register. The two-cycle check halves the array.
 
 Stores go through the same stages. Their requests carry ``l1_req_store``, the instruction's tag in the slot field and the lanes whose bytes each sector takes. Every store ends with exactly one request marked ``l1_req_last``, with an empty byte mask when the last chunk has nothing left to write, and the store completes with one writeback beat once the L1 has accepted that request.
 
@@ -124,6 +124,10 @@ Units
      - ``dcu_split``
      - 32 lane decoders, sector and page crossing for each lane
      - 6,000
+   * - store check
+     - ``dcu_store_check``
+     - 256 compares of a lane's page with a micro-TLB entry, shared by a store's two cycles in the input register
+     - 19,300 (added after the freeze, as synthesised)
    * - coalescer
      - ``dcu_coalescer``
      - leading-chunk loop, 64 comparators, byte-mask and lane-mask OR planes
@@ -477,3 +481,5 @@ Changes after the freeze
 The change is about 60 lines in three modules. Synthesis of commit ``1b4cfe0`` gives 105,387 cells (356 more) and 13,992.2 um2 of cells, and the floorplan keeps the die of 260.064 x 162.540 um at 46.05%.
 
 The engine change gives 104,203 cells and 13,934.8 um2 of cells, which at 46% would have asked for a die 0.4 um smaller. The floorplan has held the frozen outline as fixed figures since commit ``7994c4f``, so the die stays at 260.064 x 162.540 um and the cells and macros fill 45.91% of the core. At four threads this RTL placed with no setup violation after repair (ideal clocks, SS), against -100.2 ps before, and the engine's read-address path kept 5.1 ps in 18 stages. Commit ``3a0ab2a`` changes synthesis, not the RTL, so that flops keep the RTL's names. It maps arrays to registers word by word, which gives this RTL 105,609 cells and 14,090.3 um2 of cells, filling 46.29% of the frozen core.
+
+The store check of ``ec3124c`` is the largest change since the freeze. Synthesis of ``babd556`` gives 124,190 cells and 15,897.7 um2 of cells, of which the store check takes 19,341 cells and 2,024.5 um2, and the floorplan reads 50.91% of the frozen core. With the check, a micro-TLB entry costs about 2,650 cells, so the planned 16 entries would come to about 145,500 cells, just inside sign-off's 147,000 (1.5 times the planned 98,000), and 17 would not. The one-cycle check of both pages, mapped like the rest of the block, had given 142,989 cells and 56.8% of the core, and the floorplan could no longer place the coalescer's region on the split unit's band.
