@@ -122,6 +122,7 @@ module dcu_front
 
   logic [TLB_ENTRIES-1:0]            table_valid;
   logic [TLB_ENTRIES*PAGE_WIDTH-1:0] table_vpn;
+  logic [TLB_ENTRIES*PAGE_WIDTH-1:0] table_vpn_below;
   logic [TLB_ENTRIES-1:0]            table_writable;
 
   logic [LANES-1:0] read_only;
@@ -130,18 +131,19 @@ module dcu_front
   dcu_store_check #(
     .TLB_ENTRIES (TLB_ENTRIES)
   ) u_store_check (
-    .clk            (clk),
-    .reset          (reset),
-    .warp_valid     (warp_valid),
-    .warp_take      (warp_take),
-    .warp_store     (warp_store),
-    .warp_addr      (warp_addr),
-    .warp_size      (warp_size),
-    .warp_checked   (warp_checked),
-    .table_valid    (table_valid),
-    .table_vpn      (table_vpn),
-    .table_writable (table_writable),
-    .read_only      (read_only)
+    .clk             (clk),
+    .reset           (reset),
+    .warp_valid      (warp_valid),
+    .warp_take       (warp_take),
+    .warp_store      (warp_store),
+    .warp_addr       (warp_addr),
+    .warp_size       (warp_size),
+    .warp_checked    (warp_checked),
+    .table_valid     (table_valid),
+    .table_vpn       (table_vpn),
+    .table_vpn_below (table_vpn_below),
+    .table_writable  (table_writable),
+    .read_only       (read_only)
   );
 
   dcu_split u_split (
@@ -263,6 +265,7 @@ module dcu_front
     .flush_done           (flush_done),
     .table_valid          (table_valid),
     .table_vpn            (table_vpn),
+    .table_vpn_below      (table_vpn_below),
     .table_writable       (table_writable),
     .stray_fill           (stray_fill),
     .tlb_miss_sent        (tlb_miss_sent),

@@ -61,6 +61,7 @@ module dcu_micro_tlb
   // table contents for the split unit
   output logic [TLB_ENTRIES-1:0]            table_valid,
   output logic [TLB_ENTRIES*PAGE_WIDTH-1:0] table_vpn,
+  output logic [TLB_ENTRIES*PAGE_WIDTH-1:0] table_vpn_below,
   output logic [TLB_ENTRIES-1:0]            table_writable,
 
   // status
@@ -226,6 +227,7 @@ module dcu_micro_tlb
   // Table
   logic                  entry_valid [TLB_ENTRIES];
   logic [PAGE_WIDTH-1:0] entry_vpn [TLB_ENTRIES];
+  logic [PAGE_WIDTH-1:0] entry_vpn_below [TLB_ENTRIES];
   logic [PAGE_WIDTH-1:0] entry_ppn [TLB_ENTRIES];
   logic                  entry_writable [TLB_ENTRIES];
 
@@ -485,6 +487,7 @@ module dcu_micro_tlb
     for (int e = 0; e < TLB_ENTRIES; e++) begin
       if (keep_fill & (victim == ENTRY_SELECT_WIDTH'(e))) begin
         entry_vpn[e] <= tlb_miss_vpn;
+        entry_vpn_below[e] <= tlb_miss_vpn - 1'b1;
         entry_ppn[e] <= fill_ppn;
         entry_writable[e] <= fill_writable;
       end
@@ -495,6 +498,7 @@ module dcu_micro_tlb
     for (int e = 0; e < TLB_ENTRIES; e++) begin
       table_valid[e] = entry_valid[e];
       table_vpn[e*PAGE_WIDTH +: PAGE_WIDTH] = entry_vpn[e];
+      table_vpn_below[e*PAGE_WIDTH +: PAGE_WIDTH] = entry_vpn_below[e];
       table_writable[e] = entry_writable[e];
     end
   end

@@ -4,7 +4,8 @@
 // compared with every entry; from the second on, the page that a lane's bytes run into is, and the
 // store may leave. A store lane found on a read-only page faults in the split unit and has no
 // need, so that no chunk of the store is left without bytes by a fault on a hit. The next page is
-// matched as an entry's page minus one, so one compare array serves both cycles.
+// matched as an entry's page minus one, which the micro-TLB keeps beside each entry, so one
+// compare array serves both cycles.
 module dcu_store_check
   import dcu_pkg::*;
 #(
@@ -24,6 +25,7 @@ module dcu_store_check
   // micro-TLB contents
   input  logic [TLB_ENTRIES-1:0]             table_valid,
   input  logic [TLB_ENTRIES*PAGE_WIDTH-1:0]  table_vpn,
+  input  logic [TLB_ENTRIES*PAGE_WIDTH-1:0]  table_vpn_below,
   input  logic [TLB_ENTRIES-1:0]             table_writable,
 
   // lanes with a read-only page, valid while the warp is checked
@@ -51,11 +53,8 @@ module dcu_store_check
 
   always_comb begin
     for (int e = 0; e < TLB_ENTRIES; e++) begin
-      logic [PAGE_WIDTH-1:0] page;
-
-      page = table_vpn[e*PAGE_WIDTH +: PAGE_WIDTH];
       entry_read_only[e] = table_valid[e] & ~table_writable[e];
-      entry_page[e] = seen ? page - 1'b1 : page;
+      entry_page[e] = seen ? table_vpn_below[e*PAGE_WIDTH +: PAGE_WIDTH] : table_vpn[e*PAGE_WIDTH +: PAGE_WIDTH];
     end
   end
 
