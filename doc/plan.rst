@@ -127,7 +127,7 @@ Units
    * - store check
      - ``dcu_store_check``
      - 256 compares of a lane's page with a micro-TLB entry, shared by a store's two cycles in the input register
-     - 19,300 (added after the freeze, as synthesised)
+     - 16,800 (added after the freeze, as synthesised)
    * - coalescer
      - ``dcu_coalescer``
      - leading-chunk loop, 64 comparators, byte-mask and lane-mask OR planes
@@ -482,4 +482,4 @@ The change is about 60 lines in three modules. Synthesis of commit ``1b4cfe0`` g
 
 The engine change gives 104,203 cells and 13,934.8 um2 of cells, which at 46% would have asked for a die 0.4 um smaller. The floorplan has held the frozen outline as fixed figures since commit ``7994c4f``, so the die stays at 260.064 x 162.540 um and the cells and macros fill 45.91% of the core. At four threads this RTL placed with no setup violation after repair (ideal clocks, SS), against -100.2 ps before, and the engine's read-address path kept 5.1 ps in 18 stages. Commit ``3a0ab2a`` changes synthesis, not the RTL, so that flops keep the RTL's names. It maps arrays to registers word by word, which gives this RTL 105,609 cells and 14,090.3 um2 of cells, filling 46.29% of the frozen core.
 
-The store check of ``ec3124c`` is the largest change since the freeze. Synthesis of ``babd556`` gives 124,190 cells and 15,897.7 um2 of cells, of which the store check takes 19,341 cells and 2,024.5 um2, and the floorplan reads 50.91% of the frozen core. With the check, a micro-TLB entry costs about 2,650 cells, so the planned 16 entries would come to about 145,500 cells, just inside sign-off's 147,000 (1.5 times the planned 98,000), and 17 would not. The one-cycle check of both pages, mapped like the rest of the block, had given 142,989 cells and 56.8% of the core, and the floorplan could no longer place the coalescer's region on the split unit's band.
+The store check is the largest change since the freeze. Synthesis of ``8c5c3d2`` gives 121,462 cells and 15,933.5 um2 of cells, of which the store check takes 16,768 cells and 2,054.9 um2 and the micro-TLB's second page field 256 flops, and the floorplan reads 50.99% of the frozen core. With the check, a micro-TLB entry costs about 2,350 cells, so the planned 16 entries would come to about 140,000 cells, inside sign-off's 147,000 (1.5 times the planned 98,000), and 19 would not. The one-cycle check of both pages, mapped like the rest of the block, had given 142,989 cells and 56.8% of the core, and the floorplan could no longer place the coalescer's region on the split unit's band.

@@ -7,6 +7,7 @@ units = [
     ("u_front.u_split", "#ff9896"),
     ("u_front.u_input", "#ffbb78"),
     ("u_front.u_tlb", "#9467bd"),
+    ("u_front.u_store_check", "#e377c2"),
     ("u_front", "#c5b0d5"),
     ("u_back.u_staging", "#1f77b4"),
     ("u_back.u_crossbar", "#17becf"),
