@@ -341,8 +341,8 @@ package dcu_reference;
     end
   endfunction
 
-  // A store lane in early_fault has a page that the micro-TLB held without write permission when the
-  // store left the input register. It faults there and has no need
+  // A store lane in early_fault was found in the input register on a page that the micro-TLB held
+  // without write permission. It faults there and has no need
   function automatic Expectation evaluate(Instruction instruction, PageTable pages, bit [31:0] early_fault = '0);
     Expectation outcome;
     need_t needs [$];
@@ -587,8 +587,9 @@ package dcu_reference;
             options.push_back(cut);
     endfunction
 
-    // Active lanes of a store with a page held without write permission in cycle now
-    function bit [31:0] read_only_lanes(Instruction instruction, int cut, int unsigned now);
+    // Active lanes of a store whose first-byte page, or with next_page the next page that its bytes
+    // run into, is held without write permission in cycle now
+    function bit [31:0] read_only_lanes(Instruction instruction, int cut, int unsigned now, bit next_page);
       held_fill_t pages [$];
       bit [31:0] lanes;
       held(cut, now, pages);
@@ -596,12 +597,16 @@ package dcu_reference;
       for (int i = 0; i < LANES; i++) begin
         address_t first;
         address_t last;
+        page_t page;
         if (!instruction.mask[i] || lane_overflows(instruction.addr[i], instruction.size))
           continue;
         first = instruction.addr[i];
         last = first + 48'(instruction.size);
+        if (next_page && last[47:16] == first[47:16])
+          continue;
+        page = next_page ? last[47:16] : first[47:16];
         foreach (pages[k])
-          if (!pages[k].writable && (pages[k].vpn == first[47:16] || pages[k].vpn == last[47:16]))
+          if (!pages[k].writable && pages[k].vpn == page)
             lanes[i] = 1'b1;
       end
       return lanes;

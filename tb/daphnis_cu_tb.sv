@@ -690,12 +690,12 @@ module daphnis_cu_tb;
     return count;
   endfunction
 
-  // Exactly the lanes in faulted must fault as the store leaves the input register
+  // Exactly the lanes in faulted must fault in the input register
   function automatic void expect_early_faults(string what, Record entry, bit [31:0] faulted);
     if (entry == null)
       return;
     if (entry.early_faults.size() != 1 || entry.early_faults[0] != faulted)
-      fail($sformatf("%s: the bench expected lanes %08h to fault as the store leaves the input register, not %08h (of %0d outcomes)",
+      fail($sformatf("%s: the bench expected lanes %08h to fault in the input register, not %08h (of %0d outcomes)",
                      what, faulted, entry.early_faults[0], entry.early_faults.size()));
     if (entry.outcome.fault != faulted)
       fail($sformatf("%s: the bench expected fault mask %08h, not %08h", what, faulted, entry.outcome.fault));
@@ -848,7 +848,7 @@ module daphnis_cu_tb;
 
     // T1: a store whose first chunk holds only lane 0, on a page that the micro-TLB holds as
     // read-only, while lanes 1 to 31 lie in the next chunks of a writable page. Both pages hit, so
-    // lane 0 faults as the store leaves the input register and its chunk is not served
+    // lane 0 faults in the input register and its chunk is not served
     pages.map(vpn + 32'h20, 32'h0007_7020, 1'b0);
     pages.map(vpn + 32'h21, 32'h0007_7021, 1'b1);
     lsu.push(strided(page_base(vpn + 32'h20) + 48'hFF00, 8, 8));
@@ -921,8 +921,7 @@ module daphnis_cu_tb;
 
     // Lanes 0 to k-1 of a store each lie alone in a chunk of read-only page Q and lane k writes to
     // writable page P, both held, for k from 1 to 6, and then lanes 0 to 30 on Q with lane 31 on P.
-    // Every lane on Q faults as the store leaves the input register, so lane k's chunk is the first
-    // and only one
+    // Every lane on Q faults in the input register, so lane k's chunk is the first and only one
     read_only_behind(vpn + 32'h40, vpn + 32'h41);
 
     // return latency, one lane group at a time with returns after a delay
@@ -1805,11 +1804,211 @@ module daphnis_cu_tb;
     wait_quiet("replacement, oldest page");
     expected = '{32'h0000_1000};
     void'(misses_match(from, expected, "replacement evicts the oldest entry"));
+
+    // a store's two look-ups with a fill between them, and read-only pages in every entry
+    fill_between_look_ups(32'h0000_2300);
+    read_only_every_entry(32'h0000_2100, 32'h0000_2200);
+  endtask
+
+  // A store is taken while an older load waits for the fill of read-only page R, and lane 0 of the
+  // store writes to writable page W = R - 1. In rounds 0 and 1 the fill is taken at the edge that
+  // takes the store, so R is held from the second cycle after the acceptance. The first look-up
+  // misses R and the second finds it. In round 0 lane 1 lies on R, so it faults only at its chunk
+  // and the store ends with an empty request. In round 1 lane 1 runs from W into R, so it faults in
+  // the input register and lane 0's request is marked last. Round 2 repeats round 1 with the fill
+  // taken a cycle later. R is then held from the third cycle after the acceptance, and lane 1
+  // faults in the input register only because the store stays there that long behind the load
+  task automatic fill_between_look_ups(page_t first_writable);
+    for (int round = 0; round < 3; round++) begin
+      page_t writable;
+      page_t read_only;
+      Instruction instruction;
+      Record entry;
+      string what;
+      string shape;
+      int from;
+      int lead;
+      int fill_cycle;
+      int cut;
+      bit [31:0] first_then;
+      bit [31:0] first_later;
+      bit [31:0] next_then;
+      bit [31:0] next_second;
+      bit [31:0] next_later;
+      bit [31:0] early;
+
+      what = $sformatf("fill between the look-ups, round %0d", round);
+      lead = round == 2 ? 1 : 0;
+      writable = first_writable + 32'(16 * round);
+      read_only = writable + 1;
+      pages.map(writable, 32'h0002_3000 + writable, 1'b1);
+      pages.map(read_only, 32'h0002_3000 + read_only, 1'b0);
+      flush_tlb();
+      lsu.push(strided(page_base(writable) + 48'h40, 8, 8, 1'b0, 32'h0000_0001));
+      wait_quiet({what, ", warm-up"});
+
+      // the older load waits for R, whose fill is held back past its due cycle
+      tlb.hold_fills = 1'b1;
+      from = tlb.miss_log.size();
+      lsu.push(strided(page_base(read_only) + 48'h40, 8, 8, 1'b0, 32'h0000_0001));
+      wait_misses(from + 1, what);
+      wait_cycles(tlb.delay_max + 4);
+
+      // the fill leaves the model in the cycle in which the store is offered and taken, or in the next one
+      instruction = make_instruction(1'b1, 8, 32'h0000_0003);
+      instruction.addr[0] = page_base(writable) + 48'h100;
+      instruction.addr[1] = round == 0 ? page_base(read_only) + 48'h200 : page_base(writable) + 48'hFFFC;
+      if (lead == 0)
+        tlb.hold_fills = 1'b0;
+      issue(instruction, entry, what);
+      tlb.hold_fills = 1'b0;
+      wait_quiet(what);
+      if (entry == null)
+        continue;
+
+      // the fill's cycle, and the tables of the look-ups
+      fill_cycle = -1;
+      foreach (scoreboard.contents.kept[k])
+        if (scoreboard.contents.kept[k].vpn == read_only)
+          fill_cycle = int'(scoreboard.contents.kept[k].fill_cycle);
+      $display("INFO %s: store taken in cycle %0d, fill of R taken in cycle %0d, store left the input register in cycle %0d",
+               what, entry.accept_cycle, fill_cycle, entry.leave_cycle);
+      if (fill_cycle != int'(entry.accept_cycle) + lead)
+        fail($sformatf("%s: the fill of R was taken in cycle %0d, not %0d cycles after the store's acceptance in cycle %0d",
+                       what, fill_cycle, lead, entry.accept_cycle));
+      if (count_misses(read_only, from) != 1 || tlb.miss_log.size() != from + 1)
+        fail($sformatf("%s: %0d misses after the older load's, expected only its miss on R", what, tlb.miss_log.size() - from - 1));
+      cut = scoreboard.contents.cut_low;
+      first_then = scoreboard.contents.read_only_lanes(instruction, cut, entry.accept_cycle + 1, 1'b0);
+      first_later = scoreboard.contents.read_only_lanes(instruction, cut, entry.leave_cycle, 1'b0);
+      next_then = scoreboard.contents.read_only_lanes(instruction, cut, entry.accept_cycle + 1, 1'b1);
+      next_second = scoreboard.contents.read_only_lanes(instruction, cut, entry.accept_cycle + 2, 1'b1);
+      next_later = scoreboard.contents.read_only_lanes(instruction, cut, entry.leave_cycle, 1'b1);
+      if (scoreboard.contents.ambiguous() || first_then != 0 || next_then != 0 || (lead == 1 && next_second != 0)
+          || (round == 0 ? first_later : next_later) != 32'h0000_0002)
+        fail($sformatf("%s: the bench expected R held in the leave cycle and not %0d cycles after the acceptance, with lane 1 on it, not lanes %08h then %08h on first pages and %08h, %08h, %08h on next pages",
+                       what, lead + 1, first_then, first_later, next_then, next_second, next_later));
+
+      // round 0 serves lane 1's chunk and sends an empty last request, rounds 1 and 2 leave it out
+      if (round == 0) begin
+        early = 32'h0;
+        shape = "lane 0's request and an empty last request from two chunks";
+      end else begin
+        early = 32'h0000_0002;
+        shape = "lane 0's request marked last from one chunk";
+      end
+      if (entry.early_faults.size() != 1 || entry.early_faults[0] != early)
+        fail($sformatf("%s: the bench expected early faults %08h, not %08h (of %0d outcomes)", what, early,
+                       entry.early_faults[0], entry.early_faults.size()));
+      if (entry.outcome.fault != 32'h0000_0002)
+        fail($sformatf("%s: the bench expected fault mask 00000002, not %08h", what, entry.outcome.fault));
+      if (entry.outcome.chunk_order.size() != (round == 0 ? 2 : 1) || entry.outcome.requests.size() != (round == 0 ? 2 : 1)
+          || entry.outcome.requests[0].lanes != 32'h0000_0001 || entry.outcome.requests[0].last != (round != 0)
+          || entry.outcome.requests[$].byte_mask != (round == 0 ? 32'h0 : 32'h0000_00FF))
+        fail($sformatf("%s: the bench expected %s, not %0d requests from %0d chunks", what, shape,
+                       entry.outcome.requests.size(), entry.outcome.chunk_order.size()));
+    end
+  endtask
+
+  // Stores with one lane on a read-only page that the micro-TLB holds, while another lane writes to
+  // a writable held page. Two tables of eight fills, Q0 to Q6 then P, and then P' and Q7 to Q13,
+  // put read-only pages in every entry, whichever entry the round-robin order starts from. For each
+  // page and lane j, lane j lies on Q in one store and runs into Q from the unmapped page below in
+  // another. It must fault in the input register. For j from 1 to 31 the final chunk is lane j's,
+  // so a lane that faulted only at its chunk would leave an empty last request after lane 0's. For
+  // j = 0 the stores go into an idle block, where such a chunk would add a cycle to the address
+  // latency, and a look-up of the page below would miss
+  task automatic read_only_every_entry(page_t first_read_only, page_t first_writable);
+    int unsigned misses_before;
+    int stores;
+    int latency_worst;
+
+    stores = 0;
+    latency_worst = -1;
+    for (int layout = 0; layout < 2; layout++) begin
+      page_t writable;
+      page_t listed [$];
+      page_t order [$];
+      int from;
+      string what;
+
+      what = $sformatf("read-only pages in every entry, table %0d", layout);
+      writable = first_writable + 32'(2 * layout);
+      pages.map(writable, 32'h0002_2000 + writable, 1'b1);
+      for (int k = 0; k < 7; k++) begin
+        page_t read_only;
+        read_only = first_read_only + 32'(2 * (7 * layout + k));
+        pages.map(read_only, 32'h0002_1000 + read_only, 1'b0);
+        listed.push_back(read_only);
+      end
+      order = listed;
+      if (layout == 0)
+        order.push_back(writable);
+      else
+        order.push_front(writable);
+      from = tlb.miss_log.size();
+      foreach (order[k])
+        lsu.push(strided(page_base(order[k]) + 48'h40, 8, 8, 1'b0, 32'h0000_0001));
+      wait_quiet({what, ", fills"});
+      void'(misses_match(from, order, {what, ", fills"}));
+
+      misses_before = tlb.misses;
+      foreach (listed[k]) begin
+        for (int next_page = 0; next_page < 2; next_page++) begin
+          Instruction instruction;
+          Record entry;
+          Record entries [$];
+          address_t on_page;
+          string page_kind;
+
+          on_page = next_page ? page_base(listed[k]) - 48'h4 : page_base(listed[k]) + 48'h200;
+          page_kind = "first page";
+          if (next_page)
+            page_kind = "next page";
+
+          // lane 0, into an idle block
+          instruction = make_instruction(1'b1, 8, 32'h0000_0003);
+          instruction.addr[0] = on_page;
+          instruction.addr[1] = page_base(writable) + 48'h1000 + 48'(64 * k);
+          issue(instruction, entry, what);
+          wait_quiet(what);
+          stores++;
+          expect_early_faults($sformatf("%s, page %08h, %s of lane 0", what, listed[k], page_kind), entry, 32'h0000_0001);
+          if (entry != null && (!entry.address_clean || !entry.first_request_seen))
+            fail($sformatf("%s, page %08h, %s of lane 0: no address latency was measured", what, listed[k], page_kind));
+          else if (entry != null && int'(entry.first_request_cycle - entry.accept_cycle) > latency_worst)
+            latency_worst = int'(entry.first_request_cycle - entry.accept_cycle);
+
+          // lanes 1 to 31, back to back
+          for (int j = 1; j < LANES; j++) begin
+            instruction = make_instruction(1'b1, 8, 32'h0000_0001 | (32'h1 << j));
+            instruction.addr[0] = page_base(writable) + 48'h2000 + 48'(64 * k);
+            instruction.addr[j] = on_page + (next_page ? 48'h0 : 48'(64 * j));
+            issue(instruction, entry, what);
+            entries.push_back(entry);
+          end
+          wait_quiet(what);
+          foreach (entries[n]) begin
+            string lane_case;
+            lane_case = $sformatf("%s, page %08h, %s of lane %0d", what, listed[k], page_kind, n + 1);
+            stores++;
+            expect_early_faults(lane_case, entries[n], 32'h1 << (n + 1));
+            if (entries[n] != null && (entries[n].outcome.requests.size() != 1 || entries[n].outcome.requests[0].lanes != 32'h1
+                                       || !entries[n].outcome.requests[0].last))
+              fail($sformatf("%s: the bench expected a single request marked last, for lane 0", lane_case));
+          end
+        end
+      end
+      if (tlb.misses != misses_before)
+        fail($sformatf("%s: %0d micro-TLB misses, expected every page to hit", what, tlb.misses - misses_before));
+    end
+    $display("INFO read-only pages in every entry: %0d stores, address latency of the lane 0 stores at most %0d cycles",
+             stores, latency_worst);
   endtask
 
   // Stores taken every 8 cycles while a flush is written after page R was remapped from read-only
   // to writable. Until the flush is applied the micro-TLB still holds R without write permission,
-  // so lane 0 on R either faults as a store leaves the input register or misses and writes. The
+  // so lane 0 on R either faults in the input register or misses and writes. The
   // scoreboard accepts either outcome, and the case fails unless both happen
   task automatic remap_under_flush(page_t remapped);
     Instruction instruction;
@@ -1852,7 +2051,7 @@ module daphnis_cu_tb;
         else if (entries[k].outcome.fault == 32'h0)
           written++;
       end
-    $display("INFO remap under a flush: %0d stores with lane 0 faulted as they left the input register, %0d with it written, %0d of the 12 with two outcomes",
+    $display("INFO remap under a flush: %0d stores with lane 0 faulted in the input register, %0d with it written, %0d of the 12 with two outcomes",
              faulted, written, scoreboard.stores_two_outcomes - two_outcomes_before);
     if (faulted == 0 || written == 0 || faulted + written != 12)
       fail($sformatf("remap under a flush: %0d stores faulted lane 0 and %0d wrote it, expected some of each and 12 in all",
@@ -2863,6 +3062,8 @@ module daphnis_cu_tb;
              scoreboard.slots_taken_over);
     $display("INFO stores leaving the input register: %0d, %0d with lanes faulted there, %0d with more than one outcome while a flush could be pending, %0d of those told apart by their requests",
              scoreboard.stores_decided, scoreboard.stores_early_faults, scoreboard.stores_two_outcomes, scoreboard.stores_narrowed);
+    $display("INFO store look-ups: %0d stores with other early faults than both pages looked up in the first cycle would give, %0d than both looked up in the leave cycle",
+             scoreboard.stores_apart_from_first, scoreboard.stores_apart_from_leave);
     if (scoreboard.unmatched_misses > 0)
       $display("INFO %0d misses matched no lookup that the bench predicted", scoreboard.unmatched_misses);
     $display("INFO %0d cycles, %0d instructions taken, %0d requests checked, %0d beats, %0d core resets",

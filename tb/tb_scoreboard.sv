@@ -16,6 +16,9 @@ package tb_scoreboard;
     bit [31:0] early_faults [$];
     bit data_read;
     int unsigned accept_cycle;
+    int unsigned leave_cycle;
+    int first_cuts [$];
+    bit [31:0] first_lanes [$];
     int unsigned head_cycle;
     bit is_head;
     int next_request;
@@ -42,6 +45,7 @@ package tb_scoreboard;
       early_faults.push_back('0);
       data_read = 1'b0;
       accept_cycle = now;
+      leave_cycle = 0;
       head_cycle = 0;
       is_head = 1'b0;
       next_request = 0;
@@ -242,11 +246,13 @@ package tb_scoreboard;
     int unsigned closed_in_flight;
     int unsigned closed_with_read;
 
-    // stores decided as they leave the input register
+    // stores decided as they leave the input register, and those that tell the look-ups apart
     int unsigned stores_decided;
     int unsigned stores_early_faults;
     int unsigned stores_two_outcomes;
     int unsigned stores_narrowed;
+    int unsigned stores_apart_from_first;
+    int unsigned stores_apart_from_leave;
 
     function new(PageTable page_table, Memory image);
       super.new();
@@ -258,6 +264,8 @@ package tb_scoreboard;
       stores_early_faults = 0;
       stores_two_outcomes = 0;
       stores_narrowed = 0;
+      stores_apart_from_first = 0;
+      stores_apart_from_leave = 0;
       next_seq = 0;
       accepted = 0;
       completed = 0;
@@ -329,30 +337,66 @@ package tb_scoreboard;
       entry.set_choices(outcomes, entry.early_faults);
     endfunction
 
-    // lsu_req_ready in each cycle. The store taken last leaves the input register in the last cycle
-    // before lsu_req_ready rises again, and its lanes on pages that the micro-TLB then holds without
-    // write permission fault there. Every cut that a pending flush allows gives one set of such lanes,
-    // and each different set is kept as an outcome that the store may follow
+    // lsu_req_ready in each cycle. A store stays at least two cycles in the input register. The
+    // page of each lane's first byte is looked up in the first of them, and the page that a lane's
+    // bytes run into in the cycle in which the store leaves, the last one before lsu_req_ready rises
+    // again. A lane found on a page that the micro-TLB then holds without write permission faults
+    // there. Every cut that a pending flush allows gives one table at each look-up, and a flush
+    // only clears, so the second look-up never sees an older cut than the first. Each different
+    // set of lanes from such a pair is kept as an outcome that the store may follow
     virtual function void input_ready(int unsigned now, bit ready);
-      int unsigned leave_cycle;
-      int options [$];
+      int unsigned first_cycle;
       bit [31:0] faults [$];
+      int second_cuts [$];
       Expectation outcomes [$];
-      if (leaving == null || !ready || now <= leaving.accept_cycle)
+      if (leaving == null || now <= leaving.accept_cycle)
         return;
-      leave_cycle = now - 1 > leaving.accept_cycle + 1 ? now - 1 : leaving.accept_cycle + 1;
-      contents.cuts(leave_cycle, options);
-      foreach (options[k]) begin
-        bit [31:0] lanes;
-        bit known;
-        lanes = contents.read_only_lanes(leaving.instruction, options[k], leave_cycle);
-        known = 1'b0;
-        foreach (faults[f])
-          if (faults[f] == lanes)
-            known = 1'b1;
-        if (!known)
-          faults.push_back(lanes);
+      first_cycle = leaving.accept_cycle + 1;
+
+      // first look-up
+      if (now == first_cycle) begin
+        contents.cuts(now, leaving.first_cuts);
+        foreach (leaving.first_cuts[k])
+          leaving.first_lanes.push_back(contents.read_only_lanes(leaving.instruction, leaving.first_cuts[k], now, 1'b0));
       end
+      if (!ready)
+        return;
+
+      // second look-up, in the leave cycle
+      leaving.leave_cycle = now - 1;
+      if (leaving.leave_cycle < first_cycle + 1)
+        fail($sformatf("store #%0d: lsu_req_ready high %0d cycles after the acceptance, so the store spent fewer than two cycles in the input register",
+                       leaving.seq, now - leaving.accept_cycle));
+      contents.cuts(leaving.leave_cycle, second_cuts);
+      foreach (leaving.first_cuts[f])
+        foreach (second_cuts[k]) begin
+          bit [31:0] lanes;
+          bit known;
+          if (second_cuts[k] < leaving.first_cuts[f])
+            continue;
+          lanes = leaving.first_lanes[f] | contents.read_only_lanes(leaving.instruction, second_cuts[k], leaving.leave_cycle, 1'b1);
+          known = 1'b0;
+          foreach (faults[n])
+            if (faults[n] == lanes)
+              known = 1'b1;
+          if (!known)
+            faults.push_back(lanes);
+        end
+      if (faults.size() == 0) begin
+        fail($sformatf("store #%0d: no pair of micro-TLB tables for its two look-ups", leaving.seq));
+        faults.push_back('0);
+      end
+
+      // stores with one table at each look-up whose faults differ from those of both pages looked
+      // up in the first cycle, or in the leave cycle
+      if (leaving.first_cuts.size() == 1 && second_cuts.size() == 1) begin
+        if (faults[0] != (leaving.first_lanes[0] | contents.read_only_lanes(leaving.instruction, leaving.first_cuts[0], first_cycle, 1'b1)))
+          stores_apart_from_first++;
+        if (faults[0] != (contents.read_only_lanes(leaving.instruction, second_cuts[0], leaving.leave_cycle, 1'b0)
+                          | contents.read_only_lanes(leaving.instruction, second_cuts[0], leaving.leave_cycle, 1'b1)))
+          stores_apart_from_leave++;
+      end
+
       foreach (faults[k])
         outcomes.push_back(evaluate(leaving.instruction, pages, faults[k]));
       leaving.set_choices(outcomes, faults);
@@ -361,8 +405,8 @@ package tb_scoreboard;
         stores_two_outcomes++;
       else if (faults[0] != 0)
         stores_early_faults++;
-      trace($sformatf("store #%0d leaves the input register in cycle %0d, early faults%s", leaving.seq, leave_cycle,
-                      faults.size() > 1 ? " of one of several cuts:" : ""));
+      trace($sformatf("store #%0d looks up first pages in cycle %0d and next pages in cycle %0d, early faults%s",
+                      leaving.seq, first_cycle, leaving.leave_cycle, faults.size() > 1 ? " of one of several cuts:" : ""));
       foreach (faults[k])
         trace($sformatf("  %08h", faults[k]));
       leaving = null;
