@@ -2,57 +2,57 @@
 
 Daphnis-CU is the load-store coalescer of one streaming multiprocessor of a data-center GPU. It takes warp loads and stores of 32 lanes from the SM's address generators, splits every lane into the 32-byte sectors it touches, merges the lanes that share an aligned 64-byte chunk, translates the chunk through an 8-entry micro-TLB and sends up to two sector requests per cycle to the L1. Returned sectors are staged in 16 SRAM macros and a byte-rotate crossbar assembles four 64-bit lanes per cycle for writeback. The block is built flat on ASAP7 at 943 ps (1.06 GHz) with 18 `fakeregfile_128x64` macros.
 
-![Final layout of run resaware-pass](runs/images/resaware_pass.png)
+![Placement of run storecheck-trial after hold repair](runs/images/storecheck_trial.png)
 
-Cells of run resaware-pass's final database, whose placement is release 1.0's: staging macros in two rows, lane-map macros on the west edge, the writeback engine (green) between the macro rows, the crossbar (cyan) in the south-west, the coalescer loop (red) in its region on the split unit's band (pink), the micro-TLB (purple) in its region beside the loop, the rest of the front end (lilac) in the north-east and east, and the keep-out at the north-east corner. Tree, repair and hold buffers are grey. Drawn by `make layout-image`.
+Cells of the mended RTL after hold repair in run storecheck-trial: staging macros in two rows, lane-map macros on the west edge, the writeback engine (green) between the macro rows, the crossbar (cyan) pushed north-west by the store check (pink) in the south-west, the split unit (salmon), the coalescer loop (red) in its region, the micro-TLB (purple) in its region beside the loop, the rest of the front end (lilac) in the north-east and east, and the keep-out at the north-east corner. Tree, repair and hold buffers are grey. The nets between the store check and the micro-TLB cross the column west of the loop's region, where the global route overflows. Drawn by `make layout-image`.
 
-**Daphnis-CU is not signed off.** The latest whole sign-off run, of run `resaware-pass` (flow of `b8fbf5f`), ended with `SIGNOFF OPEN`, as release 1.0 (`155c9f1`) did. Every check that failed is on the list of open items in `signoff/pending`: setup, hold, slew, clock-pin slew, routing, the DRC deck, LVS and the address-latency goal of finding T1. The project's rule report fails too, on clock trunk wire below M6.
+**Daphnis-CU is not signed off.** The RTL changed after the latest whole sign-off run: three defects seen at the ports are mended (instruction-table reuse, `STATUS.IDLE` at a hand-over, and the address latency of stores behind chunks that faults empty), and the last of these mends adds a store check of about 2,000 um2. The mended RTL passes the function checks, and its layout (run `storecheck-trial`) has reached the stage given below but has not been routed in detail or signed off. The latest whole sign-off run is run `resaware-pass`'s, on the RTL before the mends (`9035ff6`), and ended with `SIGNOFF OPEN`; its failing items are listed one by one in `signoff/pending`. The project's rule report fails too, on clock trunk wire below M6.
 
-## Latest run: resaware-pass
+## Status
 
-Run `resaware-pass` (record `runs/resaware-pass.rst`) took release 1.0's databases up to hold repair through the flow of `b8fbf5f`: route repair that legalises only the cells its repairs changed and repairs hold at SS and FF, and a resistance-aware fresh global route (`runs/route-layers-trial.rst`), then detailed routing, the ECO, GDS and `make signoff`, whose sign-off run is recorded in `runs/signoff.csv`. Route repair and the global route ran as trial sessions with the committed stages' commands on their pinned thread counts, so this is not a run from an empty folder. The sign-off run ended with:
+Figures of the RTL are from `make function` at `FUNC_COMMIT` (RTL of `8c5c3d2`). Layout figures of the mended RTL are from run `storecheck-trial` (record `runs/storecheck-trial.rst`), and the sign-off figures from run `resaware-pass` (record `runs/resaware-pass.rst`, RTL of `9035ff6`, flow of `b8fbf5f`), whose sign-off run ended with:
 
 ```
 SIGNOFF OPEN daphnis_cu (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, record
 ```
 
-| Target (specification) | Limit | resaware-pass | Release 1.0 | Check |
+Its `goals` item was the address latency of finding T1, which the mended RTL meets.
+
+| Target (specification) | Limit | Mended RTL: function checks at `FUNC_COMMIT`, layout of run `storecheck-trial` | Run `resaware-pass` (RTL of `9035ff6`) | Check |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, func mode, extracted, OCV | WNS >= 0 at 943 ps | -76.8 ps, 326 of 38,025 endpoints, TNS -5.61 ns (coalescer loop into the micro-TLB); met at TT and FF | -184.3 ps, 1,351 endpoints, TNS -49.43 ns | sign-off `slack` |
-| Setup on the global route after route repair, SS | gate about -47 ps | -16.5 ps, TNS -0.3 ns, no overflow | -150.6 ps, TNS -21.7 ns | stage `global_route` |
-| Hold at SS, TT and FF, both modes | WNS >= 0 | -17.3 ps at SS and -15.0 ps at TT (one scan input), -15.8 ps at FF (53 endpoints, TNS -0.27 ns) | -84.5 / -84.5 / -87.6 ps (712 at FF) | sign-off `slack` |
-| Slew and capacitance | Liberty's limits | slew over 320 ps on 488 pins at SS (worst 594 ps), 209 at TT, 176 at FF; capacitance passes | 324 / 107 / 105 pins | sign-off `electrical` |
-| Detailed-route markers | 0 | 2,008 after round 8 (bounded), 720 of them in the request former | 825 | stage `detail_route` |
-| Routing check, DRC deck, LVS | clean | router check 2,015 markers and 600 shorts, no open net; DRC deck in 92 of 459 windows: 81 markers in 9 rules that stock blocks do not break; LVS 208 shorts | 827 and 230; 21 in 3 rules; 115 | sign-off `routing`, `drc`, `lvs` |
-| Clock slew at TT | 60 ps | 66.2 ps on 11 of 17,764 clock pins (one crossbar leaf) | 117.2 ps on 54 pins | sign-off `clocks` |
-| Port-register skew | 5% of the period (47.2 ps) | 41.5 ps at SS, passes | 101.6 ps | sign-off `clocks` |
-| Power in the workload, TT | none | 113.6 mW with `power.macro_mw` (74.7 mW in the macros) | 113.4 mW | sign-off `power` |
-| Static IR drop per rail | <= 2% | 1.07% (7.49 mV) on the worse rail | 1.07% | sign-off `ir` |
+| Setup at SS 0.63 V 100 C, func mode, extracted, OCV | WNS >= 0 at 943 ps | not signed off; -40.3 ps after detailed placement and its repair (ideal clocks, coalescer loop into the micro-TLB), -71.7 ps after the clock tree's repair (placement parasitics) | -76.8 ps, 326 of 38,025 endpoints, TNS -5.61 ns; met at TT and FF | sign-off `slack` |
+| Setup on the global route after route repair, SS | gate about -47 ps | not reached; the first route of route repair, in a session of five rounds against overflow, left a total overflow of 98,529 (release 1.0: none) and read -454.8 ps | -16.5 ps, TNS -0.3 ns, no overflow | stage `global_route` |
+| Hold at SS, TT and FF, both modes | WNS >= 0 | not read | -17.3 / -15.0 / -15.8 ps | sign-off `slack` |
+| Slew and capacitance | Liberty's limits | not read | slew over 320 ps on 488 pins at SS | sign-off `electrical` |
+| Detailed-route markers, routing check, DRC deck, LVS | clean | not routed | 2,008 markers; router check 2,015 markers and 600 shorts; DRC deck 81 in 9 rules; LVS 208 shorts | stage `detail_route`, sign-off `routing`, `drc`, `lvs` |
+| Clock slew at TT, port-register skew | 60 ps; 47.2 ps | not read | 66.2 ps on 11 pins; 41.5 ps (passes) | sign-off `clocks` |
+| Power in the workload at TT, static IR drop | none; <= 2% per rail | not read | 113.6 mW; 1.07% | sign-off `power`, `ir` |
 | Warp interval, coalesced loads hitting the micro-TLB | <= 8 cycles | 8 | 8 | sign-off `bench`, `goals` |
-| Address in to first sector request | <= 6 cycles | 5, 6 for a store whose first chunk faults on a read-only hit, and 7 for the T1 store that leaves two empty chunks (fails) | 5 and 6 (the T1 case came after) | sign-off `bench`, `goals` |
+| Address in to first sector request | <= 6 cycles | 5 for a load and 6 for a store on every measured case, the T1 stores and stores with 31 read-only lanes ahead included | 7 for the T1 store (fails) | sign-off `bench`, `goals`; the bench fails any case over 6 |
 | Last sector, or the last fill that a group's chunks wait for, in to writeback | <= 8 cycles | 8 | 8 | sign-off `bench`, `goals` |
-| Line and branch coverage | >= 90% | 100% (1,198 of 1,198 lines, 413 of 413 branches) | 100% | sign-off `coverage` |
+| Line and branch coverage | >= 90% | 100% (1,237 of 1,237 lines, 425 of 425 branches) | 100% | sign-off `coverage` |
 | Mutants caught | all | 30 of 30, 20 of 20 in control logic | the same | sign-off `mutants` |
-| Utilisation at the floorplan | 46% | 45.87% (frozen outline 260.064 x 162.540 um, die area 42,270.8 um2 against the goal of 42,271) | the same | floorplan, sign-off `goals` |
-| SLVT share of cells | <= 28% | 20.62% (24,453 of 118,570 cells) | 21.64% | `make design-figures` |
-| Routed-database rule report | clean | fails on clock_trunks: 131 trunk shapes below M6 (the detailed router's jogs); the other eight items pass | 220 shapes | `make rule-report` |
-| Scan shift through all 17 chains | passes | passes (17,764 scan flops, 4,492 shift cycles) | passes | `make scan-shift` |
+| Floorplan | frozen outline (46% at the RTL freeze) | 260.064 x 162.540 um; 50.99% of the core filled | 45.87% | floorplan check in CI, sign-off `goals` |
 | Four-state reset check (Icarus) | no unknown control output | passes, 369 core and 32 APB samples | passes | `make reset-check` |
-| Synthesised cells (specification's estimate 49,000 placed) | 1.5 x 98,000 | 105,193 synthesised, 118,570 placed | 117,109 placed | sign-off `size`, `power` |
+| SLVT share, rule report, scan shift | <= 28%; clean; passes | not run | 20.62%; fails on clock trunks (131 shapes); passes | `make design-figures`, `rule-report`, `scan-shift` |
+| Synthesised cells (planned 98,000) | 1.5 x 98,000 | 121,462 | 105,193 | sign-off `size` |
 
-Closed by this run: setup on the global route is within the gate for detailed routing (-16.5 ps against about -47 ps), port-register skew passes, the worst hold miss is a fifth of release 1.0's and the worst setup miss under half of it.
+Closed since run `resaware-pass`:
 
-Open, each with its figure and cause in `signoff/pending` and the record:
+- The writeback engine takes each instruction-table entry exactly once (a load after fifteen stores was written back with the head load's context, and after sixteen the block hung).
+- `STATUS.IDLE` reads 0 from the cycle after an acceptance (it read 1 in that cycle).
+- A store's first request leaves 6 cycles after acceptance on a micro-TLB hit however many of its lanes lie on read-only pages (it was 5 + k for k chunks that faults left empty, 36 at worst), and a load's leaves after 5. A store stays two cycles in the input register while the store check compares its lanes' pages with the micro-TLB's entries, and a lane found on a read-only page faults there and has no need.
+- The bench fails a run on any measured address latency over 6 cycles, and has directed cases for each of the three mends, each seen to fail on the RTL before them. Each row of `signoff/pending` names only the failing item of its check.
 
-- Setup, -76.8 ps: detailed routing loses 77 ps against the global route, and the coalescer loop's paths into the micro-TLB are some 25 cells deep with the launching clock 56 ps after the capturing one.
-- Hold: one scan input by 17 ps, and the L1 return port's inputs by about 10 ps at FF. The chain's ECO swaps thresholds only and repairs no hold.
-- Slew on 488 pins at SS: small drivers on 60 um nets across the north macro row, repaired on the first route of route repair only.
-- Clock-pin slew at TT, 66.2 ps behind one crossbar leaf.
-- 2,008 detailed-route markers, 600 shorts and 208 LVS shorts, most in the request former's dense mux cells, in the writeback band and at the coalescer region's west edge. The resistance-aware route also loads M6 more.
-- Clock trunk wire below M6: 131 shapes, the detailed router's jogs near the trunks' pins.
-- Run time: route repair (79 minutes here on six threads beside other runs) and the global route stage, which now routes (32.5 minutes on four threads), make a run from an empty folder about an hour longer than release 1.0's 5 h 39 min. CI is unchanged at about 44 minutes against the aim of 20. A timed session of stage `global_place` on eight threads (release 1.0's scan database, beside sign-off's port audits) spent 1,282 s in `global_placement` and 19 s in the repair after it, so the timing- and routability-driven placer itself is what CI waits for, not the electrical repair as read before.
+Open:
 
-Next: a lower placement density over the request former; slew repair after the resistance-aware route; useful skew or a tree balance for the coalescer loop's paths into the micro-TLB; hold repair of the last endpoints in the ECO; and trunk wiring held on M6 and M7 through detailed routing.
+- The mended RTL's layout: the store check, placed by the placer in the south-west corner, makes the global route overflow (98,529 in all, more than half of it in a column just west of the coalescer's region), so the mended RTL has not been routed. The check needs a place of its own in the floorplan (record `runs/storecheck-trial.rst`).
+- Sign-off of the mended RTL. Every sign-off figure in this README is from run `resaware-pass` on the RTL before the mends, and each failing item stands in `signoff/pending` with that run's figure: setup -76.8 ps, hold -17.3 ps, slew on 488 pins, clock-pin slew 66.2 ps, 2,015 router markers and 600 shorts, 81 DRC markers in 9 rules, 208 LVS shorts. The rule report fails on 131 clock-trunk shapes below M6.
+- The store check costs 16,768 cells and 2,054.9 um2, so the block fills 50.99% of the outline frozen at 46%, and detailed placement of the mended RTL read -40.3 ps after repair on the loop's paths into the micro-TLB.
+- The hand-off views of record are release 1.0's, which predate the mends.
+- CI took 37 minutes 45 seconds against the aim of 20.
+
+Next: a region for the store check along the split unit's band, or beside the micro-TLB, judged at the first route of route repair; then the flow of `resaware-pass` to sign-off on the mended RTL, with the open items above.
 
 ## Release 1.0
 
@@ -121,9 +121,8 @@ The views of record are release 1.0's; run `resaware-pass` built none. `make vie
 
 ## After the release
 
-- `482dd02`: the bench builds the store of design review finding T1 whose lane 0 crosses alone from a writable into a read-only page and leaves two empty chunks. It reads 7 cycles against the limit of 6, so sign-off's goal on the address latency fails from this commit on (listed in `signoff/pending`). The bench, coverage and the mutant check still pass (sign-off run of the function checks with the two-empty-chunk case).
-
-- Route repair and global route: route repair now legalises only the cells that its repairs changed, where `detailed_placement` and `optimize_mirroring` had turned and flipped some 44,000 cells after the first route, and it repairs hold at SS and FF on the global route. Stage `global_route` routes the repaired placement afresh with the router's resistance-aware layer assignment, which moves the critical long nets from the resistive lower layers to M6 and M7. On release 1.0's hold-repaired database this read -16.5 ps (TNS -0.3 ns) at the global route, with no hold miss at SS and no overflow, against -150.6 ps in release 1.0; the clock trunks' guides kept to M6 and M7 (record `runs/route-layers-trial.rst`). Run `resaware-pass` took this flow to sign-off (section above).
+- Route repair legalises only the cells that its repairs changed and repairs hold at SS and FF on the global route, and stage `global_route` routes the repaired placement afresh with the router's resistance-aware layer assignment (`runs/route-layers-trial.rst`). Run `resaware-pass` took this flow to sign-off on release 1.0's RTL.
+- The RTL mends and the store check (section Status), with the plan's freeze table and the design review's findings U1 to U8 for them, and the bench's directed cases and address-latency check.
 
 ## Tools
 
@@ -134,7 +133,7 @@ The project needs the machine's `signoff` command, which is its sign-off (only `
 | Command | What it does |
 |---|---|
 | `make function` | The test command: `signoff run signoff/daphnis_cu.toml --only lock,design,bench,coverage,mutants` |
-| `bash .ci/run` | CI: `make ci`, which runs `make function` beside the flow of `make ci-flow` and then that target's checks side by side (44 minutes at `8a81b00` on a clean clone with an empty HOME, beside a detailed route of 14 threads: function checks 8 minutes, synthesis to global placement and the placed-design checks 44; they took 49 one after another; global placement alone takes 25 to 29 minutes, so the specification's aim of 20 is not met) |
+| `bash .ci/run` | CI: `make ci`, which runs `make function` beside the flow of `make ci-flow` and then that target's checks side by side (37 minutes 45 seconds at `9318cde` on a clean clone with an empty HOME, beside a flow run; global placement alone takes about 28 minutes, so the specification's aim of 20 is not met) |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `detail_place`, `scan_stitch`, `clock_tree`, `clock_repair`, `hold_repair`, `route_repair`, `global_route`, `detail_route`, `eco`, `final` | One flow stage each, saved as `build/flow/STAGE.odb`. `eco` swaps threshold voltages on the extracted parasitics of the routed database and keeps every wire and the router's patches |
 | `make route_repair_2` | Trial stage outside the chain: a second round of route repair |
 | `make eco_route` | Trial stages outside the chain (`eco_route_repair`, `eco_route_detail`, `eco_route`): the routed ECO sizes, buffers and routes its changes on `eco.odb`, and keeps the routed result only if its extraction is no worse in any figure. On run `bank-pass` it was not kept and took 62 minutes, so the chain left it out from `155c9f1` |
