@@ -26,7 +26,7 @@ File                       Contents
 ``tb/daphnis_cu_tb.sv``    Clocks, resets, the block, the models and the twelve runs
 ========================== ============================================================================================
 
-The reference model takes an instruction (lane addresses, mask, size, store, tag), the page table and, for a store, the lanes that fault in the input register (its early faults). It gives the chunk order, every sector request with its physical sector address, byte mask and lane mask, the store's request marked last (empty when nothing is left to write), the fault mask, the beats that the instruction sends and the physical address of every byte of each lane that is not faulted. A lane with an early fault has no need. No chunk serves it, it looks up no page and takes no part in the chunk order, and the store's final chunk is the final one among the needs of the other lanes. For the return latency the model also gives the chunk at which each lane is served and the pages that each chunk looks up in the micro-TLB, following the interface's chunk order: the chunk's own page first, then a neighbour page that a lane served there for the first time crosses into, leaving out pages that the chunk's chain already holds. A store's effect on memory follows the placement rule of the interface, lane by lane in ascending order, so the higher lane wins where two lanes write one byte.
+The reference model takes an instruction (lane addresses, mask, size, store, tag), the page table and, for a store, the lanes that fault in the input register (its early faults). It gives the chunk order, every sector request with its physical sector address, byte mask and lane mask, the store's request marked last (empty when nothing is left to write), the fault mask, the beats that the instruction sends and the physical address of every byte of each lane that is not faulted. A lane with an early fault has no need, and neither has a lane whose last byte would lie beyond ``0xFFFF_FFFF_FFFF``. Both fault. No chunk serves such a lane, it looks up no page and takes no part in the chunk order, and a store's final chunk is the final one among the needs of the other lanes. For the return latency the model also gives the chunk at which each lane is served and the pages that each chunk looks up in the micro-TLB, following the interface's chunk order: the chunk's own page first, then a neighbour page that a lane served there for the first time crosses into, leaving out pages that the chunk's chain already holds. A store's effect on memory follows the placement rule of the interface, lane by lane in ascending order, so the higher lane wins where two lanes write one byte.
 
 When the block takes an instruction, the scoreboard asks the model for its outcome, using the page table at that moment. A store is evaluated again with its early faults once it leaves the input register (section Micro-TLB contents). Its effect on the reference memory is applied when its beat is transferred, and a load's data is read from the reference memory when its first beat is transferred. Instructions complete in the order in which they were taken, requests leave in program order and the L1 keeps that order, so this is the memory that the L1 model read for the load's requests. At the end of each phase of a run the L1 model's memory must equal the reference memory.
 
@@ -108,7 +108,7 @@ All of them read 6 cycles, as do the two stores among the eight other shapes of 
 
 A beat counts only when its instruction was already the oldest in flight at the start, ``wb_ready`` stayed high, no other beat was transferred in between, and no sector needed by another group was returned from three cycles before the start until the beat. This is stricter than the interface's definition of contention. The figure may leave out a beat that would qualify, but it does not count one that another beat could have held up. A beat is also left out when the bench cannot tell which fills its lanes used. That happens for every instruction in flight when a miss matches no predicted lookup, and when a miss or a fill follows a flush before the block has emptied, because a chunk may then drop its pages and ask again. Each run prints how many beats were measured, how many of them counted from a fill and how many were left out this way. In the sign-off run of the function checks on this bench no beat was left out this way. Every miss matched a predicted lookup except one in the tlb run, where a store of the remap case misses on R while its first outcome, in which lane 0 has faulted, is still open. Seeds 1 to 30 of the random run, run by hand on the same bench, all passed with every miss matched.
 
-A beat that the contention rules leave out is not counted anywhere in that line. So each run also prints ``INFO return latency from a fill`` with the number of beats whose start was a fill that came after the group's last sector, and how many of those the contention rules left out. In the sign-off run of the function checks on this bench, the latency run had 12 such beats and none was left out. The runs ``reset_core`` and ``reset_apb`` had one each and ``reset_both`` had two, and the contention rules left all four out. The random run (seed 7) had none. In seeds 1 to 30 of the random run the worst return latency was 8 cycles, 26 beats waited for a fill after their last sector and the contention rules left out 23 of them, so 3 were measured from a fill. Only fills that answer a miss matched to a predicted lookup can start a beat. A miss is matched to the first lookup of its page that is still to come, and only a request moves that point on. So if a chunk hits on a page and a later chunk of the same instruction misses on it again (an entry replaced in the meantime) with no request between them, the fill is given to the earlier lookup, and the beat counts from its last sector. No run builds that case.
+A beat that the contention rules leave out is not counted anywhere in that line. So each run also prints ``INFO return latency from a fill`` with the number of beats whose start was a fill that came after the group's last sector, and how many of those the contention rules left out. In the sign-off run of the function checks on this bench, the latency run had 12 such beats and none was left out. The runs ``reset_core`` and ``reset_apb`` had one each and ``reset_both`` had two, and the contention rules left all four out. The random run (seed 7) had none. In seeds 1 to 30 of the random run, run by hand on this bench, the worst return latency was 8 cycles, 24 beats waited for a fill after their last sector and the contention rules left out 21 of them, so 3 were measured from a fill. Only fills that answer a miss matched to a predicted lookup can start a beat. A miss is matched to the first lookup of its page that is still to come, and only a request moves that point on. So if a chunk hits on a page and a later chunk of the same instruction misses on it again (an entry replaced in the meantime) with no request between them, the fill is given to the earlier lookup, and the beat counts from its last sector. No run builds that case.
 
 In the latency run, a group whose lane waits for a faulting page's fill writes back 8 cycles after the fill, also when the lane crosses into that page, so the run prints ``return_latency_cycles 8``. The run holds each directed beat that waits for a fill against the specification's limit of 8 cycles from that fill. In each of those loads the group waits for the load's last fill, and the run fails when such a beat is not measured, counts from another cycle than that fill, or leaves later. A scratch copy of the bench with that limit set to 7 failed all six of those beats at 8 cycles (the two fault fill rounds and the last page fill shapes 0 to 3).
 
@@ -146,7 +146,7 @@ Findings R1 to R9 and m1 to m7 are those of the plan review, S1 to S4 those of t
      - Lane 0 at 0x1_0000_0100 and lane 1 at 0x2_0000_0100, with the L1 model placing the data from the lane mask. A store to a read-only page, a store with an empty mask, a store with every lane faulted, and a store with lane 0 on a writable page and lane 1 on the read-only page, which the micro-TLB then holds, so that lane 1 faults in the input register and lane 0's request is marked last. Each ends with exactly one request marked last. Two stores that differ only in lane order, which must leave different bytes in memory. Eleven overlapping lanes, where the higher lane wins. Loads right behind stores to the same sectors. Random stores of every size under a stalling L1, a quarter of their lanes on the read-only page.
      - R3, R4, S2
    * - ``+test=faults``
-     - A fault on the second page of a crossing lane, and on its first page, for loads and stores, with the other lanes of the chunk still served. A crossing store onto a read-only page. One lane group entirely on a missing page. A load whose lanes all fault (no request, one beat for each group with an active lane). Lanes that end on the last byte of the 48-bit space and lanes that pass it. A fill with a fault is not kept, so each chunk misses again, and a later mapping of the page is used.
+     - A fault on the second page of a crossing lane, and on its first page, for loads and stores, with the other lanes of the chunk still served. A crossing store onto a read-only page. One lane group entirely on a missing page. A load whose lanes all fault (no request, one beat for each group with an active lane). Lanes that end on the last byte of the 48-bit space and lanes that pass it. After a flush that leaves only page P held, three cases have lanes past the top. A store whose only active lane passes it must send only its empty last request. A store with lane 0 on P and lane 1 past the top must mark lane 0's request last. A load with lanes 0 and 6 past the top, beside lanes on P and one that crosses into the top chunk, must start with lane 1's chunk on P and return zero data in lanes 0 and 6. Each case fails unless the bench expects exactly the lanes past the top to fault, with no chunk and no page, and unless the stores send no miss and the load sends one, on the top page. A reference model that gave such a lane a need in its first chunk failed all three cases (the second because the block marked lane 0's request last), and so did a scratch copy of the split unit, kept outside the repository, that gave the lane that need. A fill with a fault is not kept, so each chunk misses again, and a later mapping of the page is used.
      - R4
    * - ``+test=tlb``
      - Miss order when both pages of a chunk miss, from a chunk at the end of a page and from a chunk at the start of one, and a miss on the neighbour page alone. A flush and a remap while a chunk holds page A and waits for A+1: the stale fill is dropped without being counted, both pages are asked for again and no request uses the old mapping. S1 as a two-chunk lane and as a 33-chunk chain that the L1 stalls mid-way, with the neighbour page unmapped and flushed. A chain that enters a page its head never looked up. ``FLUSH_DONE`` low while a store translated before a flush waits at the port. Stores taken while a flush is written after a remap from read-only to writable, a fill between a store's two look-ups in three rounds, and stores with a lane on a read-only page held in every micro-TLB entry, at every lane position and on its first-byte page or its next page (section Micro-TLB contents). A fill for a miss made before a core reset, arriving while the next miss is outstanding. Stray fills, merged flushes and round-robin replacement over ``CONFIG.TLB_ENTRIES`` pages.

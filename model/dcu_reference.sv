@@ -342,7 +342,8 @@ package dcu_reference;
   endfunction
 
   // A store lane in early_fault was found in the input register on a page that the micro-TLB held
-  // without write permission. It faults there and has no need
+  // without write permission. It faults there and has no need, like a lane whose last byte would
+  // lie beyond the top of the 48-bit space
   function automatic Expectation evaluate(Instruction instruction, PageTable pages, bit [31:0] early_fault = '0);
     Expectation outcome;
     need_t needs [$];
@@ -359,7 +360,7 @@ package dcu_reference;
         continue;
       first = instruction.addr[i];
       last = first + 48'(instruction.size);
-      if (instruction.store && early_fault[i]) begin
+      if ((instruction.store && early_fault[i]) || lane_overflows(first, instruction.size)) begin
         outcome.fault[i] = 1'b1;
         continue;
       end
@@ -369,11 +370,11 @@ package dcu_reference;
       need.chunk = first[47:6];
       needs.push_back(need);
       outcome.lane_pages[i].push_back(first[47:16]);
-      if (!lane_overflows(first, instruction.size) && last[47:5] != first[47:5]) begin
+      if (last[47:5] != first[47:5]) begin
         need.chunk = last[47:6];
         needs.push_back(need);
       end
-      if (!lane_overflows(first, instruction.size) && last[47:16] != first[47:16])
+      if (last[47:16] != first[47:16])
         outcome.lane_pages[i].push_back(last[47:16]);
     end
     live = instruction.mask & ~outcome.fault;

@@ -705,6 +705,48 @@ module daphnis_cu_tb;
                        entry.outcome.lane_position[i]));
   endfunction
 
+  // Exactly the lanes in no_need must fault, each without a chunk, a page or data, and the model
+  // must give these request lane masks, with only a store's final request marked last
+  function automatic void expect_no_need(string what, Record entry, bit [31:0] no_need, bit [31:0] request_lanes [$]);
+    string seen;
+    string wanted;
+    bit differs;
+    if (entry == null)
+      return;
+    if (entry.outcome.fault != no_need)
+      fail($sformatf("%s: the bench expected fault mask %08h, not %08h", what, no_need, entry.outcome.fault));
+    for (int i = 0; i < LANES; i++)
+      if (no_need[i] && (entry.outcome.lane_position[i] >= 0 || entry.outcome.lane_pages[i].size() != 0
+                         || entry.outcome.data[i] != 0))
+        fail($sformatf("%s: the bench expected lane %0d to have no need, but it has chunk %0d, %0d pages and data %016h",
+                       what, i, entry.outcome.lane_position[i], entry.outcome.lane_pages[i].size(), entry.outcome.data[i]));
+
+    differs = entry.outcome.requests.size() != request_lanes.size();
+    seen = "";
+    foreach (entry.outcome.requests[r]) begin
+      request_t request;
+      request = entry.outcome.requests[r];
+      seen = {seen, $sformatf(" %08h", request.lanes)};
+      if (request.last)
+        seen = {seen, " last"};
+      if (r < request_lanes.size()
+          && (request.lanes != request_lanes[r] || request.last != (entry.instruction.store && r == request_lanes.size() - 1)))
+        differs = 1'b1;
+    end
+    wanted = "";
+    foreach (request_lanes[r])
+      wanted = {wanted, $sformatf(" %08h", request_lanes[r])};
+    if (entry.instruction.store)
+      wanted = {wanted, " last"};
+    if (differs)
+      fail($sformatf("%s: the bench expected requests of lanes%s, not%s", what, wanted, seen));
+  endfunction
+
+  function automatic void expect_no_miss(string what, int from);
+    if (tlb.miss_log.size() != from)
+      fail($sformatf("%s: %0d micro-TLB misses, expected none", what, tlb.miss_log.size() - from));
+  endfunction
+
   // The case must be measured and meet the specification's address latency
   function automatic void expect_address_latency(string what, Record entry);
     int latency;
@@ -1471,6 +1513,7 @@ module daphnis_cu_tb;
     Instruction instruction;
     Record entry;
     int unsigned misses_before;
+    int miss_from;
 
     mapped = 32'h0000_0070;
     hole = 32'h0000_0071;
@@ -1538,6 +1581,47 @@ module daphnis_cu_tb;
     instruction.addr[0] = 48'hFFFF_FFFF_FFFF;
     lsu.push(instruction);
     wait_quiet("faults");
+
+    // Lanes that pass the top of the space have no need and look up no page. After the flush only
+    // P is held, so a look-up of the top page for such a lane would show as a miss
+    flush_tlb();
+    lsu.push(strided(base + 48'h100, 0, 8, 1'b0, 32'h0000_0001));
+    wait_quiet("top of the space, warm-up");
+
+    // a store whose only active lane passes the top sends only its empty last request
+    miss_from = tlb.miss_log.size();
+    instruction = make_instruction(1'b1, 8, 32'h0000_0200);
+    instruction.addr[9] = 48'hFFFF_FFFF_FFFA;
+    issue(instruction, entry, "store of one lane past the top");
+    wait_quiet("store of one lane past the top");
+    expect_no_need("store of one lane past the top", entry, 32'h0000_0200, '{32'h0});
+    expect_no_miss("store of one lane past the top", miss_from);
+
+    // lane 1 passes the top, so lane 0's chunk on P is the final one and its request is marked last
+    miss_from = tlb.miss_log.size();
+    instruction = make_instruction(1'b1, 8, 32'h0000_0003);
+    instruction.addr[0] = base + 48'h100;
+    instruction.addr[1] = 48'hFFFF_FFFF_FFFC;
+    issue(instruction, entry, "store beside a lane past the top");
+    wait_quiet("store beside a lane past the top");
+    expect_no_need("store beside a lane past the top", entry, 32'h0000_0002, '{32'h1});
+    expect_no_miss("store beside a lane past the top", miss_from);
+
+    // Lanes 0 and 6 pass the top. Lane 1's chunk on P comes first, and lane 3's chain from the
+    // chunk below the top one up into it follows, with one miss on the top page
+    miss_from = tlb.miss_log.size();
+    instruction = make_instruction(1'b0, 8, 32'h0000_004F);
+    instruction.addr[0] = 48'hFFFF_FFFF_FFFC;
+    instruction.addr[1] = base + 48'h200;
+    instruction.addr[2] = base + 48'h238;
+    instruction.addr[3] = 48'hFFFF_FFFF_FFBC;
+    instruction.addr[6] = 48'hFFFF_FFFF_FFFF;
+    issue(instruction, entry, "load beside lanes past the top");
+    wait_quiet("load beside lanes past the top");
+    expect_no_need("load beside lanes past the top", entry, 32'h0000_0041, '{32'h2, 32'h4, 32'h8, 32'h8});
+    if (tlb.miss_log.size() != miss_from + 1 || count_misses(32'hFFFF_FFFF, miss_from) != 1)
+      fail($sformatf("load beside lanes past the top: %0d micro-TLB misses, expected one on the top page",
+                     tlb.miss_log.size() - miss_from));
 
     // a fill with a fault is used once and not kept, so each chunk misses again until the page is mapped
     misses_before = tlb.misses;
