@@ -10,7 +10,7 @@ Cells of the mended RTL after hold repair in run storecheck-trial: staging macro
 
 ## Status
 
-Figures of the RTL are from `make function` at `FUNC_COMMIT` (RTL of `8c5c3d2`). Layout figures of the mended RTL are from run `storecheck-trial` (record `runs/storecheck-trial.rst`), and the sign-off figures from run `resaware-pass` (record `runs/resaware-pass.rst`, RTL of `9035ff6`, flow of `b8fbf5f`), whose sign-off run ended with:
+Figures of the RTL are from `make function` at `4d6c5bd` (RTL of `8c5c3d2`). Layout figures of the mended RTL are from run `storecheck-trial` (record `runs/storecheck-trial.rst`), and the sign-off figures from run `resaware-pass` (record `runs/resaware-pass.rst`, RTL of `9035ff6`, flow of `b8fbf5f`), whose sign-off run ended with:
 
 ```
 SIGNOFF OPEN daphnis_cu (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, record
@@ -18,7 +18,7 @@ SIGNOFF OPEN daphnis_cu (not signed off): 22 passed; open: routing, drc, lvs, sl
 
 Its `goals` item was the address latency of finding T1, which the mended RTL meets.
 
-| Target (specification) | Limit | Mended RTL: function checks at `FUNC_COMMIT`, layout of run `storecheck-trial` | Run `resaware-pass` (RTL of `9035ff6`) | Check |
+| Target (specification) | Limit | Mended RTL: function checks at `4d6c5bd`, layout of run `storecheck-trial` | Run `resaware-pass` (RTL of `9035ff6`) | Check |
 |---|---|---|---|---|
 | Setup at SS 0.63 V 100 C, func mode, extracted, OCV | WNS >= 0 at 943 ps | not signed off; -40.3 ps after detailed placement and its repair (ideal clocks, coalescer loop into the micro-TLB), -71.7 ps after the clock tree's repair (placement parasitics) | -76.8 ps, 326 of 38,025 endpoints, TNS -5.61 ns; met at TT and FF | sign-off `slack` |
 | Setup on the global route after route repair, SS | gate about -47 ps | not reached; the first route of route repair, in a session of five rounds against overflow, left a total overflow of 98,529 (release 1.0: none) and read -454.8 ps | -16.5 ps, TNS -0.3 ns, no overflow | stage `global_route` |
