@@ -170,7 +170,7 @@ An active store lane is decided before any chunk when the micro-TLB holds one of
 
 Example: a store with lanes 0 to 5 each alone in a chunk of read-only page Q and lane 6 on writable page P, both held. Lanes 0 to 5 fault at the split, and the first request is lane 6's, 6 cycles after the acceptance.
 
-The micro-TLB holds ``TLB_ENTRIES`` translations (8 as built) in flops and replaces them in round-robin order. A miss sends the VPN on ``tlb_miss_*``. A miss is outstanding from the edge at which ``tlb_miss_ready`` takes it, and its fill may come at that edge or later. A fill before that edge matches no miss. Only one miss is outstanding at a time, and where both pages of a chunk miss, the chunk's own page is asked for first. A fill is used only if its VPN equals the outstanding miss. A fill with ``tlb_fill_fault`` is used by the waiting chunk and not kept. A fill that matches no outstanding miss (including one that arrives after a core reset) is dropped and counted in ``STRAY_FILLS``.
+The micro-TLB holds ``TLB_ENTRIES`` translations (8 as built) in flops and replaces them in round-robin order, from entry 0 after a core reset. A flush does not move that order. A miss sends the VPN on ``tlb_miss_*``. A miss is outstanding from the edge at which ``tlb_miss_ready`` takes it, and its fill may come at that edge or later. A fill before that edge matches no miss. Only one miss is outstanding at a time, and where both pages of a chunk miss, the chunk's own page is asked for first. A fill is used only if its VPN equals the outstanding miss. A fill with ``tlb_fill_fault`` is used by the waiting chunk and not kept. A fill that matches no outstanding miss (including one that arrives after a core reset) is dropped and counted in ``STRAY_FILLS``.
 
 Flush
 ~~~~~
