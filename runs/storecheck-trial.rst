@@ -58,8 +58,8 @@ detail_place     01:18:06   -413.2 ps before repair and -40.3 ps after it (ideal
                             registers through the coalescer loop into the micro-TLB's stage
 clock_tree       01:33:43   with its repair, -829.6 ps before and -71.7 ps after (propagated clocks)
 hold_repair      01:38:49
-route_repair     not ended  its first global route was still in its 30 rounds against overflow at 02:51, in
-                            round 18, and the session ended before the stage did
+route_repair     stopped    its first global route was still in its 30 rounds against overflow, in round 23,
+                            when it was stopped at 03:33 to free the machine for the trial below
 ================ ========== ======================================================================================
 
 A session of our own on ``hold_repair.odb`` ran the first global route of route repair with 5 rounds against overflow instead of 30 (single corner, four threads, beside the run), to see where the overflow lies:
@@ -87,6 +87,20 @@ Placed cells of ``hold_repair.odb``, drawn by ``make layout-image`` with the sto
 What follows
 ------------
 
-The store check needs a place of its own in the floorplan, along the band of the split unit under the LSU pins with the entries' pages running along it as a bus, or beside the micro-TLB with the lanes' pages brought to it. A trial floorplan that holds the check in a region along the band (x = 43.2 to 213.0 um, 34.1 um high) and counts it in the band's height flattened the coalescer's region to 124.8 by 30.1 um (``FLW-0019``), where the loop is no longer the cluster that design review finding R8 asks for. Its global placement and a first route were started at the end of the session and were not read. Detailed routing, the ECO and sign-off of the mended RTL have not run. Sign-off figures in the README remain those of run ``resaware-pass`` on the RTL before the mends.
+The store check needs a place of its own in the floorplan. A trial floorplan held it in an inclusive region along the band of the split unit under the LSU pins (x = 43.2 to 213.0 um, 34.1 um high, under the loop's region and west of the micro-TLB's), and counted its cells in the band's height, so that each entry's pages run along the band to the lanes. The floorplan then flattened the coalescer's region to 124.8 by 30.1 um (``FLW-0019``), where the loop is no longer the cluster that design review finding R8 asks for, and the split unit's cells moved out of the band to the west and north. The trial was judged at detailed placement and at a first route of that database, against the same route of the run's own detailed placement (both without the clock tree, single corner, 5 rounds against overflow, sessions of our own):
+
+=========================================== ====================== ==========================
+Figure                                      storecheck-trial       store check in the band
+=========================================== ====================== ==========================
+Global placement, final weighted congestion 1.16                   1.30
+Detailed placement, before and after repair -413.2 / -40.3 ps      -23.5 / 0.0 ps
+First route, total overflow                 83,597                 52,367
+Of it on M2 / M4 / M6                       24,540 / 39,618 /      12,953 / 22,212 / 13,012
+                                            17,950
+First route, WNS / TNS                      -533.6 ps / -149.5 ns  -423.4 ps / -126.7 ns
+Overflowing tracks in x = 100 to 120 um     26,003 of 40,877       12,228 of 30,208
+=========================================== ====================== ==========================
+
+The band placement helps the timing at placement and removes more than a third of the overflow, but the route still overflows far beyond what detailed routing can take, and 40% of the overflowing tracks still lie in the column at x = 100 to 120 um, under the middle pair of the staging macros. The trial's floorplan change is not part of the flow. Detailed routing, the ECO and sign-off of the mended RTL have not run, and sign-off figures in the README remain those of run ``resaware-pass`` on the RTL before the mends.
 
 CI (``bash .ci/run`` with an empty HOME) passed on a clean clone of ``9318cde`` in 37 minutes 45 seconds, beside this run: the function checks, synthesis to global placement of the same netlist and the placed-design checks (floorplan, channel cuts, early sign-off). The clone has no lock folder beside it, so sign-off's ``lock`` check read N/A there.

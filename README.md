@@ -52,7 +52,7 @@ Open:
 - The hand-off views of record are release 1.0's, which predate the mends.
 - CI took 37 minutes 45 seconds against the aim of 20.
 
-Next: a region for the store check along the split unit's band, or beside the micro-TLB, judged at the first route of route repair; then the flow of `resaware-pass` to sign-off on the mended RTL, with the open items above.
+Next: a place for the store check. A trial that held it in a region along the split unit's band took detailed placement from -40.3 to 0.0 ps and the first route's overflow from 83,597 to 52,367 (same conditions, without the clock tree), but flattened the loop's region and left 40% of the overflow under the middle pair of staging macros (record `runs/storecheck-trial.rst`). Then the flow of `resaware-pass` to sign-off on the mended RTL, with the open items above.
 
 ## Release 1.0
 
