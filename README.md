@@ -6,7 +6,7 @@ Daphnis-CU is the load-store coalescer of one streaming multiprocessor of a data
 
 Cells of the mended RTL after hold repair in run storecheck-trial: staging macros in two rows, lane-map macros on the west edge, the writeback engine (green) between the macro rows, the crossbar (cyan) pushed north-west by the store check (pink) in the south-west, the split unit (salmon), the coalescer loop (red) in its region, the micro-TLB (purple) in its region beside the loop, the rest of the front end (lilac) in the north-east and east, and the keep-out at the north-east corner. Tree, repair and hold buffers are grey. The nets between the store check and the micro-TLB cross the column west of the loop's region, where the global route overflows. Drawn by `make layout-image`.
 
-**Daphnis-CU is not signed off.** The RTL changed after the latest whole sign-off run: three defects seen at the ports are mended (instruction-table reuse, `STATUS.IDLE` at a hand-over, and the address latency of stores behind chunks that faults empty), and the last of these mends adds a store check of about 2,000 um2. The mended RTL passes the function checks, and its layout (run `storecheck-trial`) has reached the stage given below but has not been routed in detail or signed off. The latest whole sign-off run is run `resaware-pass`'s, on the RTL before the mends (`9035ff6`), and ended with `SIGNOFF OPEN`; its failing items are listed one by one in `signoff/pending`. The project's rule report fails too, on clock trunk wire below M6.
+**Daphnis-CU is not signed off.** The RTL changed after the latest whole sign-off run: three defects seen at the ports are mended (instruction-table reuse, `STATUS.IDLE` at a hand-over, and the address latency of stores behind chunks that faults leave empty), and the last of these mends adds a store check of about 2,000 um2. The mended RTL passes the function checks, and its layout (run `storecheck-trial`) has reached hold repair, where its first global route overflows, so it has not been routed in detail or signed off. The latest whole sign-off run is run `resaware-pass`'s, on the RTL before the mends (`9035ff6`), and ended with `SIGNOFF OPEN`. Its failing items are listed one by one in `signoff/pending`. The project's rule report fails too, on clock trunk wire below M6.
 
 ## Status
 
