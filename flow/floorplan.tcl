@@ -320,37 +320,35 @@ foreach inst [$block getInsts] {
   if {[string match TIE* [[$inst getMaster] getName]]} { $inst setPlacementStatus NONE }
 }
 
+# LSU band
+# The input register, the split unit and the store check work lane by lane, so they share a
+# band along the LSU pins and are left free in it. The band is sized for 50% of its area,
+# since every lane's address bits cross it from the pins. A region for the store check
+# alone, at the bottom of the band, moved the input register away from the pins, and the
+# lane bits between them overflowed the vertical layers there (run storecheck-trial).
+set lsu_length [expr {$core_x1 - $writeback_x1}]
+set band_area [placed_area {u_front.u_input. u_front.u_split. u_front.u_store_check.}]
+set band_height [expr {$band_area / 0.5 / $lsu_length}]
+
 # Coalescer loop
 # The loop closes in one cycle only if its cells sit together. They are held in a region
-# above the middle of the split unit, which runs along the LSU pins. By our count the
+# on the band, so that the chunk buses enter it across its south edge. By our count the
 # loop fills 30% of the region. The global placer counts about half as much again and
 # stalls near 0.5 overflow when a region is filled close to its target density, and the
 # buffers that repair adds join no group.
-# The region stands on the split unit's band and grows flatter to fit under the staging
-# buffer, so that the chunk buses enter it across its south edge. When it reached 12.9 um
-# down into the band (run verdict-pass), the split cells moved out beside it and the
-# buses entered across its west edge, where the first global route of route repair left
-# an overflow of 166 (M6 153) and read -507.6 ps; with the region on the band, the same
-# route of a trial left none and read -279.3 ps, though placement read -103.8 ps against
-# -21.4 ps (route study).
-# Holding the split registers that the loop reads in the region as well, with the region
-# reaching down to the input register's band, spread the loop over 95.8 by 59.2 um and
-# left it at -144.1 ps after placement and repair, against 0.0 ps without them (runs
-# splitreg-trial and outreg-trial).
-set lsu_middle [expr {($writeback_x1 + $die_width - $corner) / 2.0}]
-set lsu_length [expr {$die_width - $corner - $writeback_x1}]
-set split_band [expr {[placed_area {u_front.u_input. u_front.u_split.}] / $place_density / $lsu_length}]
+# The region reaches from the west end of the band to the micro-TLB and up to the staging
+# buffer, which makes it flat. It starts at the band's west end so that the micro-TLB gets
+# the width that it needs.
 set loop_area [placed_area {u_front.u_coalescer.}]
 set loop_needed [expr {max(900.0, $loop_area / 0.3)}]
 set loop_top [expr {$row2_y - $halo}]
-set loop_y0 [expr {$core_y0 + $split_band}]
-set loop_height [expr {min(sqrt($loop_needed), $loop_top - $loop_y0)}]
+set loop_y0 [expr {$core_y0 + $band_height}]
+set loop_height [expr {$loop_top - $loop_y0}]
 set loop_width [expr {$loop_needed / $loop_height}]
 if {$loop_width > 2 * $loop_height} {
   utl::warn FLW 19 [format "The coalescer region is %.1f by %.1f um, no longer a cluster." $loop_width $loop_height]
 }
-set loop_box [lmap value [list [expr {$lsu_middle - $loop_width / 2}] $loop_y0 \
-  [expr {$lsu_middle + $loop_width / 2}] [expr {$loop_y0 + $loop_height}]] { expr {round($value * $dbu)} }]
+set loop_box [lmap value [list $writeback_x1 $loop_y0 [expr {$writeback_x1 + $loop_width}] $loop_top] { expr {round($value * $dbu)} }]
 set region [odb::dbRegion_create $block coalescer_loop]
 odb::dbBox_create $region {*}$loop_box
 $region setRegionType INCLUSIVE
@@ -370,17 +368,17 @@ utl::info FLW 22 [format "Coalescer region %.1f by %.1f um at (%.1f, %.1f) holds
 # stage's lookup decides in the same cycle whether the loop may go on. With the micro-TLB
 # in the east column that path missed by 274.6 ps on run region-pass's first global route of
 # route repair. A register between the two would cost the address path its last cycle, so
-# the micro-TLB is held in a region of its own against the loop region's east edge. Its
-# port registers come along, and their wires to the east pins take a cycle of their own.
+# the micro-TLB is held in a region of its own against the loop region's east edge, from the
+# band up. Its port registers come along, and their wires to the east pins take a cycle of
+# their own.
 # The global placer charges every region with some 1,400 um2 of fixed cells (GPL-0017 in
 # the stage log), whatever its size, and stops once that puts a region over 100%. At 40% of
 # the area for the micro-TLB's cells it read 114%, so the region takes four times their area.
-# It reaches from the core's south edge to the loop region's top, beside the split band.
 set tlb_area [placed_area {u_front.u_tlb.}]
-set tlb_height [expr {[lindex $loop_box 3] / double($dbu) - $core_y0}]
-set tlb_width [expr {$tlb_area / 0.25 / $tlb_height}]
-set tlb_box [list [lindex $loop_box 2] [expr {round($core_y0 * $dbu)}] \
-  [expr {[lindex $loop_box 2] + round($tlb_width * $dbu)}] [lindex $loop_box 3]]
+set tlb_width [expr {$core_x1 - [lindex $loop_box 2] / double($dbu)}]
+set tlb_height [expr {$tlb_area / 0.25 / $tlb_width}]
+set tlb_box [list [lindex $loop_box 2] [lindex $loop_box 1] [expr {round($core_x1 * $dbu)}] \
+  [expr {[lindex $loop_box 1] + round($tlb_height * $dbu)}]]
 set region [odb::dbRegion_create $block micro_tlb]
 odb::dbBox_create $region {*}$tlb_box
 $region setRegionType INCLUSIVE
