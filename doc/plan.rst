@@ -246,8 +246,8 @@ The data flow runs from the LSU pins in the south up through the split unit, the
 - Staging block, north centre. Banks 0 and 1 form a row flush with the north edge, and banks 2 and 3 a second row below. Each bank is two mirrored pairs of macros whose pin edges face a channel, and the channel holds the macros' read and write registers. The L1 return pins are above this block.
 - Crossbar band, between the two macro rows. It holds the bank select, the crossbar and the eight assembly registers.
 - West column. The two lane-map macros, the writeback engine, the output select and the writeback port register, with the writeback pins at the west end of the south edge.
-- South band. The input register and the split unit along the edge under the LSU pins, which take the rest of the south edge. The coalescer loop (64 chunk registers, served mask, encoder, comparators) is one cluster, held in a placement region that stands on the split unit's band above its middle. The region is about 85 by 44 um, three times the loop's cell area, so that the chunk buses from the split unit enter it across its south edge.
-- Micro-TLB, in a region of its own against the loop region's east edge, so that the loop's chunk and lane masks reach its stage registers in the same cycle (see Load path).
+- South band. The input register, the split unit and the store check along the edge under the LSU pins, which take the rest of the south edge. All three work lane by lane, so they share the band and are left free in it. The band is sized for 50% of its area (about 41 um), because every lane's address bits cross it from the pins. The coalescer loop (64 chunk registers, served mask, encoder, comparators) is one cluster, held in a placement region that stands on the band, from its west end to the micro-TLB and up to the staging buffer. The region has three times the loop's cell area, so with the store check in the band it is flat (about 160 by 24 um), and the chunk buses from the split unit enter it across its south edge.
+- Micro-TLB, in a region of its own against the loop region's east edge, standing on the band, so that the loop's chunk and lane masks reach its stage registers in the same cycle (see Load path).
 - East column, below the keep-out. The request former, the sector request queue and L1 request port (next to the L1 request pins) and the instruction queue, with the TLB and APB pins on the east edge.
 - West edge. ``clk``, ``rst_n`` and the scan ports.
 

@@ -29,3 +29,6 @@ route-layers-trial,release 1.0's hold_repair.odb (155c9f1) with trial B's route 
 resaware-pass,b8fbf5f from route repair (route repair six threads and global route four threads as trial sessions; make signoff from detailed routing on); release 1.0's databases to hold repair (RTL of 9035ff6),GDS; whole sign-off run (SIGNOFF OPEN),-76.8 (sign-off; -16.5 on the global route),-5.61 (sign-off),-17.3 (sign-off; SS; -15.8 at FF),0,"2,015 router markers and 600 shorts; DRC deck 81 in 9 rules; LVS 208 shorts",17069,118570,resaware-pass.rst
 storecheck-trial,8c5c3d2 (mended RTL with the store check) from an empty build folder; route repair not ended,hold repair; a separate first route of route repair with 5 rounds against overflow,-454.8 (that route; -40.3 after detailed placement and its repair with ideal clocks),-244.9 (that route),not read,98529 (that route),not routed,15933.5 (synthesised cells; 50.99% of the frozen core with the macros),not read,storecheck-trial.rst
 storecheck-band-trial,8c5c3d2 with a trial floorplan that holds the store check in a region along the split unit's band (not committed),detailed placement; a separate first route with 5 rounds against overflow and no clock tree,-423.4 (that route; 0.0 after detailed placement and its repair; -533.6 for storecheck-trial's detailed placement on the same route),-126.7 (that route),not read,52367 (that route; 83597 for storecheck-trial's detailed placement),not routed,15933.5 (synthesised cells),not read,storecheck-trial.rst
+band-trial-a,8c5c3d2's synthesis with a trial floorplan (one region for split unit and store check over the LSU band; not committed; seven threads),global placement; detailed placement stopped after 58 minutes without legalising,not read,not read,not read,not routed (placer's estimate 347.7),not routed,not read,not read,band-trial.rst
+band-trial-b,8c5c3d2's synthesis with a trial floorplan (store-check region at the bottom of the LSU band; not committed; seven threads),detailed placement; a separate first route with 5 rounds against overflow and no clock tree,-563.8 (that route; -49.6 after detailed placement and its repair),-72.6 (that route),not read,17937 (that route),not routed,not read,not read,band-trial.rst
+band-trial-c,8c5c3d2's synthesis with a trial floorplan (LSU band left free; the form kept in 38a9678; seven threads),detailed placement; a separate first route with 5 rounds against overflow and no clock tree,-444.3 (that route; -32.7 after detailed placement and its repair),-50.4 (that route),not read,8614 (that route),not routed,not read,not read,band-trial.rst
