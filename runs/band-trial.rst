@@ -72,4 +72,25 @@ The kept floorplan
 
 ``38a9678`` takes C. It sizes the band for 50% of its area rather than adding the region charge, which no region in the band pays, so the band is 40.8 um and the coalescer's region 160.1 by 23.5 um at (43.2, 41.9), with the micro-TLB's 55.7 by 66.2 um at (203.3, 41.9). The coalescer's region is more than twice as wide as it is tall (``FLW-0019``), as it was in the band trial of run ``storecheck-trial``, and its worst path after detailed placement and repair in trial C runs from the split registers through the loop into the micro-TLB's stage registers (``out_new_lanes``) at -32.7 ps. Trials A and B are not in the flow.
 
-Not run: no trial went past the first route. Trial C's own databases went on into clock tree and route repair as a look-ahead of the main run; the main run of ``38a9678`` follows on eight threads.
+Run band-pass
+-------------
+
+Run ``band-pass`` is ``make hold_repair`` and then ``make route_repair`` in the main worktree at ``38a9678``, on eight threads (route repair on six), with the synthesis of ``8c5c3d2`` (the same netlist, since no synthesis input changed). The placed design checks of CI (``check-constraints``, ``check-floorplan``, ``channel-cut`` and ``flow-early``) passed on its ``global_place.odb``, with the cells and macros at 51.12% of the core.
+
+================ ========== ======================================================================================
+Stage            Ended      Result
+================ ========== ======================================================================================
+floorplan, pdn   08:50      coalescer region 160.1 by 23.5 um at (43.2, 41.9), micro-TLB region 55.7 by 66.2 um
+global_place     09:16      the placer's final routing overflow estimate 96.6 (``GPL-0041``), 57% of the core
+                            after its repair
+detail_place     09:42      -285.6 ps before repair and -59.9 ps after it (ideal clocks, SS), from the split
+                            registers through the coalescer loop into the micro-TLB's stage
+clock_repair     09:54      -797.4 ps before repair and -91.3 ps after it (propagated clocks), on the same path
+hold_repair      10:02      worst hold slack +0.4 ps at SS, setup -91.3 ps; 60% of the core
+route_repair     running    started at 10:14
+================ ========== ======================================================================================
+
+.. image:: images/band_pass_placed.png
+   :width: 100%
+
+Run ``band-pass`` after detailed placement, drawn by ``make layout-image``. The south band is as in trial C. The back end has moved since release 1.0: the writeback engine (green) fills the band between the macro rows, the staging buffer's own cells (blue) sit in the north-west corner (in trial C, 8,271 of them there, against 5,063 in the rest of the north part above y = 95 um), and the crossbar (cyan) in the south-west and in the channels of the south row, where release 1.0 had the staging cells in the band and the engine west and east of them.
