@@ -394,4 +394,29 @@ utl::info FLW 23 [format "Micro-TLB region %.1f by %.1f um at (%.1f, %.1f) holds
   $tlb_width $tlb_height [expr {[lindex $tlb_box 0] / double($dbu)}] [expr {[lindex $tlb_box 1] / double($dbu)}] \
   $members $tlb_area]
 
+# Staging buffer
+# The staging logic and the L1 return port feed the staging macros' data pins, and the
+# placer left them free spread them from the north-west corner to the west middle of the
+# core, so that the macros' read data crossed the middle macro pairs on the one horizontal
+# layer above them (run band-pass). They are held in a region over the staging buffer,
+# from the top of the south macro row to the top of the core. The macros stay out of it.
+set staging_box [lmap value [list $staging_x0 [expr {$row2_y + $macro_height}] $staging_x1 $core_y1] { expr {round($value * $dbu)} }]
+set region [odb::dbRegion_create $block staging]
+odb::dbBox_create $region {*}$staging_box
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region staging]
+set members 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock]} { continue }
+  if {[string first u_back.u_staging. $name] == 0 || [string first u_back.u_l1_return. $name] == 0} {
+    $group addInst $inst
+    incr members
+  }
+}
+utl::info FLW 24 [format "Staging region %.1f by %.1f um at (%.1f, %.1f) holds %d cells." \
+  [expr {([lindex $staging_box 2] - [lindex $staging_box 0]) / double($dbu)}] \
+  [expr {([lindex $staging_box 3] - [lindex $staging_box 1]) / double($dbu)}] \
+  [expr {[lindex $staging_box 0] / double($dbu)}] [expr {[lindex $staging_box 1] / double($dbu)}] $members]
+
 write_db $flow_build/floorplan.odb

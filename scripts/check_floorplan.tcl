@@ -295,11 +295,14 @@ foreach inst [$block getInsts] {
 verdict scan_flops [expr {$flops > 0 && $scan == $flops && !$plain && !$enable_wrong}] \
   "$scan scan flops for $flops synthesized flops, $plain plain flops, $enable_wrong enables off scan_en"
 
-# Coalescer region: every member inside it after global placement
-set outside 0
-set members 0
+# Regions (coalescer loop, micro-TLB, staging buffer): every member of each inside it after
+# global placement
+set regions 0
 foreach group [$block getGroups] {
-  if {[$group getName] ne "coalescer_loop"} continue
+  if {[$group getRegion] eq "NULL"} continue
+  incr regions
+  set outside 0
+  set members 0
   set boxes [[$group getRegion] getBoundaries]
   foreach inst [$group getInsts] {
     incr members
@@ -311,8 +314,9 @@ foreach group [$block getGroups] {
     }
     if {!$inside} { incr outside }
   }
+  verdict region_[$group getName] [expr {$members > 0 && !$outside}] "$members members, $outside outside the region"
 }
-verdict coalescer_region [expr {$members > 0 && !$outside}] "$members members, $outside outside the region"
+verdict regions [expr {$regions == 3}] "$regions regions with members, 3 planned"
 
 if {$failures} {
   puts "check_floorplan: FAIL ($failures items)"
