@@ -87,10 +87,41 @@ detail_place     09:42      -285.6 ps before repair and -59.9 ps after it (ideal
                             registers through the coalescer loop into the micro-TLB's stage
 clock_repair     09:54      -797.4 ps before repair and -91.3 ps after it (propagated clocks), on the same path
 hold_repair      10:02      worst hold slack +0.4 ps at SS, setup -91.3 ps; 60% of the core
-route_repair     running    started at 10:14
+route_repair     stopped    its first global route (thirty rounds against overflow) took 2 h 12 min and left
+                            total overflow 10,241 (M2 1,471, M4 2,919, M6 5,708) and -861.7 ps (TNS -727.4 ns);
+                            the run ended with the working session in the repair after it
 ================ ========== ======================================================================================
 
 .. image:: images/band_pass_placed.png
    :width: 100%
 
 Run ``band-pass`` after detailed placement, drawn by ``make layout-image``. The south band is as in trial C. The back end has moved since release 1.0: the writeback engine (green) fills the band between the macro rows, the staging buffer's own cells (blue) sit in the north-west corner (in trial C, 8,271 of them there, against 5,063 in the rest of the north part above y = 95 um), and the crossbar (cyan) in the south-west and in the channels of the south row, where release 1.0 had the staging cells in the band and the engine west and east of them.
+
+Trial D: a region for the staging buffer
+----------------------------------------
+
+Trial D is the floorplan of ``38a9678`` with one more region, for the staging logic and the L1 return port (``u_back.u_staging`` and ``u_back.u_l1_return``, 16,798 cells, the macros left out), over the staging buffer's width from the top of the south macro row to the top of the core (128.5 by 62.0 um at (50.1, 99.5)). It ran as trials A to C did, from the same synthesis, on seven threads, and its first route as C's, with five rounds against overflow.
+
+=========================================== ================== ==================
+Figure                                      C: band free       D: staging region
+=========================================== ================== ==================
+Global placement, utilisation outside the   57.3%              69.0%
+regions (``GPL-0019``)
+Detailed placement, before / after repair   -329.2 / -32.7 ps  -218.0 / -3.9 ps
+First route, total overflow                 8,614              1,667
+Of it on M2 / M4 / M6                       1,204 / 4,116 /    250 / 681 / 542
+                                            3,152
+Of it on M3 / M5 / M7 (vertical)            51 / 52 / 39       99 / 57 / 38
+First route, wire demand (tracks)           3,197,006          3,173,636
+First route, WNS / TNS                      -444.3 ps /        -241.7 ps /
+                                            -50.4 ns           -72.0 ns
+=========================================== ================== ==================
+
+The column under the middle macro pairs is gone: between x = 100 and 120 um, over the core's whole height, the congestion report holds 306 overflowing tracks against C's 4,945. What is left lies mostly between x = 120 and 180 um below y = 100 um, on the coalescer's region and the channels of the south macro row, where the crossbar now sits. The worst path of the route runs from the L1 return port's slot register through its fan-out buffers to a staging bank's write clock gate, with one wire of 414 ps after a buffer of the placement's repair.
+
+.. image:: images/band_trial_d.png
+   :width: 100%
+
+Trial D after detailed placement: the staging logic (blue) over the west half of its region and in the channels of the north row, the writeback engine (green) in the west column beside the lane-map macros, the crossbar (cyan) in the south row's channels and south-west of them. The global placer keeps cells that are not the region's members out of it, so the east half of the band between the macro rows stays empty.
+
+The flow takes trial D's floorplan, and run ``staging-pass`` takes it from the floorplan on.

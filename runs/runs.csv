@@ -32,4 +32,5 @@ storecheck-band-trial,8c5c3d2 with a trial floorplan that holds the store check 
 band-trial-a,8c5c3d2's synthesis with a trial floorplan (one region for split unit and store check over the LSU band; not committed; seven threads),global placement; detailed placement stopped after 58 minutes without legalising,not read,not read,not read,not routed (placer's estimate 347.7),not routed,not read,not read,band-trial.rst
 band-trial-b,8c5c3d2's synthesis with a trial floorplan (store-check region at the bottom of the LSU band; not committed; seven threads),detailed placement; a separate first route with 5 rounds against overflow and no clock tree,-563.8 (that route; -49.6 after detailed placement and its repair),-72.6 (that route),not read,17937 (that route),not routed,not read,not read,band-trial.rst
 band-trial-c,8c5c3d2's synthesis with a trial floorplan (LSU band left free; the form kept in 38a9678; seven threads),detailed placement; a separate first route with 5 rounds against overflow and no clock tree,-444.3 (that route; -32.7 after detailed placement and its repair),-50.4 (that route),not read,8614 (that route),not routed,not read,not read,band-trial.rst
-band-pass,38a9678 (make hold_repair then make route_repair; synthesis of 8c5c3d2 reused),hold repair; route repair running at the commit of this row,-91.3 (after clock repair; -59.9 after detailed placement and its repair),not read,+0.4 (hold repair; SS),not read,not routed,not read,not read,band-trial.rst
+band-pass,38a9678 (make hold_repair then make route_repair; synthesis of 8c5c3d2 reused),route repair stopped at the session's end after its first global route,-861.7 (first route of route repair; -91.3 after clock repair),-727.4 (that route),+0.4 (hold repair; SS),10241 (first route of route repair),not routed,not read,not read,band-trial.rst
+band-trial-d,8c5c3d2's synthesis with the floorplan of 38a9678 and a staging region (the form that the flow takes; seven threads),detailed placement; a separate first route with 5 rounds against overflow and no clock tree,-241.7 (that route; -3.9 after detailed placement and its repair),-72.0 (that route),not read,1667 (that route),not routed,not read,not read,band-trial.rst
