@@ -125,3 +125,8 @@ The column under the middle macro pairs is gone: between x = 100 and 120 um, ove
 Trial D after detailed placement: the staging logic (blue) over the west half of its region and in the channels of the north row, the writeback engine (green) in the west column beside the lane-map macros, the crossbar (cyan) in the south row's channels and south-west of them. The global placer keeps cells that are not the region's members out of it, so the east half of the band between the macro rows stays empty.
 
 The flow takes trial D's floorplan, and run ``staging-pass`` takes it from the floorplan on.
+
+Trial E: the crossbar in the staging region
+-------------------------------------------
+
+Trial E is the floorplan of ``1f45699`` with the crossbar (``u_back.u_crossbar``) added to the staging region's members, 29,984 cells in all, so that the bank select, the crossbar and the assembly registers would fill the band between the macro rows as the plan has them. It ran ``make detail_place`` on eight threads in a worktree of its own. Global placement put the region at 67.9% (``GPL-0019``) and ended with a routing overflow estimate of 220.7 (``GPL-0041``), against 190.2 in run ``staging-pass``, and detailed placement failed (``DPL-0036``) on 163 cells that it could not legalise: the L1 return port's data registers, the input buffers of the L1 return pins and assembly registers of the crossbar. Trial E is not in the flow.

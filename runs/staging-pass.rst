@@ -1,0 +1,60 @@
+Run staging-pass: the mended RTL with the staging region
+========================================================
+
+Run ``staging-pass`` takes the mended RTL (synthesis of ``8c5c3d2``) through the flow of ``1f45699``, whose floorplan holds the staging logic and the L1 return port in a region over the staging buffer (trial D of ``runs/band-trial.rst``). It ran as ``make hold_repair`` and then ``make global_route`` in a worktree of its own on eight threads (route repair on six), with the synthesis copied from run ``band-pass`` (the same netlist, since no synthesis input changed), from 15:06.
+
+Stages
+------
+
+================ ========== ======================================================================================
+Stage            Ended      Result
+================ ========== ======================================================================================
+floorplan, pdn,  15:08      coalescer region 160.1 by 23.5 um at (43.2, 41.9), micro-TLB region 55.7 by 66.2 um
+scan                        at (203.3, 41.9), staging region 128.5 by 62.0 um at (50.1, 99.5) with 16,798 cells
+global_place     15:36      the placer's final routing overflow estimate 190.2 (``GPL-0041``); utilisation
+                            outside the regions 69.0% (``GPL-0019``)
+detail_place     15:41      -218.0 ps before repair and -3.9 ps after it (ideal clocks, SS); 57% of the core
+clock_repair     15:53      -284.1 ps before repair and -33.6 ps after it (propagated clocks), from the coalescer's
+                            served-head registers into the micro-TLB's stage (``out_new_lanes``)
+hold_repair      15:59      worst hold slack -61.9 ps before repair and +0.2 ps after it (2,899 hold buffers),
+                            setup -33.6 ps; 60% of the core
+route_repair     (running)  its first global route, thirty rounds against overflow, took 2 h 02 min and left total
+                            overflow 741 (M2 117, M4 230, M6 364) and -797.8 ps (TNS -977.1 ns)
+================ ========== ======================================================================================
+
+Against run ``band-pass`` (the floorplan without the staging region), detailed placement read -3.9 ps against -59.9 ps after repair, clock repair -33.6 ps against -91.3 ps, and route repair's first route left 741 tracks of overflow against 10,241, in 2 h 02 min against 2 h 12 min. Its timing did not follow: -797.8 ps against -861.7 ps.
+
+The placed design checks of CI (``check-constraints``, ``check-floorplan`` with the three regions, ``channel-cut`` and ``flow-early``) passed on the run's ``global_place.odb``.
+
+.. image:: images/staging_pass_placed.png
+   :width: 100%
+
+Run ``staging-pass`` after detailed placement, drawn by ``make layout-image``: staging logic (blue) in its region over the west half of the band between the macro rows and in the north row's channels, writeback engine (green) in the west column, crossbar (cyan) in the south row's channels and south-west of them, the south band, coalescer region (red) and micro-TLB region (purple) as in run ``band-pass``.
+
+What the thirty rounds cost
+---------------------------
+
+The same first route on the run's ``hold_repair.odb``, in a session of our own with five rounds against overflow (SS, propagated clocks, two threads, 9 min), left total overflow 3,772 and read -331.5 ps (TNS -120.5 ns). With twenty-five rounds more, route repair's route (six threads) ended at 741 tracks but -797.8 ps and TNS -977.1 ns: the detours that clear the overflow lengthen the wires of the paths through the congested places. A route repair that starts from fewer rounds is a flow change that this run did not try.
+
+Of the five-round route's overflow, 3,189 tracks are horizontal. They lie between x = 100 and 180 um below y = 100 um, on the coalescer's region, the south row's channels that hold the crossbar, and the middle of the LSU band (congestion report, 20 um bins, overflow summed)::
+
+    y \ x   80   100   120   140   160   180   200
+      80     1   219   124    81   265     0     0
+      60     1   162   203   418   237     0     0
+      40     0    80    69   270   110    42     9
+      20     0    49    80   152    97    86   110
+       0     0     8    49    97   109    12    96
+
+Its worst path runs from the store check's cycle flag through a fan-out of 84 and three long wires (122, 232 and 157 ps) across the band to one of the check's read-only flags::
+
+     83.2  500.9 v u_front.u_store_check.seen$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+     54.6  591.4 v place29184/Y (BUFx24_ASAP7_75t_L)              fan-out 84
+    122.3  713.6 v place29161/Y (BUFx16f_ASAP7_75t_SL)
+    ...
+    232.0 1111.6 v place20982/Y (BUFx3_ASAP7_75t_L)
+    ...
+    157.1 1568.2 ^ u_front.u_store_check._70890_/Y (AOI21x1_ASAP7_75t_L)
+          1568.3   data arrival time
+          -331.5   slack (VIOLATED)
+
+The store check spreads across the whole 216 um of the band, since it works lane by lane, and its cycle flag and the micro-TLB's page fields reach every lane.

@@ -2,15 +2,15 @@
 
 Daphnis-CU is the load-store coalescer of one streaming multiprocessor of a data-center GPU. It takes warp loads and stores of 32 lanes from the SM's address generators, splits every lane into the 32-byte sectors it touches, merges the lanes that share an aligned 64-byte chunk, translates the chunk through an 8-entry micro-TLB and sends up to two sector requests per cycle to the L1. Returned sectors are staged in 16 SRAM macros and a byte-rotate crossbar assembles four 64-bit lanes per cycle for writeback. The block is built flat on ASAP7 at 943 ps (1.06 GHz) with 18 `fakeregfile_128x64` macros.
 
-![Placement of run band-pass after detailed placement](runs/images/band_pass_placed.png)
+![Placement of run staging-pass after detailed placement](runs/images/staging_pass_placed.png)
 
-Cells of the mended RTL after detailed placement in run `band-pass`: staging macros in two rows, lane-map macros on the west edge, the writeback engine (green) between the macro rows, the staging buffer's cells (blue) in the north-west, the crossbar (cyan) in the south-west, the input register (orange), store check (pink) and split unit (salmon) in the band along the LSU pins, the coalescer loop (red) in its region on the band, the micro-TLB (purple) in its region east of it, the rest of the front end (lilac) in the north-east and east, and the keep-out at the north-east corner. Repair buffers are grey. Drawn by `make layout-image`.
+Cells of the mended RTL after detailed placement in run `staging-pass`: staging macros in two rows, lane-map macros on the west edge, the writeback engine (green) in the west column, the staging logic and L1 return port (blue) in their region over the staging buffer, the crossbar (cyan) in the south row's channels and south-west of them, the input register (orange), store check (pink) and split unit (salmon) in the band along the LSU pins, the coalescer loop (red) in its region on the band, the micro-TLB (purple) in its region east of it, the rest of the front end (lilac) in the north-east and east, and the keep-out at the north-east corner. Repair buffers are grey. The east half of the band between the macro rows is empty, since the placer keeps non-members out of a region. Drawn by `make layout-image`.
 
-**Daphnis-CU is not signed off.** The RTL changed after the latest whole sign-off run: three defects seen at the ports are mended (instruction-table reuse, `STATUS.IDLE` at a hand-over, and the address latency of stores behind chunks that faults leave empty), and the last of these mends adds a store check of about 2,000 um2. The mended RTL passes the function checks. Its layout has a floorplan of its own (`38a9678`, record `runs/band-trial.rst`), and its main run `band-pass` had reached route repair at the commit of these figures, so it has not been routed in detail or signed off. The latest whole sign-off run is run `resaware-pass`'s, on the RTL before the mends (`9035ff6`), and ended with `SIGNOFF OPEN`. Its failing items are listed one by one in `signoff/pending`. The project's rule report fails too, on clock trunk wire below M6.
+**Daphnis-CU is not signed off.** The RTL changed after the latest whole sign-off run: three defects seen at the ports are mended (instruction-table reuse, `STATUS.IDLE` at a hand-over, and the address latency of stores behind chunks that faults leave empty), and the last of these mends adds a store check of about 2,000 um2. The mended RTL passes the function checks. Its layout has a floorplan of its own (`38a9678` and `1f45699`, record `runs/band-trial.rst`), and its run `staging-pass` was in route repair at the commit of these figures, so it has not been routed in detail or signed off. The latest whole sign-off run is run `resaware-pass`'s, on the RTL before the mends (`9035ff6`), and ended with `SIGNOFF OPEN`. Its failing items are listed one by one in `signoff/pending`. The project's rule report fails too, on clock trunk wire below M6.
 
 ## Status
 
-Figures of the RTL are from `make function` at `4d6c5bd` (RTL of `8c5c3d2`). Layout figures of the mended RTL are from run `band-pass` at `38a9678` (record `runs/band-trial.rst`), and the sign-off figures from run `resaware-pass` (record `runs/resaware-pass.rst`, RTL of `9035ff6`, flow of `b8fbf5f`), whose sign-off run ended with:
+Figures of the RTL are from `make function` at `4d6c5bd` (RTL of `8c5c3d2`). Layout figures of the mended RTL are from run `staging-pass` at `1f45699` (record `runs/staging-pass.rst`), and the sign-off figures from run `resaware-pass` (record `runs/resaware-pass.rst`, RTL of `9035ff6`, flow of `b8fbf5f`), whose sign-off run ended with:
 
 ```
 SIGNOFF OPEN daphnis_cu (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, record
@@ -18,10 +18,10 @@ SIGNOFF OPEN daphnis_cu (not signed off): 22 passed; open: routing, drc, lvs, sl
 
 Its `goals` item was the address latency of finding T1, which the mended RTL meets.
 
-| Target (specification) | Limit | Mended RTL: function checks at `4d6c5bd`, layout of run `band-pass` | Run `resaware-pass` (RTL of `9035ff6`) | Check |
+| Target (specification) | Limit | Mended RTL: function checks at `4d6c5bd`, layout of run `staging-pass` | Run `resaware-pass` (RTL of `9035ff6`) | Check |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, func mode, extracted, OCV | WNS >= 0 at 943 ps | not signed off; -59.9 ps after detailed placement and its repair (ideal clocks, split registers through the coalescer loop into the micro-TLB), -91.3 ps after the clock tree's repair (placement parasitics) | -76.8 ps, 326 of 38,025 endpoints, TNS -5.61 ns; met at TT and FF | sign-off `slack` |
-| Setup on the global route after route repair, SS | gate about -47 ps | not reached; route repair was running at the commit of these figures. The same first route of trial C's placement, in a session of five rounds against overflow, left 8,614 (run `storecheck-trial`'s placement: 83,597) | -16.5 ps, TNS -0.3 ns, no overflow | stage `global_route` |
+| Setup at SS 0.63 V 100 C, func mode, extracted, OCV | WNS >= 0 at 943 ps | not signed off; -3.9 ps after detailed placement and its repair (ideal clocks), -33.6 ps after the clock tree's repair (placement parasitics, the coalescer loop into the micro-TLB) | -76.8 ps, 326 of 38,025 endpoints, TNS -5.61 ns; met at TT and FF | sign-off `slack` |
+| Setup on the global route after route repair, SS | gate about -47 ps | not reached; route repair was running at the commit of these figures. Its first route, thirty rounds against overflow, left overflow 741 and -797.8 ps (TNS -977.1 ns) after 2 h 02 min (run `band-pass`'s floorplan: 10,241 and -861.7 ps) | -16.5 ps, TNS -0.3 ns, no overflow | stage `global_route` |
 | Hold at SS, TT and FF, both modes | WNS >= 0 | not read | -17.3 / -15.0 / -15.8 ps | sign-off `slack` |
 | Slew and capacitance | Liberty's limits | not read | slew over 320 ps on 488 pins at SS | sign-off `electrical` |
 | Detailed-route markers, routing check, DRC deck, LVS | clean | not routed | 2,008 markers; router check 2,015 markers and 600 shorts; DRC deck 81 in 9 rules; LVS 208 shorts | stage `detail_route`, sign-off `routing`, `drc`, `lvs` |
@@ -46,13 +46,13 @@ Closed since run `resaware-pass`:
 
 Open:
 
-- The mended RTL's layout. Run `band-pass` of the new floorplan was in route repair at the commit of these figures. Five rounds of the first global route left most of trial C's overflow in a column under the middle pairs of staging macros (x = 100 to 120 um), where the staging macros' read data and the L1 return data cross on M6, the only horizontal layer over the macros. The writeback engine now fills the band between the macro rows and the staging buffer's cells sit in the north-west corner, where release 1.0 had them the other way round (record `runs/band-trial.rst`).
+- The mended RTL's layout. Run `staging-pass` was in route repair at the commit of these figures. The staging region cleared the column of overflow under the middle macro pairs that run `band-pass` left, and its first route of route repair, with thirty rounds against overflow, ended at 741 tracks against 10,241. That route took 2 h 02 min and read -797.8 ps (TNS -977.1 ns), against -331.5 ps (TNS -120.5 ns) and 3,772 tracks after five rounds on the same placement: the detours that clear the overflow lengthen the paths through the congested places, the worst of them from the store check's cycle flag across the LSU band. The overflow left sits on the coalescer's region, the south row's channels, where the crossbar now is, and the middle of the LSU band. A trial that put the crossbar into the staging region did not legalise (records `runs/staging-pass.rst`, `runs/band-trial.rst`).
 - Sign-off of the mended RTL. Every sign-off figure in this README is from run `resaware-pass` on the RTL before the mends, and each failing item stands in `signoff/pending` with that run's figure: setup -76.8 ps, hold -17.3 ps, slew on 488 pins, clock-pin slew 66.2 ps, 2,015 router markers and 600 shorts, 81 DRC markers in 9 rules, 208 LVS shorts. The rule report fails on 131 clock-trunk shapes below M6.
-- The store check costs 16,768 cells and 2,054.9 um2, so the block fills 51.12% of the outline frozen at 46% after global placement, and the band it shares with the input register and split unit leaves the coalescer's region 160.1 by 23.5 um, more than twice as wide as tall (`FLW-0019`). Detailed placement of run `band-pass` read -59.9 ps after repair on the loop's paths into the micro-TLB.
+- The store check costs 16,768 cells and 2,054.9 um2, so the block fills 51.12% of the outline frozen at 46% after global placement, and the band it shares with the input register and split unit leaves the coalescer's region 160.1 by 23.5 um, more than twice as wide as tall (`FLW-0019`). After the clock tree's repair run `staging-pass` read -33.6 ps on the loop's paths into the micro-TLB.
 - The hand-off views of record are release 1.0's, which predate the mends.
-- CI took 37 minutes 45 seconds against the aim of 20.
+- CI took 43 minutes 58 seconds at `b4c297c` on a clean clone with an empty HOME, beside a route repair on six threads, against the aim of 20.
 
-Next: the route repair of run `band-pass`, and if its first route does not clear the column under the middle macro pairs, a placement that brings the staging buffer's cells back between the macro rows (a trial is recorded in `runs/band-trial.rst` when it ends). Then the flow of `resaware-pass` to sign-off on the mended RTL, with the open items above.
+Next: the end of run `staging-pass`'s route repair decides the step after it. If the global route after it comes near the gate for detailed routing, the run goes on to detailed routing, the ECO, GDS and `make signoff`. If not, the store check's reach across the LSU band (its cycle flag and the micro-TLB's page fields go to every lane) and the overflow on the coalescer's region come first, judged on a five-round first route before another run.
 
 ## Release 1.0
 
@@ -123,7 +123,7 @@ The views of record are release 1.0's; run `resaware-pass` built none. `make vie
 
 - Route repair legalises only the cells that its repairs changed and repairs hold at SS and FF on the global route, and stage `global_route` routes the repaired placement afresh with the router's resistance-aware layer assignment (`runs/route-layers-trial.rst`). Run `resaware-pass` took this flow to sign-off on release 1.0's RTL.
 - The RTL mends and the store check (section Status), with the plan's freeze table and the design review's findings U1 to U8 for them, and the bench's directed cases and address-latency check.
-- The floorplan gives the input register, split unit and store check one band along the LSU pins, with the coalescer's region on it and the micro-TLB's east of that (`38a9678`, record `runs/band-trial.rst`).
+- The floorplan gives the input register, split unit and store check one band along the LSU pins, with the coalescer's region on it and the micro-TLB's east of that (`38a9678`), and holds the staging logic and the L1 return port in a region over the staging buffer (`1f45699`, record `runs/band-trial.rst`). The floorplan check holds every region's members inside it.
 
 ## Tools
 
@@ -134,7 +134,7 @@ The project needs the machine's `signoff` command, which is its sign-off (only `
 | Command | What it does |
 |---|---|
 | `make function` | The test command: `signoff run signoff/daphnis_cu.toml --only lock,design,bench,coverage,mutants` |
-| `bash .ci/run` | CI: `make ci`, which runs `make function` beside the flow of `make ci-flow` and then that target's checks side by side (37 minutes 45 seconds at `9318cde` on a clean clone with an empty HOME, beside a flow run; global placement alone takes about 28 minutes, so the specification's aim of 20 is not met) |
+| `bash .ci/run` | CI: `make ci`, which runs `make function` beside the flow of `make ci-flow` and then that target's checks side by side (43 minutes 58 seconds at `b4c297c` on a clean clone with an empty HOME, beside a flow run; global placement alone takes about 28 minutes, so the specification's aim of 20 is not met) |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `detail_place`, `scan_stitch`, `clock_tree`, `clock_repair`, `hold_repair`, `route_repair`, `global_route`, `detail_route`, `eco`, `final` | One flow stage each, saved as `build/flow/STAGE.odb`. `eco` swaps threshold voltages on the extracted parasitics of the routed database and keeps every wire and the router's patches |
 | `make route_repair_2` | Trial stage outside the chain: a second round of route repair |
 | `make eco_route` | Trial stages outside the chain (`eco_route_repair`, `eco_route_detail`, `eco_route`): the routed ECO sizes, buffers and routes its changes on `eco.odb`, and keeps the routed result only if its extraction is no worse in any figure. On run `bank-pass` it was not kept and took 62 minutes, so the chain left it out from `155c9f1` |
