@@ -35,4 +35,5 @@ band-trial-c,8c5c3d2's synthesis with a trial floorplan (LSU band left free; the
 band-pass,38a9678 (make hold_repair then make route_repair; synthesis of 8c5c3d2 reused),route repair stopped at the session's end after its first global route,-861.7 (first route of route repair; -91.3 after clock repair),-727.4 (that route),+0.4 (hold repair; SS),10241 (first route of route repair),not routed,not read,not read,band-trial.rst
 band-trial-d,8c5c3d2's synthesis with the floorplan of 38a9678 and a staging region (the form that the flow takes; seven threads),detailed placement; a separate first route with 5 rounds against overflow and no clock tree,-241.7 (that route; -3.9 after detailed placement and its repair),-72.0 (that route),not read,1667 (that route),not routed,not read,not read,band-trial.rst
 band-trial-e,1f45699 with the crossbar added to the staging region (not committed; eight threads),global placement; detailed placement failed on 163 cells (DPL-0036),not read,not read,not read,not routed (placer's estimate 220.7),not routed,not read,not read,band-trial.rst
-staging-pass,1f45699 (make hold_repair then make global_route; synthesis of 8c5c3d2 reused),route repair running at the commit of this row,-797.8 (first route of route repair; -33.6 after clock repair),-977.1 (that route),+0.2 (hold repair; SS),741 (first route of route repair),not routed,not read,not read,staging-pass.rst
+staging-pass,1f45699 (make hold_repair then make global_route; synthesis of 8c5c3d2 reused),route repair stopped with the session in its setup repair,-492.0 (after route repair's slew repair; -797.8 on its first route; -33.6 after clock repair),-977.1 (first route of route repair),+0.2 (hold repair; SS),741 (first route of route repair),not routed,not read,not read,staging-pass.rst
+staging-pass-r5,1f45699's route repair with five rounds in its first route (not in the flow) on staging-pass's hold_repair.odb; six threads,route repair,-259.2 (after route repair; -211.4 after its setup repair),-76.9,+3.2 (FF; +14.9 at SS),congested (GRT-0115; not counted),not routed,not read,not read,staging-pass.rst

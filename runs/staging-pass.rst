@@ -18,8 +18,9 @@ clock_repair     15:53      -284.1 ps before repair and -33.6 ps after it (propa
                             served-head registers into the micro-TLB's stage (``out_new_lanes``)
 hold_repair      15:59      worst hold slack -61.9 ps before repair and +0.2 ps after it (2,899 hold buffers),
                             setup -33.6 ps; 60% of the core
-route_repair     (running)  its first global route, thirty rounds against overflow, took 2 h 02 min and left total
-                            overflow 741 (M2 117, M4 230, M6 364) and -797.8 ps (TNS -977.1 ns)
+route_repair     stopped    its first global route, thirty rounds against overflow, took 2 h 02 min and left total
+                            overflow 741 (M2 117, M4 230, M6 364) and -797.8 ps (TNS -977.1 ns); -492.0 ps after
+                            the slew and capacitance repair (ended between 19:53 and 20:13); in setup repair when the session ended
 ================ ========== ======================================================================================
 
 Against run ``band-pass`` (the floorplan without the staging region), detailed placement read -3.9 ps against -59.9 ps after repair, clock repair -33.6 ps against -91.3 ps, and route repair's first route left 741 tracks of overflow against 10,241, in 2 h 02 min against 2 h 12 min. Its timing did not follow: -797.8 ps against -861.7 ps.
@@ -58,3 +59,29 @@ Its worst path runs from the store check's cycle flag through a fan-out of 84 an
           -331.5   slack (VIOLATED)
 
 The store check spreads across the whole 216 um of the band, since it works lane by lane, and its cycle flag and the micro-TLB's page fields reach every lane.
+
+What route repair makes of such a route
+---------------------------------------
+
+A look-ahead on trial C's placement (``runs/band-trial.rst``, its own build folder, seven threads, the route repair script of ``38a9678``) reached further into route repair before it was stopped with its session. Its first route, thirty rounds in 2 h 12 min, left total overflow 7,934 and -739.0 ps (TNS -298.0 ns). The slew and capacitance repair after it read -540.9 ps and the setup repair -407.2 ps (TNS -179.2 ns), with the split unit's needs registers worst, where the gate for detailed routing is about -47 ps. Route repair does not recover a route of that kind.
+
+Trial r5: route repair on a five-round first route
+--------------------------------------------------
+
+Trial ``r5`` ran the route repair script of ``1f45699`` with five rounds against overflow in its first route instead of thirty, on a copy of the run's ``hold_repair.odb``, on six threads, in a build folder of its own (the script change is not in the flow). It took 1 h 16 min, against more than 2 h 20 min for the run's route repair, which had not ended at the stop.
+
+=================================== ===================== =====================
+After                               r5: five rounds       staging-pass: thirty
+=================================== ===================== =====================
+First route                         -331.5 ps, 3,772      -797.8 ps, 741
+Slew and capacitance repair         -442.2 ps             -492.0 ps
+Setup repair                        -211.4 ps (TNS -83.8  not reached at the
+                                    ns)                   stop
+Hold repair, SS / FF                +14.9 / +5.0 ps       not reached
+Incremental route that ends the     -259.2 ps (TNS -76.9  not reached
+stage                               ns), hold +3.2 ps at
+                                    FF, still congested
+                                    (``GRT-0115``)
+=================================== ===================== =====================
+
+Fewer rounds leave route repair a better route to repair, but -259.2 ps is still far from the gate of about -47 ps for detailed routing, and the incremental route ends with overflow. Neither route repair makes the mended RTL's placement routable within the gate; the store check's wires across the band and the overflow on the coalescer's region have to be dealt with in the placement or the design first.

@@ -21,7 +21,7 @@ Its `goals` item was the address latency of finding T1, which the mended RTL mee
 | Target (specification) | Limit | Mended RTL: function checks at `4d6c5bd`, layout of run `staging-pass` | Run `resaware-pass` (RTL of `9035ff6`) | Check |
 |---|---|---|---|---|
 | Setup at SS 0.63 V 100 C, func mode, extracted, OCV | WNS >= 0 at 943 ps | not signed off; -3.9 ps after detailed placement and its repair (ideal clocks), -33.6 ps after the clock tree's repair (placement parasitics, the coalescer loop into the micro-TLB) | -76.8 ps, 326 of 38,025 endpoints, TNS -5.61 ns; met at TT and FF | sign-off `slack` |
-| Setup on the global route after route repair, SS | gate about -47 ps | not reached; route repair was running at the commit of these figures. Its first route, thirty rounds against overflow, left overflow 741 and -797.8 ps (TNS -977.1 ns) after 2 h 02 min (run `band-pass`'s floorplan: 10,241 and -861.7 ps) | -16.5 ps, TNS -0.3 ns, no overflow | stage `global_route` |
+| Setup on the global route after route repair, SS | gate about -47 ps | not reached; route repair was running at the commit of these figures. Its first route, thirty rounds against overflow, left overflow 741 and -797.8 ps (TNS -977.1 ns) after 2 h 02 min (run `band-pass`'s floorplan: 10,241 and -861.7 ps). Trial `r5`, route repair from a five-round first route, ended at -259.2 ps (TNS -76.9 ns), hold +3.2 ps, still congested | -16.5 ps, TNS -0.3 ns, no overflow | stage `global_route` |
 | Hold at SS, TT and FF, both modes | WNS >= 0 | not read | -17.3 / -15.0 / -15.8 ps | sign-off `slack` |
 | Slew and capacitance | Liberty's limits | not read | slew over 320 ps on 488 pins at SS | sign-off `electrical` |
 | Detailed-route markers, routing check, DRC deck, LVS | clean | not routed | 2,008 markers; router check 2,015 markers and 600 shorts; DRC deck 81 in 9 rules; LVS 208 shorts | stage `detail_route`, sign-off `routing`, `drc`, `lvs` |
@@ -46,13 +46,13 @@ Closed since run `resaware-pass`:
 
 Open:
 
-- The mended RTL's layout. Run `staging-pass` was in route repair at the commit of these figures. The staging region cleared the column of overflow under the middle macro pairs that run `band-pass` left, and its first route of route repair, with thirty rounds against overflow, ended at 741 tracks against 10,241. That route took 2 h 02 min and read -797.8 ps (TNS -977.1 ns), against -331.5 ps (TNS -120.5 ns) and 3,772 tracks after five rounds on the same placement: the detours that clear the overflow lengthen the paths through the congested places, the worst of them from the store check's cycle flag across the LSU band. The overflow left sits on the coalescer's region, the south row's channels, where the crossbar now is, and the middle of the LSU band. A trial that put the crossbar into the staging region did not legalise (records `runs/staging-pass.rst`, `runs/band-trial.rst`).
+- The mended RTL's layout. Run `staging-pass` was in route repair at the commit of these figures. The staging region cleared the column of overflow under the middle macro pairs that run `band-pass` left, and its first route of route repair, with thirty rounds against overflow, ended at 741 tracks against 10,241. That route took 2 h 02 min and read -797.8 ps (TNS -977.1 ns), against -331.5 ps (TNS -120.5 ns) and 3,772 tracks after five rounds on the same placement: the detours that clear the overflow lengthen the paths through the congested places, the worst of them from the store check's cycle flag across the LSU band. The overflow left sits on the coalescer's region, the south row's channels, where the crossbar now is, and the middle of the LSU band. Route repair from a five-round first route (trial `r5`) ended at -259.2 ps and still congested, against the gate of about -47 ps. A trial that put the crossbar into the staging region did not legalise (records `runs/staging-pass.rst`, `runs/band-trial.rst`).
 - Sign-off of the mended RTL. Every sign-off figure in this README is from run `resaware-pass` on the RTL before the mends, and each failing item stands in `signoff/pending` with that run's figure: setup -76.8 ps, hold -17.3 ps, slew on 488 pins, clock-pin slew 66.2 ps, 2,015 router markers and 600 shorts, 81 DRC markers in 9 rules, 208 LVS shorts. The rule report fails on 131 clock-trunk shapes below M6.
 - The store check costs 16,768 cells and 2,054.9 um2, so the block fills 51.12% of the outline frozen at 46% after global placement, and the band it shares with the input register and split unit leaves the coalescer's region 160.1 by 23.5 um, more than twice as wide as tall (`FLW-0019`). After the clock tree's repair run `staging-pass` read -33.6 ps on the loop's paths into the micro-TLB.
 - The hand-off views of record are release 1.0's, which predate the mends.
 - CI took 43 minutes 58 seconds at `b4c297c` on a clean clone with an empty HOME, beside a route repair on six threads, against the aim of 20.
 
-Next: the end of run `staging-pass`'s route repair decides the step after it. If the global route after it comes near the gate for detailed routing, the run goes on to detailed routing, the ECO, GDS and `make signoff`. If not, the store check's reach across the LSU band (its cycle flag and the micro-TLB's page fields go to every lane) and the overflow on the coalescer's region come first, judged on a five-round first route before another run.
+Next: no route repair brings the mended RTL's placement within the gate (-259.2 ps at best), so the store check's reach across the LSU band (its cycle flag and the micro-TLB's page fields go to every lane) and the overflow on the coalescer's region come first, each judged on a five-round first route of the placement, and then a run through detailed routing, the ECO, GDS and `make signoff`.
 
 ## Release 1.0
 
