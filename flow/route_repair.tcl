@@ -21,7 +21,13 @@ clock_trunk_layers
 set_wire_rc -clock -layers {M6 M7}
 routing_adjustments
 pin_access
-global_route -congestion_iterations 30 -allow_congestion -verbose
+# Five rounds against overflow. On the hold-repaired placement of run staging-pass, thirty
+# rounds took 2 h 02 min and left overflow 741 at -797.8 ps (TNS -977.1 ns), where five
+# left 3,772 at -331.5 ps: the detours that clear the overflow lengthen the paths through
+# the congested places, and the repairs below cannot take them back (-492.0 ps after the
+# slew repair). From the five-round route the stage ended at -259.2 ps in 1 h 16 min
+# (trial r5). Stage global_route clears the overflow afresh on the repaired placement.
+global_route -congestion_iterations 5 -allow_congestion -verbose
 
 estimate_parasitics -global_routing
 report_wns -digits 1
