@@ -37,3 +37,4 @@ band-trial-d,8c5c3d2's synthesis with the floorplan of 38a9678 and a staging reg
 band-trial-e,1f45699 with the crossbar added to the staging region (not committed; eight threads),global placement; detailed placement failed on 163 cells (DPL-0036),not read,not read,not read,not routed (placer's estimate 220.7),not routed,not read,not read,band-trial.rst
 staging-pass,1f45699 (make hold_repair then make global_route; synthesis of 8c5c3d2 reused),route repair stopped with the session in its setup repair,-492.0 (after route repair's slew repair; -797.8 on its first route; -33.6 after clock repair),-977.1 (first route of route repair),+0.2 (hold repair; SS),741 (first route of route repair),not routed,not read,not read,staging-pass.rst
 staging-pass-r5,1f45699's route repair with five rounds in its first route (not in the flow) on staging-pass's hold_repair.odb; six threads,route repair,-259.2 (after route repair; -211.4 after its setup repair),-76.9,+3.2 (FF; +14.9 at SS),congested (GRT-0115; not counted),not routed,not read,not read,staging-pass.rst
+route5-pass,"51c4a2c flow, stage global_route only, on trial r5's route_repair.odb in a folder seeded from staging-pass; four threads",global route; stopped in detailed routing,-727.4 (global route; -78.7 on placement parasitics),-850.1,TNS -172.6 ps (global route),780 (GRT-0115),not routed,not read,not read,staging-pass.rst

@@ -85,3 +85,45 @@ stage                               ns), hold +3.2 ps at
 =================================== ===================== =====================
 
 Fewer rounds leave route repair a better route to repair, but -259.2 ps is still far from the gate of about -47 ps for detailed routing, and the incremental route ends with overflow. Neither route repair makes the mended RTL's placement routable within the gate; the store check's wires across the band and the overflow on the coalescer's region have to be dealt with in the placement or the design first.
+
+Run route5-pass: stage global_route after the five-round route repair
+-----------------------------------------------------------------------
+
+The flow took the five-round first route from ``51c4a2c``. Run ``route5-pass`` then ran stage ``global_route`` (four threads, the script of ``51c4a2c``) on trial ``r5``'s ``route_repair.odb``, in a build folder seeded with the stage databases of run ``staging-pass``. The route repair script of ``r5`` has the same content as that of ``51c4a2c``, but ``make`` did not run it in this folder. The stage took 1 h 50 min, most of it in the last of its thirty rounds against overflow, and ended as follows (stage log)::
+
+    placement parasitics      wns -78.7 ps
+    global route, 30 rounds   total overflow 780 (GRT-0115)
+    global-route parasitics   wns -727.4 ps, tns -850.1 ns, hold tns -172.6 ps
+
+The fresh resistance-aware route loses what route repair won for the same reason as route repair's own thirty-round route: the detours that clear the overflow run through the congested places, and the paths there lengthen. ``make`` went on to stage ``detail_route``, and the run was stopped in it, because a route at -727.4 ps with overflow left is far outside the gate of about -47 ps and the detailed router would spend its 90 minutes on the overflow. No detailed-route figure was read.
+
+Where the congested wires come from
+-----------------------------------
+
+The share of each unit in the route guides of the congested window (x = 100 to 180 um, y = 0 to 100 um) was measured on a five-round global route of the run's ``hold_repair.odb``, with each repair buffer counted to the unit that drives its net. The measuring scripts are not in the flow and were not kept.
+
+============== ================ ==============
+Unit           Horizontal guide Vertical guide
+               length           length
+============== ================ ==============
+Store check    36.0%            31.4%
+Input register 20.8%            23.2%
+Coalescer      16.7%            13.4%
+Crossbar       9.6%             8.3%
+Split unit     6.4%             9.6%
+Staging logic  4.0%             not read
+============== ================ ==============
+
+The store check's share is 137.9k um of horizontal guide, of which about 95k um run through the repair buffers of its broadcast nets (the eight entries' pages and its cycle flag, each to all 32 lanes). The fill of each place (cell area over the area left free by the macros) shows where those cells went:
+
+============================== ================= ===============
+Place                          Global placement  Hold repair
+============================== ================= ===============
+Coalescer region               30.0%             31.6%
+Micro-TLB region               25.2%             27.4%
+Staging region                 30.6%             31.9%
+LSU band under the regions     66.3%             72.3%
+Whole core                     50.5%             54.1%
+============================== ================= ===============
+
+The regions hold about 13,170 um2 of free area at 31% while the band under them, with the input register, split unit and store check and the repair buffers of their nets, is at 72%. The regions cannot simply shrink, because the global placer charges each one with 1,366.5 um2 of fixed-cell area whatever its size (``GPL-0017``), so a region at the placement density of 0.6 needs about 1.13 times its members' area over 0.6, plus that charge.
