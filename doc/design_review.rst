@@ -56,12 +56,12 @@ Plan review, serious findings
      - The coalescer loop spread along the 190 um of LSU pins. About 18 gate stages (720 ps at SS), 103 ps in the flop and about 150 ps of wire across 2 x 95 um, against 915 ps.
      - serious
      - The loop is one cluster about 30 um across above the middle of the split unit, with SLVT cells where needed.
-     - placed timing of the loop at SS with ideal clocks: -6.7 ps after repair in run trial-place, met (WNS 0.0 over the whole block) in run place-d8995c9 (covered at placement); sign-off timing (planned)
+     - placed timing of the loop at SS with ideal clocks: -6.7 ps after repair in run trial-place, met (WNS 0.0 over the whole block) in run place-d8995c9 (covered at placement); sign-off ``slack`` of run resaware-pass (RTL before the mends): -76.8 ps at SS, worst on the loop's paths into the micro-TLB (fails, open). The mended RTL has no sign-off run
    * - R9
      - Macro power counted twice. Sign-off takes each macro's power from its Liberty (1.345 pJ a clock edge, 5.7 mW with both clocks free-running) and adds ``macro_mw`` on top, so a flat 4 mW put the 18 macros at about 175 mW.
      - serious
      - Macro clocks are gated on their enables in the wrapper, and ``macro_mw`` is the remainder that brings a staging macro to 4 mW, read from the workload's per-instance power.
-     - sign-off power and IR runs, with the per-macro figures in their run record (planned)
+     - sign-off ``power`` and ``ir`` of run resaware-pass: 113.6 mW in the workload at TT, 1.07% static IR drop on the worse rail (covered, pass). No run record gives the per-macro figures
 
 Plan review, minor findings
 ---------------------------
@@ -94,7 +94,7 @@ Plan review, minor findings
      - Shift mode holds ``scan_en`` at 1, so the flow sees no clock through the clock gates and leaves shift paths without hold repair.
      - minor
      - The flow's SDC leaves ``scan_en`` free, and the sign-off modes set it by case analysis.
-     - sign-off timing, shift mode hold (planned)
+     - sign-off ``slack`` of run resaware-pass: the shift mode fails hold with the same figures as the func mode, -17.3 ps at SS on the scan input ``scan_in[14]`` (open)
    * - m5
      - Repair adds cells that the unit estimates leave out (about 2,900 hold buffers on macro inputs, 3,200 on shift paths and 500 in the clock tree).
      - minor
@@ -193,7 +193,7 @@ Commit ``236608d`` changed the architecture after the freeze: an output register
      - A store whose first chunk holds only lane 0, on a page that the micro-TLB holds as read-only, while lanes 1 to 31 hit a writable page in the next chunks. The first chunk loses every byte to the fault and sends no request, so with the coalescer's output register the first request left in cycle 7.
      - serious
      - A store lane on a page that the micro-TLB holds without write permission is faulted in the split unit and has no need, so no chunk of a store is left empty by a fault on a hit (``8252c57``, ``ec3124c``). The case reads 6 cycles, and so does a lane that crosses from a writable page into a read-only one, alone in both of its chunks, which read 7 before.
-     - latency, read-only first chunk and two empty chunks (planned at 6)
+     - latency, read-only first chunk and two empty chunks: 6 cycles in the sign-off run of the function checks (covered, passes)
    * - T2
      - The pass registers were said to sit in the macro channels. The path from the pass choice would then still cross the staging block's full width in one cycle.
      - serious
@@ -203,7 +203,7 @@ Commit ``236608d`` changed the architecture after the freeze: an output register
      - The shared-TLB port's miss register (``tlb_miss_vpn``, loaded on an enable) lies in the micro-TLB module, which still gets clock gates, so one port keeps a gated register.
      - serious
      - Open. The fill registers load every cycle and have no gate. The miss register's gate is on its 32 flops, and sign-off's port skew figure will show whether it matters.
-     - a probe of run tlb-pass's global route found no port register beyond 47.2 ps of the mean, the shared-TLB port's among them; sign-off ``clocks`` has not run on this design (planned)
+     - sign-off ``clocks`` of run resaware-pass: port-register skew 41.5 ps against 47.2 ps (covered, passes); the mended RTL has no sign-off run
    * - T4
      - The next instruction's pass for group g could overwrite assembly register g before the oldest instruction's beat g has left.
      - serious in the plan, not in the design
@@ -263,7 +263,7 @@ Commit ``8252c57`` changed the architecture again: a store lane on a page that t
      - The plan kept the loop's output register out because a first chunk emptied by a fault on a hit would then send its first request in cycle 7, while the change says that no such chunk is chosen.
      - minor
      - The output register stays out, since the two-cycle store check (``ec3124c``) takes the cycle that it would need. A load's first request leaves in cycle 5 and a store's in cycle 6.
-     - latency (planned)
+     - latency: 5 cycles for every load and 6 for every store in the sign-off run of the function checks (covered, passes)
    * - U4
      - The interface left open whether a fill written at the edge where a flush is applied survives it, whether a lane faulted at the split stays faulted after a later flush, which lanes are looked up, what a store with no need left sends, and when an instruction counts as in flight for ``STATUS.IDLE``.
      - minor
@@ -290,7 +290,7 @@ The two-cycle check of ``ec3124c`` was read again in the same way, by another re
      - A fill for read-only page Q becomes held in the cycle after the store's own-page look-up, while an older load waits on that miss. Lane 0 alone in a chunk of Q is not faulted early, and its chunk comes out empty, against the interface's claim.
      - minor
      - The claim now holds only for pages held from the cycle after the acceptance. The store was not accepted into an idle block, so the latency limit does not apply.
-     - latency or tlb, two look-ups told apart (planned)
+     - tlb, the two look-ups of a store told apart by a fill between them (covered, passes)
    * - U7
      - The plan gave no area for the check as built and still said 5 cycles for the address latency, and placed the next-page look-up in cycle 2 while the interface placed it in the leaving cycle.
      - minor
