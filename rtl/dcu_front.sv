@@ -121,8 +121,8 @@ module dcu_front
   logic [TAG_WIDTH-1:0]         split_tag;
 
   logic [TLB_ENTRIES-1:0]            table_valid;
-  logic [TLB_ENTRIES*PAGE_WIDTH-1:0] table_vpn;
-  logic [TLB_ENTRIES*PAGE_WIDTH-1:0] table_vpn_below;
+  logic [TLB_ENTRIES*PAGE_WIDTH-1:0] table_page;
+  logic                              check_below_next;
   logic [TLB_ENTRIES-1:0]            table_writable;
 
   logic [LANES-1:0] read_only;
@@ -140,9 +140,9 @@ module dcu_front
     .warp_size       (warp_size),
     .warp_checked    (warp_checked),
     .table_valid     (table_valid),
-    .table_vpn       (table_vpn),
-    .table_vpn_below (table_vpn_below),
+    .table_page      (table_page),
     .table_writable  (table_writable),
+    .below_next      (check_below_next),
     .read_only       (read_only)
   );
 
@@ -264,8 +264,8 @@ module dcu_front
     .downstream_marked    (downstream_marked),
     .flush_done           (flush_done),
     .table_valid          (table_valid),
-    .table_vpn            (table_vpn),
-    .table_vpn_below      (table_vpn_below),
+    .check_below_next     (check_below_next),
+    .table_page           (table_page),
     .table_writable       (table_writable),
     .stray_fill           (stray_fill),
     .tlb_miss_sent        (tlb_miss_sent),

@@ -58,10 +58,10 @@ module dcu_micro_tlb
   input  logic                   downstream_marked,
   output logic                   flush_done,
 
-  // table contents for the split unit
+  // table contents for the store check
+  input  logic                              check_below_next,
   output logic [TLB_ENTRIES-1:0]            table_valid,
-  output logic [TLB_ENTRIES*PAGE_WIDTH-1:0] table_vpn,
-  output logic [TLB_ENTRIES*PAGE_WIDTH-1:0] table_vpn_below,
+  output logic [TLB_ENTRIES*PAGE_WIDTH-1:0] table_page,
   output logic [TLB_ENTRIES-1:0]            table_writable,
 
   // status
@@ -228,6 +228,8 @@ module dcu_micro_tlb
   logic                  entry_valid [TLB_ENTRIES];
   logic [PAGE_WIDTH-1:0] entry_vpn [TLB_ENTRIES];
   logic [PAGE_WIDTH-1:0] entry_vpn_below [TLB_ENTRIES];
+  logic [PAGE_WIDTH-1:0] miss_vpn_below;
+  logic [PAGE_WIDTH-1:0] check_page [TLB_ENTRIES];
   logic [PAGE_WIDTH-1:0] entry_ppn [TLB_ENTRIES];
   logic                  entry_writable [TLB_ENTRIES];
 
@@ -483,13 +485,29 @@ module dcu_micro_tlb
     end
   end
 
+  assign miss_vpn_below = tlb_miss_vpn - 1'b1;
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < TLB_ENTRIES; e++) begin
       if (keep_fill & (victim == ENTRY_SELECT_WIDTH'(e))) begin
         entry_vpn[e] <= tlb_miss_vpn;
-        entry_vpn_below[e] <= tlb_miss_vpn - 1'b1;
+        entry_vpn_below[e] <= miss_vpn_below;
         entry_ppn[e] <= fill_ppn;
         entry_writable[e] <= fill_writable;
+      end
+    end
+  end
+
+  // Page that the store check compares with each entry in the next cycle: the entry's own page,
+  // or the page just below it in the store check's next-page cycles. It is the value that the
+  // entry's registers hold after this edge, so a fill at this edge is seen in the next cycle as
+  // the fill's page. Registered here, so that one page per entry leaves the table from a flop.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < TLB_ENTRIES; e++) begin
+      if (keep_fill & (victim == ENTRY_SELECT_WIDTH'(e))) begin
+        check_page[e] <= check_below_next ? miss_vpn_below : tlb_miss_vpn;
+      end else begin
+        check_page[e] <= check_below_next ? entry_vpn_below[e] : entry_vpn[e];
       end
     end
   end
@@ -497,8 +515,7 @@ module dcu_micro_tlb
   always_comb begin
     for (int e = 0; e < TLB_ENTRIES; e++) begin
       table_valid[e] = entry_valid[e];
-      table_vpn[e*PAGE_WIDTH +: PAGE_WIDTH] = entry_vpn[e];
-      table_vpn_below[e*PAGE_WIDTH +: PAGE_WIDTH] = entry_vpn_below[e];
+      table_page[e*PAGE_WIDTH +: PAGE_WIDTH] = check_page[e];
       table_writable[e] = entry_writable[e];
     end
   end

@@ -5,7 +5,8 @@
 // store may leave. A store lane found on a read-only page faults in the split unit and has no
 // need, so that no chunk of the store is left without bytes by a fault on a hit. The next page is
 // matched as an entry's page minus one, which the micro-TLB keeps beside each entry, so one
-// compare array serves both cycles.
+// compare array serves both cycles. The micro-TLB registers the page of each entry that the
+// compare needs in the next cycle, told by below_next, so the pages arrive from flops.
 module dcu_store_check
   import dcu_pkg::*;
 #(
@@ -24,9 +25,9 @@ module dcu_store_check
 
   // micro-TLB contents
   input  logic [TLB_ENTRIES-1:0]             table_valid,
-  input  logic [TLB_ENTRIES*PAGE_WIDTH-1:0]  table_vpn,
-  input  logic [TLB_ENTRIES*PAGE_WIDTH-1:0]  table_vpn_below,
+  input  logic [TLB_ENTRIES*PAGE_WIDTH-1:0]  table_page,
   input  logic [TLB_ENTRIES-1:0]             table_writable,
+  output logic                               below_next,
 
   // lanes with a read-only page, valid while the warp is checked
   output logic [LANES-1:0]                   read_only
@@ -34,27 +35,25 @@ module dcu_store_check
 
   localparam int PAGE_OFFSET = VA_WIDTH - PAGE_WIDTH;
 
-  // Cycle of the warp in the input register
+  // Cycle of the warp in the input register: seen from its second cycle on
   logic seen;
 
+  assign below_next = ~reset & warp_valid & ~warp_take;
+
   always_ff @(posedge clk) begin
-    if (reset) begin
-      seen <= 1'b0;
-    end else begin
-      seen <= warp_valid & ~warp_take;
-    end
+    seen <= below_next;
   end
 
   assign warp_checked = ~warp_store | seen;
 
-  // Entries, or the pages just below them for the next-page cycles
+  // Entries, with their own pages or, in the next-page cycles, the pages just below them
   logic [TLB_ENTRIES-1:0] entry_read_only;
   logic [PAGE_WIDTH-1:0]  entry_page [TLB_ENTRIES];
 
   always_comb begin
     for (int e = 0; e < TLB_ENTRIES; e++) begin
       entry_read_only[e] = table_valid[e] & ~table_writable[e];
-      entry_page[e] = seen ? table_vpn_below[e*PAGE_WIDTH +: PAGE_WIDTH] : table_vpn[e*PAGE_WIDTH +: PAGE_WIDTH];
+      entry_page[e] = table_page[e*PAGE_WIDTH +: PAGE_WIDTH];
     end
   end
 
