@@ -64,7 +64,7 @@ A lane that crosses a chunk boundary has one need in each of two adjacent chunks
 
 On a micro-TLB miss the chunk waits in cycle 3 and the coalescer stalls behind it. The micro-TLB takes the next chunk into a skid register and offers the loop a ready that comes from that register, so the stall reaches the loop from a flop. Only one miss is outstanding on the shared-TLB port, and a fill is used only when its VPN matches that miss. A lane faults when either of its pages has no translation, when a store meets a page without write permission, or when its last byte would pass the top of the 48-bit space. Its bytes then leave every byte mask, and a sector with no bytes left is not requested.
 
-A chunk whose lanes all fault sends nothing but still takes its cycle in the loop, so a store with k such chunks ahead of its first chunk with bytes would send its first request in cycle 5 + k. On a micro-TLB hit the only fault is a store to a page without write permission, and the store check catches it before the coalescer. A store stays at least two cycles in the input register. In cycle 1 the check compares each lane's own page with every entry, and in the cycle in which the store leaves (cycle 2 in an idle block) the page that the lane's bytes run into, as the entry's page minus one, so one array of 256 compares of 32 bits (at 8 entries) serves both cycles. A store lane on a page held without write permission is faulted in the split unit and gets no needs, like a lane that overflows. The coalescer then never chooses a chunk that a fault on a hit would leave empty, and the store's first request leaves in cycle 6. A lane whose page is not held goes the normal way and is decided at its first chunk. Both pages in one cycle would need 512 compares, which took 4,150 um2 of cells in the flow's synthesis (56.1% of the frozen core), and would leave the cycle for the loop's output register. The two-cycle check halves the array.
+A chunk whose lanes all fault sends nothing but still takes its cycle in the loop, so a store with k such chunks ahead of its first chunk with bytes would send its first request in cycle 5 + k. On a micro-TLB hit the only fault is a store to a page without write permission, and the store check catches it before the coalescer. A store stays at least two cycles in the input register. In cycle 1 the check compares each lane's own page with every entry, and in the cycle in which the store leaves (cycle 2 in an idle block) the page that the lane's bytes run into, as the entry's page minus one, so one array of 256 compares of 32 bits (at 8 entries) serves both cycles. The check tells the micro-TLB a cycle ahead which of the two pages it needs, and the micro-TLB registers that page for each entry, so the 256 page bits reach the lanes from flops and the check's cycle flag drives no lane. A store lane on a page held without write permission is faulted in the split unit and gets no needs, like a lane that overflows. The coalescer then never chooses a chunk that a fault on a hit would leave empty, and the store's first request leaves in cycle 6. A lane whose page is not held goes the normal way and is decided at its first chunk. Both pages in one cycle would need 512 compares, which took 4,150 um2 of cells in the flow's synthesis (56.1% of the frozen core), and would leave the cycle for the loop's output register. The two-cycle check halves the array.
 
 Stores go through the same stages. Their requests carry ``l1_req_store``, the instruction's tag in the slot field and the lanes whose bytes each sector takes. Every store ends with exactly one request marked ``l1_req_last``, with an empty byte mask when the last chunk has nothing left to write, and the store completes with one writeback beat once the L1 has accepted that request.
 
@@ -127,7 +127,7 @@ Units
    * - store check
      - ``dcu_store_check``
      - 256 compares of a lane's page with a micro-TLB entry, shared by a store's two cycles in the input register
-     - 16,800 (added after the freeze, as synthesised)
+     - 12,000 (added after the freeze, as synthesised)
    * - coalescer
      - ``dcu_coalescer``
      - leading-chunk loop, 64 comparators, byte-mask and lane-mask OR planes
@@ -477,9 +477,12 @@ Changes after the freeze
    * - ``8252c57``, ``ec3124c``
      - A store lane on a page that the micro-TLB holds without write permission is faulted in the split unit and has no need. The store check (``dcu_store_check``) compares the lanes' pages with the entries over the store's two cycles in the input register (Load path)
      - A store whose first k lanes each lay alone in a chunk of a read-only page sent its first request 5 + k cycles after acceptance (review finding T1 was the case k = 2)
+   * - ``208b350``
+     - The micro-TLB registers, for each entry, the page that the store check compares in the next cycle (the entry's page or the page below it), told a cycle ahead by the check; the compares see the same pages in every cycle as before
+     - Run ``staging-pass``: -331.5 ps on a five-round first route of route repair, from the check's cycle flag through the page muxes of every lane across the LSU band, and overflow 3,772 tracks where the check's broadcast nets had the largest share of the route guides
 
 The change is about 60 lines in three modules. Synthesis of commit ``1b4cfe0`` gives 105,387 cells (356 more) and 13,992.2 um2 of cells, and the floorplan keeps the die of 260.064 x 162.540 um at 46.05%.
 
 The engine change gives 104,203 cells and 13,934.8 um2 of cells, which at 46% would have asked for a die 0.4 um smaller. The floorplan has held the frozen outline as fixed figures since commit ``7994c4f``, so the die stays at 260.064 x 162.540 um and the cells and macros fill 45.91% of the core. At four threads this RTL placed with no setup violation after repair (ideal clocks, SS), against -100.2 ps before, and the engine's read-address path kept 5.1 ps in 18 stages. Commit ``3a0ab2a`` changes synthesis, not the RTL, so that flops keep the RTL's names. It maps arrays to registers word by word, which gives this RTL 105,609 cells and 14,090.3 um2 of cells, filling 46.29% of the frozen core.
 
-The store check is the largest change since the freeze. Synthesis of ``8c5c3d2`` gives 121,462 cells and 15,933.5 um2 of cells, of which the store check takes 16,768 cells and 2,054.9 um2 and the micro-TLB's second page field 256 flops, and the floorplan reads 50.99% of the frozen core. With the check, a micro-TLB entry costs about 2,350 cells, so the planned 16 entries would come to about 140,000 cells, inside sign-off's 147,000 (1.5 times the planned 98,000), and 19 would not. The one-cycle check of both pages, mapped like the rest of the block, had given 142,989 cells and 56.8% of the core, and the floorplan could no longer place the coalescer's region on the split unit's band.
+The store check is the largest change since the freeze. Synthesis of ``208b350`` gives 117,571 cells, of which the store check takes 12,039 cells and 1,481.2 um2, and the micro-TLB 6,863 cells with its second page field and the registered compare pages (512 flops), and the floorplan reads 49.84% of the frozen core. With the check, a micro-TLB entry costs about 2,350 cells, so the planned 16 entries would come to about 136,000 cells, inside sign-off's 147,000 (1.5 times the planned 98,000), and 21 would not. The one-cycle check of both pages, mapped like the rest of the block, had given 142,989 cells and 56.8% of the core, and the floorplan could no longer place the coalescer's region on the split unit's band.

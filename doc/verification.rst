@@ -210,12 +210,12 @@ Five cases are aimed at mutants of particular nets.
 * A down-going chain whose crossing lanes are 17 and 31 (loads run).
 * A stray counter that must count again straight after the write that cleared it (apb run).
 * The shared-slot flag of group 2 in the writeback engine, which tells whether entries 1 and 3 of the group, the second sectors of lanes 8 and 9, use one staging slot. An inversion on the flag's hold path flips it in every cycle in which the group is not loaded from the lane map, and a pass that finds both sectors ready while the flag is wrong takes lane 9's second part from lane 8's sector when the two are different slots of one bank. The loads run's case of lanes 8 and 9 behind a held load catches it with wrong data for lane 9, and a scratch build with the same inversion in the other context failed the other round in the same way. Where the two second parts share one sector, a wrong flag only adds a pass, and no check of the bench sees the beat that leaves a cycle later.
-* ``rtl/dcu_store_check.sv``, the lane compare's ``wanted`` term stuck at 0 in its AND with ``entry_read_only[e]``. The check's netlist gives each lane and entry its own AND, and the mutant drawn keeps lane 13 from finding entry 4 at either look-up, so lane 13 on a read-only page in that entry faults only at its chunk. Only the tlb run's read-only pages in every entry (section Micro-TLB contents) put a read-only page in entry 4 under lane 13. That run catches the mutant at the store with lane 13 on page Q2, which stands in entry 4 in that run, and the store sends lane 0's request unmarked and then an empty request marked last.
+* ``rtl/dcu_store_check.sv``, the lane compare's ``wanted`` term stuck at 0 in its AND with ``entry_read_only[e]``. The check's netlist gives each lane and entry its own AND. On the RTL of ``8c5c3d2`` the mutant drawn kept lane 13 from finding entry 4 at either look-up, so lane 13 on a read-only page in that entry faults only at its chunk. Only the tlb run's read-only pages in every entry (section Micro-TLB contents) put a read-only page in entry 4 under lane 13. That run catches the mutant at the store with lane 13 on page Q2, which stands in entry 4 in that run, and the store sends lane 0's request unmarked and then an empty request marked last. The mutant check of the RTL of ``208b350`` drew the same term, and the tlb run caught it again; which lane and entry that draw took was not read.
 
 Coverage
 --------
 
-Over the twelve runs, sign-off's coverage check reaches 100% of the RTL's lines (1,237 of 1,237) and of its branches (425 of 425), with no exclusion (sign-off run of the function checks on this bench). It runs in the test command, ``make function``.
+Over the twelve runs, sign-off's coverage check reaches 100% of the RTL's lines (1,239 of 1,239) and of its branches (427 of 427), with no exclusion (sign-off run of the function checks on this bench). It runs in the test command, ``make function``.
 
 Checks beside the bench
 -----------------------
