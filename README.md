@@ -2,15 +2,15 @@
 
 Daphnis-CU is the load-store coalescer of one streaming multiprocessor of a data-center GPU. It takes warp loads and stores of 32 lanes from the SM's address generators, splits every lane into the 32-byte sectors it touches, merges the lanes that share an aligned 64-byte chunk, translates the chunk through an 8-entry micro-TLB and sends up to two sector requests per cycle to the L1. Returned sectors are staged in 16 SRAM macros and a byte-rotate crossbar assembles four 64-bit lanes per cycle for writeback. The block is built flat on ASAP7 at 943 ps (1.06 GHz) with 18 `fakeregfile_128x64` macros.
 
-![Placement of run staging-pass after detailed placement](runs/images/staging_pass_placed.png)
+![Placement of run regpage-pass after detailed placement](runs/images/regpage_pass_placed.png)
 
-Cells of the mended RTL after detailed placement in run `staging-pass`: staging macros in two rows, lane-map macros on the west edge, the writeback engine (green) in the west column, the staging logic and L1 return port (blue) in their region over the staging buffer, the crossbar (cyan) in the south row's channels and south-west of them, the input register (orange), store check (pink) and split unit (salmon) in the band along the LSU pins, the coalescer loop (red) in its region on the band, the micro-TLB (purple) in its region east of it, the rest of the front end (lilac) in the north-east and east, and the keep-out at the north-east corner. Repair buffers are grey. The east half of the band between the macro rows is empty, since the placer keeps non-members out of a region. Drawn by `make layout-image`.
+Cells of the mended RTL after detailed placement in run `regpage-pass`: staging macros in two rows, lane-map macros on the west edge, the writeback engine (green) in the west column, the staging logic and L1 return port (blue) in their region over the staging buffer, the crossbar (cyan) in the south-west of the LSU band and the south row's channels, the coalescer loop (red) in its region on the band, the micro-TLB (purple) in its region east of it, the split unit (salmon) across the band, the store check (pink) in the band's east half, the input register (orange) along the LSU pins, the rest of the back end (light blue) in the south-west corner, the rest of the front end (lilac) in the north-east, and the keep-out at the north-east corner. Repair buffers are grey. Drawn by `make layout-image`.
 
-**Daphnis-CU is not signed off.** The RTL changed after the latest whole sign-off run: three defects seen at the ports are mended (instruction-table reuse, `STATUS.IDLE` at a hand-over, and the address latency of stores behind chunks that faults leave empty), and the last of these mends adds a store check of about 2,000 um2. The mended RTL passes the function checks. Its layout has a floorplan of its own (`38a9678` and `1f45699`, record `runs/band-trial.rst`), and its run `staging-pass` was in route repair at the commit of these figures, so it has not been routed in detail or signed off. The latest whole sign-off run is run `resaware-pass`'s, on the RTL before the mends (`9035ff6`), and ended with `SIGNOFF OPEN`. Its failing items are listed one by one in `signoff/pending`. The project's rule report fails too, on clock trunk wire below M6.
+**Daphnis-CU is not signed off.** The RTL changed after the latest whole sign-off run: three defects seen at the ports are mended (instruction-table reuse, `STATUS.IDLE` at a hand-over, and the address latency of stores behind chunks that faults leave empty), and the last of these mends adds a store check of about 1,500 um2. The mended RTL passes the function checks. Its run `regpage-pass` met the gate for detailed routing on the global route and was in detailed routing at the commit of these figures, so it has not been through the ECO, GDS or `make signoff`. The last finished layout and sign-off is run `resaware-pass` (RTL of `9035ff6`), which ended with `SIGNOFF OPEN`, and the hand-off views of record are release 1.0's (`155c9f1`). Both still hold the three defects, the instruction-table reuse among them. The failing items of run `resaware-pass`'s sign-off are listed one by one in `signoff/pending`.
 
 ## Status
 
-Figures of the RTL are from `make function` at `4d6c5bd` (RTL of `8c5c3d2`). Layout figures of the mended RTL are from run `staging-pass` at `1f45699` (record `runs/staging-pass.rst`), and the sign-off figures from run `resaware-pass` (record `runs/resaware-pass.rst`, RTL of `9035ff6`, flow of `b8fbf5f`), whose sign-off run ended with:
+Figures of the RTL are from `make function` on the RTL of `208b350`. Layout figures of the mended RTL are from run `regpage-pass` (record `runs/regpage-pass.rst`: RTL of `208b350`, flow of `51c4a2c`, which is the flow at `208b350`). The sign-off figures are from run `resaware-pass` (record `runs/resaware-pass.rst`, RTL of `9035ff6`, flow of `b8fbf5f`), whose sign-off run ended with:
 
 ```
 SIGNOFF OPEN daphnis_cu (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, record
@@ -18,41 +18,43 @@ SIGNOFF OPEN daphnis_cu (not signed off): 22 passed; open: routing, drc, lvs, sl
 
 Its `goals` item was the address latency of finding T1, which the mended RTL meets.
 
-| Target (specification) | Limit | Mended RTL: function checks at `4d6c5bd`, layout of run `staging-pass` | Run `resaware-pass` (RTL of `9035ff6`) | Check |
+| Target (specification) | Limit | Mended RTL (`208b350`): function checks, run `regpage-pass` | Run `resaware-pass` (RTL of `9035ff6`) | Check |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, func mode, extracted, OCV | WNS >= 0 at 943 ps | not signed off; -3.9 ps after detailed placement and its repair (ideal clocks), -33.6 ps after the clock tree's repair (placement parasitics, the coalescer loop into the micro-TLB) | -76.8 ps, 326 of 38,025 endpoints, TNS -5.61 ns; met at TT and FF | sign-off `slack` |
-| Setup on the global route after route repair, SS | gate about -47 ps | not reached; route repair was running at the commit of these figures. Its first route, thirty rounds against overflow, left overflow 741 and -797.8 ps (TNS -977.1 ns) after 2 h 02 min (run `band-pass`'s floorplan: 10,241 and -861.7 ps). Trial `r5`, route repair from a five-round first route, ended at -259.2 ps (TNS -76.9 ns), hold +3.2 ps, still congested | -16.5 ps, TNS -0.3 ns, no overflow | stage `global_route` |
-| Hold at SS, TT and FF, both modes | WNS >= 0 | not read | -17.3 / -15.0 / -15.8 ps | sign-off `slack` |
+| Setup at SS 0.63 V 100 C, func mode, extracted, OCV | WNS >= 0 at 943 ps | not signed off; detailed routing was running | -76.8 ps, 326 of 38,025 endpoints, TNS -5.61 ns; met at TT and FF | sign-off `slack` |
+| Setup on the global route after route repair, SS | gate about -47 ps | -35.8 ps, TNS -1.6 ns, no overflow (route repair ended at -77.0 ps on its incremental route); worst a gating check into a lane-map clock gate whose clock is 125 ps early | -16.5 ps, TNS -0.3 ns, no overflow | stage `global_route` |
+| Hold at SS, TT and FF, both modes | WNS >= 0 | not signed off; +5.3 ps at SS on the global route, -2.8 ps at FF after route repair | -17.3 / -15.0 / -15.8 ps | sign-off `slack` |
 | Slew and capacitance | Liberty's limits | not read | slew over 320 ps on 488 pins at SS | sign-off `electrical` |
-| Detailed-route markers, routing check, DRC deck, LVS | clean | not routed | 2,008 markers; router check 2,015 markers and 600 shorts; DRC deck 81 in 9 rules; LVS 208 shorts | stage `detail_route`, sign-off `routing`, `drc`, `lvs` |
+| Detailed-route markers, routing check, DRC deck, LVS | clean | detailed routing was running | 2,008 markers; router check 2,015 markers and 600 shorts; DRC deck 81 in 9 rules; LVS 208 shorts | stage `detail_route`, sign-off `routing`, `drc`, `lvs` |
 | Clock slew at TT, port-register skew | 60 ps; 47.2 ps | not read | 66.2 ps on 11 pins; 41.5 ps (passes) | sign-off `clocks` |
 | Power in the workload at TT, static IR drop | none; <= 2% per rail | not read | 113.6 mW; 1.07% | sign-off `power`, `ir` |
 | Warp interval, coalesced loads hitting the micro-TLB | <= 8 cycles | 8 | 8 | sign-off `bench`, `goals` |
 | Address in to first sector request | <= 6 cycles | 5 for a load and 6 for a store on every measured case, the T1 stores and stores with 31 read-only lanes ahead included | 7 for the T1 store (fails) | sign-off `bench`, `goals`; the bench fails any case over 6 |
 | Last sector, or the last fill that a group's chunks wait for, in to writeback | <= 8 cycles | 8 | 8 | sign-off `bench`, `goals` |
-| Line and branch coverage | >= 90% | 100% (1,237 of 1,237 lines, 425 of 425 branches) | 100% | sign-off `coverage` |
+| Line and branch coverage | >= 90% | 100% (1,239 of 1,239 lines, 427 of 427 branches) | 100% | sign-off `coverage` |
 | Mutants caught | all | 30 of 30, 20 of 20 in control logic | the same | sign-off `mutants` |
-| Floorplan | frozen outline (46% at the RTL freeze) | 260.064 x 162.540 um; 50.99% of the core filled | 45.87% | floorplan check in CI, sign-off `goals` |
+| Floorplan | frozen outline (46% at the RTL freeze) | 260.064 x 162.540 um; 49.84% of the core filled | 45.87% | floorplan check in CI, sign-off `goals` |
 | Four-state reset check (Icarus) | no unknown control output | passes, 369 core and 32 APB samples | passes | `make reset-check` |
 | SLVT share, rule report, scan shift | <= 28%; clean; passes | not run | 20.62%; fails on clock trunks (131 shapes); passes | `make design-figures`, `rule-report`, `scan-shift` |
-| Synthesised cells (planned 98,000) | 1.5 x 98,000 | 121,462 | 105,193 | sign-off `size` |
+| Synthesised cells (planned 98,000) | 1.5 x 98,000 | 117,571 | 105,193 | sign-off `size` |
 
 Closed since run `resaware-pass`:
 
 - The writeback engine takes each instruction-table entry exactly once (a load after fifteen stores was written back with the head load's context, and after sixteen the block hung).
 - `STATUS.IDLE` reads 0 from the cycle after an acceptance (it read 1 in that cycle).
 - A store's first request leaves 6 cycles after acceptance on a micro-TLB hit however many of its lanes lie on read-only pages (it was 5 + k for k chunks that faults left empty, 36 at worst), and a load's leaves after 5. A store stays two cycles in the input register while the store check compares its lanes' pages with the micro-TLB's entries, and a lane found on a read-only page faults there and has no need.
-- The bench fails a run on any measured address latency over 6 cycles, and has directed cases for each of the three mends, each seen to fail on the RTL before them. Each row of `signoff/pending` names only the failing item of its check.
+- The bench fails a run on any measured address latency over 6 cycles, and has directed cases for each of the three mends, each seen to fail on the RTL before them and passing on the RTL of `208b350`. Each row of `signoff/pending` names only the failing item of its check.
+- The store check's wires no longer congest the LSU band (`208b350`): the micro-TLB registers the page that each entry is compared with, so the check's cycle flag drives no lane and 256 page nets leave the micro-TLB's region from flops. The first route of route repair went from overflow 3,772 and -331.5 ps (run `staging-pass`) to 152 and -202.4 ps, route repair ended at -77.0 ps against -259.2 ps, and the fresh global route has no overflow and reads -35.8 ps, within the gate for detailed routing for the first time on the mended RTL.
 
 Open:
 
-- The mended RTL's layout. Run `staging-pass` was in route repair at the commit of these figures. The staging region cleared the column of overflow under the middle macro pairs that run `band-pass` left, and its first route of route repair, with thirty rounds against overflow, ended at 741 tracks against 10,241. That route took 2 h 02 min and read -797.8 ps (TNS -977.1 ns), against -331.5 ps (TNS -120.5 ns) and 3,772 tracks after five rounds on the same placement: the detours that clear the overflow lengthen the paths through the congested places, the worst of them from the store check's cycle flag across the LSU band. The overflow left sits on the coalescer's region, the south row's channels, where the crossbar now is, and the middle of the LSU band. Route repair from a five-round first route (trial `r5`) ended at -259.2 ps and still congested, against the gate of about -47 ps. A trial that put the crossbar into the staging region did not legalise (records `runs/staging-pass.rst`, `runs/band-trial.rst`).
+- The mended RTL's layout. Run `regpage-pass` was in detailed routing at the commit of these figures; no detailed-route, ECO, GDS or sign-off figure of the mended RTL exists yet.
 - Sign-off of the mended RTL. Every sign-off figure in this README is from run `resaware-pass` on the RTL before the mends, and each failing item stands in `signoff/pending` with that run's figure: setup -76.8 ps, hold -17.3 ps, slew on 488 pins, clock-pin slew 66.2 ps, 2,015 router markers and 600 shorts, 81 DRC markers in 9 rules, 208 LVS shorts. The rule report fails on 131 clock-trunk shapes below M6.
-- The store check costs 16,768 cells and 2,054.9 um2, so the block fills 51.12% of the outline frozen at 46% after global placement, and the band it shares with the input register and split unit leaves the coalescer's region 160.1 by 23.5 um, more than twice as wide as tall (`FLW-0019`). After the clock tree's repair run `staging-pass` read -33.6 ps on the loop's paths into the micro-TLB.
 - The hand-off views of record are release 1.0's, which predate the mends.
+- The worst path on the mended RTL's global route is a gating check into a clock gate of the lane map, whose clock arrives about 125 ps before the launching register's.
+- The store check costs 12,039 cells and 1,481.2 um2, so the block fills 49.84% of the outline frozen at 46%, and the coalescer's region is 127.7 by 28.5 um, more than twice as wide as tall (`FLW-0019`).
 - CI took 43 minutes 58 seconds at `b4c297c` on a clean clone with an empty HOME, beside a route repair on six threads, against the aim of 20.
 
-Next: no route repair brings the mended RTL's placement within the gate (-259.2 ps at best), so the store check's reach across the LSU band (its cycle flag and the micro-TLB's page fields go to every lane) and the overflow on the coalescer's region come first, each judged on a five-round first route of the placement, and then a run through detailed routing, the ECO, GDS and `make signoff`.
+Next: take run `regpage-pass` through detailed routing, the ECO, GDS, `make signoff` and `make views`, and bring `signoff/pending`, the targets table above and the views of record to its figures.
 
 ## Release 1.0
 
@@ -123,6 +125,8 @@ The views of record are release 1.0's; run `resaware-pass` built none. `make vie
 
 - Route repair legalises only the cells that its repairs changed and repairs hold at SS and FF on the global route, and stage `global_route` routes the repaired placement afresh with the router's resistance-aware layer assignment (`runs/route-layers-trial.rst`). Run `resaware-pass` took this flow to sign-off on release 1.0's RTL.
 - The RTL mends and the store check (section Status), with the plan's freeze table and the design review's findings U1 to U8 for them, and the bench's directed cases and address-latency check.
+- Route repair's first global route takes five rounds against overflow (`51c4a2c`): thirty cost the timing that the repairs could not take back (record `runs/staging-pass.rst`).
+- The micro-TLB registers the page that the store check compares with each entry in the next cycle (`208b350`), which took the store check's broadcast nets off the LSU band (record `runs/regpage-pass.rst`).
 - The floorplan gives the input register, split unit and store check one band along the LSU pins, with the coalescer's region on it and the micro-TLB's east of that (`38a9678`), and holds the staging logic and the L1 return port in a region over the staging buffer (`1f45699`, record `runs/band-trial.rst`). The floorplan check holds every region's members inside it.
 
 ## Tools
@@ -136,8 +140,8 @@ The project needs the machine's `signoff` command, which is its sign-off (only `
 | `make function` | The test command: `signoff run signoff/daphnis_cu.toml --only lock,design,bench,coverage,mutants` |
 | `bash .ci/run` | CI: `make ci`, which runs `make function` beside the flow of `make ci-flow` and then that target's checks side by side (43 minutes 58 seconds at `b4c297c` on a clean clone with an empty HOME, beside a flow run; global placement alone takes about 28 minutes, so the specification's aim of 20 is not met) |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `detail_place`, `scan_stitch`, `clock_tree`, `clock_repair`, `hold_repair`, `route_repair`, `global_route`, `detail_route`, `eco`, `final` | One flow stage each, saved as `build/flow/STAGE.odb`. `eco` swaps threshold voltages on the extracted parasitics of the routed database and keeps every wire and the router's patches |
-| `make route_repair_2` | Trial stage outside the chain: a second round of route repair |
-| `make eco_route` | Trial stages outside the chain (`eco_route_repair`, `eco_route_detail`, `eco_route`): the routed ECO sizes, buffers and routes its changes on `eco.odb`, and keeps the routed result only if its extraction is no worse in any figure. On run `bank-pass` it was not kept and took 62 minutes, so the chain left it out from `155c9f1` |
+| `make route_repair_2` | Trial stage outside the chain and CI: a second round of route repair, last run in run `clean-pass` at `2b29861` (record `runs/route-study.rst`); the chain has not needed it since the five-round first route of `51c4a2c` and the registered compare pages of `208b350` |
+| `make eco_route` | Trial stages outside the chain (`eco_route_repair`, `eco_route_detail`, `eco_route`): the routed ECO sizes, buffers and routes its changes on `eco.odb`, and keeps the routed result only if its extraction is no worse in any figure. On run `bank-pass` (flow of `8a81b00`) it was not kept and took 62 minutes, so the chain left it out from `155c9f1`; it is outside CI and has not run since `8a81b00` |
 | `make gds`, `make views` | The stream through the platform's layer map, and the hand-off views in `build/flow/views/`: GDS, the LEF abstract (read back and checked by `scripts/abstract_check.tcl`), timing models and SPEF at SS, TT and FF (each model compared with the block's own port timing by `scripts/liberty_compare.py`), netlists with and without supply pins, the SDC of each mode and the rule report |
 | `make signoff` | Rebuilds to GDS, runs `signoff run signoff/daphnis_cu.toml --record` on 12 cores with the reset check, scan shift and rule report beside it, then the design figures |
 | `make reset-check`, `scan-shift`, `rule-report`, `design-figures` | The project's own checks: four-state reset in Icarus, scan shift through every chain, the routed-database rules, and the SLVT share, outline and bench figures |
