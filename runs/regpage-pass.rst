@@ -121,6 +121,9 @@ route_repair     16:44      first route -202.4 ps at overflow 152; -143.8 ps aft
 global_route     17:23      the resistance-aware route afresh on the repaired placement, thirty rounds against
                             overflow: no overflow, -35.8 ps (TNS -1.6 ns), hold +5.3 ps, within the gate of about
                             -47 ps for detailed routing. 39 minutes on four threads
+detail_route     stopped    after round 3 of 8 at 18:48, 85 minutes in: markers 181,459 / 128,712 / 132,568 /
+                            99,839 after rounds 0 to 3, against 78,149 / 28,113 / 26,604 / 8,050 in run
+                            resaware-pass; no database written
 ================ ========== ======================================================================================
 
 The worst path on the global route is a gating check: from the writeback engine's ``peek_id[0]`` through the instruction queue's entry select into the enable of one of the lane map's clock gates (``u_back.u_lane_map.clock_gate_4_clone_1``), with the launching clock 400.6 ps and the gate's clock 275.7 ps after the source, so the gate's early clock costs about 125 ps of the cycle::
@@ -132,3 +135,31 @@ The worst path on the global route is a gating check: from the writeback engine'
      275.7 1218.7   clock network delay (propagated)
            1149.5   data required time
             -35.8   slack (VIOLATED)
+
+Detailed routing
+----------------
+
+The detailed router did not converge. After round 3 it still had 99,839 markers, twelve times run ``resaware-pass``'s at the same round, and the rounds were growing slower (19, 20, 17 and 27 minutes on 14 threads), so the six rounds left would have taken about two hours and ended with tens of thousands of markers, far beyond anything the ECO or sign-off could use. The run was stopped there (``make signoff`` with it), and no detailed-route, ECO, GDS or sign-off figure was made. Round 3's markers by kind and layer (stage log)::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0   3083      0   2925      0    443      0    155      0
+    EOL                  0   3558      0   2960      0   2333      0    796      0    261      0     36
+    Metal Spacing       18   2425      0   3802      0   1600      0    709      0    324      0     36
+    Short                0  12365    919   6753    171   6502    209   1471     64   1679     30     61
+    eolKeepOut           0  14130      0   9912      0  13967      0   4337      0   1544      0    111
+
+The markers lie on every layer from M2 to M6, mostly shorts and end-of-line keep-outs, which is what a router leaves where more pins and wires ask for a place than the tracks hold, although the global route reported no overflow. The global route's capacity does not see the pin density. The fill of the global-route database in 20 um bins (cell area over the area that the macros leave free, in per cent; rows from the north edge, columns from the west edge)::
+
+    y \ x    0   20   40   60   80  100  120  140  160  180  200  220  240
+     140    59   63   64   81   88   73   39   50   28   77   76   18    0
+     120    61   65   61   56   61   41    8    6    6   75   69   32   22
+     100    61   64   50   45   44   20    4    2    6   71   74   61   60
+      80    59   61   54   56   56   44   50   45   49   40   53   62   52
+      60    65   67   40   43   50   47   49   44   59   26   15   20   12
+      40    66   69   15   39   32   34   33   34   20   29   40   39   32
+      20    64   68   65   73   73   72   63   62   61   63   65   64   59
+       0    67   72   83   83   81   80   64   65   67   70   71   71   69
+
+The whole core is at 58%, but the LSU band (y = 0 to 37 um) is at 60 to 83% along its whole length, with 8,800 to 12,700 pins in each 20 um bin, while the bins at y = 40 um, inside the coalescer's and the micro-TLB's regions above it, are at 15 to 40% with 2,300 to 7,100 pins. By unit, the band's south half at x = 40 to 120 um holds about 200 um2 of crossbar cells in each bin beside about 55 um2 of the input register, and at x = 140 to 220 um about 145 um2 of the store check beside 65 um2 of the input register; the band's north half holds the split unit. The crossbar has no place of its own since the staging region (``1f45699``) took the band between the macro rows that the floorplan sizes for it, so the placer put it in the south row's channels and in the LSU band's west half, beside the writeback pins. The staging region's north edge (x = 60 to 100 um, y = 140 um) is at 81 to 88%.
+
+So the mended RTL's placement leaves its densest cells and pins where the band and the crossbar meet, while the two regions on the band hold half of their area empty: the placer keeps other cells out of a region, and each region is sized for the global placer's fixed charge of about 1,400 um2 (``GPL-0017``). Both the marker count and this fill are measured; that the one follows from the other is a reading of the two, and where the markers lie was not mapped in this run.

@@ -38,6 +38,6 @@ band-trial-e,1f45699 with the crossbar added to the staging region (not committe
 staging-pass,1f45699 (make hold_repair then make global_route; synthesis of 8c5c3d2 reused),route repair stopped with the session in its setup repair,-492.0 (after route repair's slew repair; -797.8 on its first route; -33.6 after clock repair),-977.1 (first route of route repair),+0.2 (hold repair; SS),741 (first route of route repair),not routed,not read,not read,staging-pass.rst
 staging-pass-r5,1f45699's route repair with five rounds in its first route (not in the flow) on staging-pass's hold_repair.odb; six threads,route repair,-259.2 (after route repair; -211.4 after its setup repair),-76.9,+3.2 (FF; +14.9 at SS),congested (GRT-0115; not counted),not routed,not read,not read,staging-pass.rst
 route5-pass,"51c4a2c flow, stage global_route only, on trial r5's route_repair.odb in a folder seeded from staging-pass; four threads",global route; stopped in detailed routing,-727.4 (global route; -78.7 on placement parasitics),-850.1,TNS -172.6 ps (global route),780 (GRT-0115),not routed,not read,not read,staging-pass.rst
-regpage-pass,208b350's RTL with the flow of 51c4a2c (make hold_repair then make signoff from an empty build folder; pinned thread counts),global route (detailed routing running at this row),-35.8 (global route; -77.0 after route repair; -202.4 on its first route),-1.6 (global route),+5.3 (global route; SS),0 (global route; 152 on route repair's first route),not routed,not read,not read,regpage-pass.rst
+regpage-pass,208b350's RTL with the flow of 51c4a2c (make hold_repair then make signoff from an empty build folder; pinned thread counts),"detailed routing, stopped after round 3 of 8 (make signoff stopped with it)",-35.8 (global route; -77.0 after route repair; -202.4 on its first route),-1.6 (global route),+5.3 (global route; SS),0 (global route; 152 on route repair's first route),"99,839 detailed-route markers after round 3 (not a deck count)",not read,not read,regpage-pass.rst
 regpage-trial-s,8c5c3d2's RTL with the split unit in the coalescer's region and the band at 55% (not committed; eight threads),hold repair,-121.0 (hold repair; -97.2 after detailed placement),not read,+2.0 (hold repair),not routed (placer's estimate 242.1),not routed,not read,not read,regpage-pass.rst
 regpage-trial-rs,208b350's RTL with trial S's floorplan (not committed; eight threads),hold repair and route repair's first route in a session of its own,-260.2 (first route; -100.2 after hold repair),-156.4 (first route),-1.5 (hold repair; FF),505 (first route),not routed,not read,not read,regpage-pass.rst
