@@ -160,6 +160,20 @@ The markers lie on every layer from M2 to M6, mostly shorts and end-of-line keep
       20    64   68   65   73   73   72   63   62   61   63   65   64   59
        0    67   72   83   83   81   80   64   65   67   70   71   71   69
 
-The whole core is at 58%, but the LSU band (y = 0 to 37 um) is at 60 to 83% along its whole length, with 8,800 to 12,700 pins in each 20 um bin, while the bins at y = 40 um, inside the coalescer's and the micro-TLB's regions above it, are at 15 to 40% with 2,300 to 7,100 pins. By unit, the band's south half at x = 40 to 120 um holds about 200 um2 of crossbar cells in each bin beside about 55 um2 of the input register, and at x = 140 to 220 um about 145 um2 of the store check beside 65 um2 of the input register; the band's north half holds the split unit. The crossbar has no place of its own since the staging region (``1f45699``) took the band between the macro rows that the floorplan sizes for it, so the placer put it in the south row's channels and in the LSU band's west half, beside the writeback pins. The staging region's north edge (x = 60 to 100 um, y = 140 um) is at 81 to 88%.
+The whole core is at 58%, but the LSU band (y = 0 to 37 um) is at 60 to 83% along its whole length, with 8,800 to 12,700 pins in each 20 um bin, while the bins at y = 40 um, inside the coalescer's and the micro-TLB's regions above it, are at 15 to 40% with 2,300 to 7,100 pins. By unit, the band's south half at x = 40 to 100 um holds about 200 um2 of crossbar cells in each bin beside about 55 um2 of the input register, and at x = 140 to 220 um about 145 um2 of the store check beside 65 um2 of the input register; the band's north half holds the split unit. The crossbar has no place of its own since the staging region (``1f45699``) took the band between the macro rows that the floorplan sizes for it, so the placer put it in the south row's channels and in the LSU band's west half, beside the writeback pins. The staging region's north edge (x = 60 to 100 um, y = 140 um) is at 81 to 88%.
 
-So the mended RTL's placement leaves its densest cells and pins where the band and the crossbar meet, while the two regions on the band hold half of their area empty: the placer keeps other cells out of a region, and each region is sized for the global placer's fixed charge of about 1,400 um2 (``GPL-0017``). Both the marker count and this fill are measured; that the one follows from the other is a reading of the two, and where the markers lie was not mapped in this run.
+Where the markers lie was mapped afterwards: rounds 0 and 1 of the same detailed route on the run's ``global_route.odb``, in a session of their own that wrote no database (14 threads, 45 minutes, the stage's script with ``-droute_end_iter 1``), gave the same counts (181,459 and 128,712), and the router's report of round 1 holds 50,384 marker entries. Summed in the same bins::
+
+    y \ x    0   20   40   60   80  100   120   140   160   180   200   220   240
+     140    71  184  171 3898 4582  185    27     7     4    29    53    12     0
+     120    27  130  411 1533 1895  291    14     3    17    60    53   315   126
+     100    38  227   89  256  395   63     2     1    52   360    93   453   168
+      80    41  159  184   78   93   41   223    69   140   221   109    77    27
+      60    87   85   40   32   78   49   101    97    63    19    14     6    10
+      40    73   78    8  121  184  230   503   405    76    23    57    33     9
+      20    91  118   85   71  127  237  1342  1020   628   607   550   295   142
+       0    82  141  331  380  381  840  5882  3865  3077  2463  3290  2467  1611
+
+22,655 entries (45%) lie in the band's south 20 um east of x = 120 um, along the LSU pins, and 11,911 (24%) in the staging region's north-west channels (x = 60 to 100 um, y = 120 to 160 um); the crossbar's part of the band (x = 40 to 100 um) holds few. Each of the eastern band bins holds about 143 um2 of the store check, 62 um2 of the input register and 28 um2 of hold buffers, with 11,300 to 12,700 pins, the most of any bins in the core; the staging region's bins hold 127 to 163 um2 of the staging logic and up to 28 um2 of the L1 return port at 73 to 88% fill. Of all entries, 31% lie on M2, 25% on M3, 17% on M4 and 16% on the vias V3 and V4.
+
+So the router fails where the store check's compare cells sit with the input register's flops under the LSU pins, whose pins are denser than anywhere else, and over the staging region's north-west channels, while the two regions on the band hold half of their area empty: the placer keeps other cells out of a region, and each region is sized for the global placer's fixed charge of about 1,400 um2 (``GPL-0017``). The marker map and the fill are measured; that the pin density causes the markers is a reading of the two.

@@ -47,7 +47,7 @@ Closed since run `resaware-pass`:
 
 Open:
 
-- The mended RTL's layout does not route in detail. Run `regpage-pass` stopped in detailed routing with 99,839 markers after round 3, mostly shorts and end-of-line keep-outs on M2 to M6. Its LSU band is 60 to 83% full along its whole length (the crossbar in its west half, the store check in its east half, beside the input register and under the split unit), while the coalescer's and the micro-TLB's regions on it are 15 to 40% full, since the placer keeps other cells out of a region. The crossbar has had no place of its own since the staging region took the band between the macro rows (record `runs/regpage-pass.rst`).
+- The mended RTL's layout does not route in detail. Run `regpage-pass` stopped in detailed routing with 99,839 markers after round 3, mostly shorts and end-of-line keep-outs on M2 to M6. Of the markers of its second round, 45% lie in the LSU band's south strip east of x = 120 um, where the store check's compare cells sit with the input register's flops under the LSU pins (11,300 to 12,700 pins in each 20 um bin, the most in the core), and 24% in the staging region's north-west channels (73 to 88% full). The band is 60 to 83% full along its whole length, with the crossbar in its west half, while the coalescer's and the micro-TLB's regions on it are 15 to 40% full, since the placer keeps other cells out of a region (record `runs/regpage-pass.rst`).
 - Regressions against run `resaware-pass` that stay open against the store check's mend (`8252c57`, `ec3124c`, `8c5c3d2`, with `208b350`), whose 12,039 cells fill the LSU band: detailed-route markers (99,839 after round 3 against 8,050, and 2,008 after round 8), setup on the global route (-35.8 ps against -16.5 ps) and the outline's fill (49.84% against 45.87%). The sign-off figures of run `resaware-pass` (setup -76.8 ps, hold -17.3 ps) have no counterpart yet on the mended RTL.
 - Sign-off of the mended RTL. Every sign-off figure in this README is from run `resaware-pass` on the RTL before the mends, and each failing item stands in `signoff/pending` with that run's figure: setup -76.8 ps, hold -17.3 ps, slew on 488 pins, clock-pin slew 66.2 ps, 2,015 router markers and 600 shorts, 81 DRC markers in 9 rules, 208 LVS shorts. The rule report fails on 131 clock-trunk shapes below M6.
 - The hand-off views of record are release 1.0's, which predate the mends.
@@ -56,7 +56,7 @@ Open:
 - A run from an empty folder no longer fits a working session: synthesis to the global route took 2 h 24 min in run `regpage-pass`, detailed routing 85 minutes for four of its nine rounds, and the sign-off run takes about 103 minutes.
 - CI took 43 minutes 58 seconds at `b4c297c` on a clean clone with an empty HOME, beside a route repair on six threads, against the aim of 20.
 
-Next: give the LSU band room before any further routing: a place for the crossbar, and regions on the band that do not hold half of their area empty, each judged by the first rounds of detailed routing on the global-route database (a two-round route takes about 45 minutes), since the global route showed no overflow where the router failed. Then run the chain through detailed routing, the ECO, GDS, `make signoff` and `make views`, and bring `signoff/pending`, the targets table and the views of record to its figures.
+Next: give the store check and the input register room under the LSU pins, and the staging region's north-west channels room, before any further routing (for example regions on the band that do not hold half of their area empty, and a place for the crossbar off the band), each judged by the first rounds of detailed routing on the global-route database (a two-round route takes about 45 minutes), since the global route showed no overflow where the router failed. Then run the chain through detailed routing, the ECO, GDS, `make signoff` and `make views`, and bring `signoff/pending`, the targets table and the views of record to its figures.
 
 ## Release 1.0
 
