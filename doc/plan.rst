@@ -246,7 +246,7 @@ The data flow runs from the LSU pins in the south up through the split unit, the
 - Staging block, north centre. Banks 0 and 1 form a row flush with the north edge, and banks 2 and 3 a second row below. Each bank is two mirrored pairs of macros whose pin edges face a channel, and the channel holds the macros' read and write registers. The L1 return pins are above this block. The staging logic and the L1 return port are held in a placement region over the block's width, from the top of the south row to the north edge. Left free, the placer put them in the north-west corner and the writeback engine between the rows, and the macros' read data then crossed the middle pairs on M6, the only horizontal layer over the macros (run band-pass).
 - Crossbar: the bank select, the crossbar and the eight assembly registers. The global placer keeps cells that are not a region's members out of a region, so with the staging region over the band between the macro rows they sit in the south row's channels and west of it.
 - West column. The two lane-map macros, the writeback engine, the output select and the writeback port register, with the writeback pins at the west end of the south edge.
-- South band. The input register, the split unit and the store check along the edge under the LSU pins, which take the rest of the south edge. All three work lane by lane, so they share the band and are left free in it. The band is sized for 50% of its area (about 41 um), because every lane's address bits cross it from the pins. The coalescer loop (64 chunk registers, served mask, encoder, comparators) is one cluster, held in a placement region that stands on the band, from its west end to the micro-TLB and up to the staging buffer. The region has three times the loop's cell area, so with the store check in the band it is flat (about 160 by 24 um), and the chunk buses from the split unit enter it across its south edge.
+- South band. The input register, the split unit and the store check along the edge under the LSU pins, which take the rest of the south edge. All three work lane by lane, so they share the band and are left free in it. The band is sized for 50% of its area (about 36 um at the synthesis of ``208b350``), because every lane's address bits cross it from the pins. The coalescer loop (64 chunk registers, served mask, encoder, comparators) is one cluster, held in a placement region that stands on the band, from its west end to the micro-TLB and up to the staging buffer. The region has three times the loop's cell area, so with the store check in the band it is flat (127.7 by 28.5 um at the synthesis of ``208b350``), and the chunk buses from the split unit enter it across its south edge.
 - Micro-TLB, in a region of its own against the loop region's east edge, standing on the band, so that the loop's chunk and lane masks reach its stage registers in the same cycle (see Load path).
 - East column, below the keep-out. The request former, the sector request queue and L1 request port (next to the L1 request pins) and the instruction queue, with the TLB and APB pins on the east edge.
 - West edge. ``clk``, ``rst_n`` and the scan ports.
