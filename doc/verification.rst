@@ -79,7 +79,8 @@ Registers                      ``WARPS``, ``TLB_MISSES``, ``STRAY_FILLS``, ``STR
                                bench's own counts at the end of each run
 Handshakes                     A valid holds its payload until its transfer on the L1 request, writeback and miss ports
 ``wb_fault``                   Zero in every cycle that does not carry a last beat
-``l1_rsp_ready``               Low exactly in the cycle after an edge at which both channels were taken into one bank
+``l1_rsp_ready``               Low exactly in the cycle after an edge at which both channels were taken into one bank,
+                               judged from the first cycle out of reset, in which it is high
 Resets                         Every core output low in the core reset window, every APB output low in the APB reset
                                window, so no port takes a transfer in reset
 TLB port                       No miss while an earlier miss still waits for its fill
@@ -211,6 +212,8 @@ Five cases are aimed at mutants of particular nets.
 * A stray counter that must count again straight after the write that cleared it (apb run).
 * The shared-slot flag of group 2 in the writeback engine, which tells whether entries 1 and 3 of the group, the second sectors of lanes 8 and 9, use one staging slot. An inversion on the flag's hold path flips it in every cycle in which the group is not loaded from the lane map, and a pass that finds both sectors ready while the flag is wrong takes lane 9's second part from lane 8's sector when the two are different slots of one bank. The loads run's case of lanes 8 and 9 behind a held load catches it with wrong data for lane 9, and a scratch build with the same inversion in the other context failed the other round in the same way. Where the two second parts share one sector, a wrong flag only adds a pass, and no check of the bench sees the beat that leaves a cycle later.
 * ``rtl/dcu_store_check.sv``, the lane compare's ``wanted`` term stuck at 0 in its AND with ``entry_read_only[e]``. The check's netlist gives each lane and entry its own AND. On the RTL of ``8c5c3d2`` the mutant drawn kept lane 13 from finding entry 4 at either look-up, so lane 13 on a read-only page in that entry faults only at its chunk. Only the tlb run's read-only pages in every entry (section Micro-TLB contents) put a read-only page in entry 4 under lane 13. That run catches the mutant at the store with lane 13 on page Q2, which stands in entry 4 in that run, and the store sends lane 0's request unmarked and then an empty request marked last. The mutant check of the RTL of ``208b350`` drew the same term, and the tlb run caught it again; which lane and entry that draw took was not read.
+
+One check of the port checker is aimed at a mutant of the reset values. ``rtl/dcu_l1_return_port.sv`` with ``clash_q`` set to 1 in reset instead of 0 holds ``l1_rsp_ready`` low in the first cycle out of reset and behaves as before from the next. The interface makes ``l1_rsp_ready`` high in that cycle, since no bank clash can be taken at an edge in reset, so the ``l1_rsp_ready`` check judges it from the first cycle out of reset. A scratch copy of the RTL with this mutant failed all 12 bench runs on that check at the first cycle out of the first reset (cycle 94), and the unchanged RTL passes all 12 (sign-off bench runs on this bench). Scratch copies with either bit of ``captured_q`` set in reset failed all 12 runs too, on ``STRAY_RETURNS`` one above the bench's count.
 
 Coverage
 --------

@@ -164,10 +164,13 @@ module tb_port_checker (
         fail("TLB miss changed or dropped while waiting for tlb_miss_ready");
     end
 
-    // l1_rsp_ready is low only in the cycle after both channels were taken into one bank
-    if (!exempt && !last_exempt && l1_rsp_ready == last_bank_clash)
-      fail($sformatf("l1_rsp_ready is %0b, but both channels %s taken into one bank at the last edge",
-                     l1_rsp_ready, last_bank_clash ? "were" : "were not"));
+    // l1_rsp_ready is low only in the cycle after both channels were taken into one bank. It is
+    // judged from the first cycle out of reset, in which it must be high: nothing was taken at
+    // the edge that ended the reset, since the readies are low in reset.
+    if (!exempt && l1_rsp_ready == (!last_exempt && last_bank_clash))
+      fail($sformatf("l1_rsp_ready is %0b, but both channels %s taken into one bank at the last edge%s",
+                     l1_rsp_ready, !last_exempt && last_bank_clash ? "were" : "were not",
+                     last_exempt ? ", the first out of reset" : ""));
 
     // the fault mask is zero except on an instruction's last beat
     if (core_reset_seen && !core_in_reset && !(wb_valid && wb_last) && wb_fault != 0)
