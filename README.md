@@ -6,11 +6,11 @@ Daphnis-CU is the load-store coalescer of one streaming multiprocessor of a data
 
 Cells of the mended RTL after detailed placement in run `regpage-pass`: staging macros in two rows, lane-map macros on the west edge, the writeback engine (green) in the west column, the staging logic and L1 return port (blue) in their region over the staging buffer, the crossbar (cyan) in the south-west of the LSU band and the south row's channels, the coalescer loop (red) in its region on the band, the micro-TLB (purple) in its region east of it, the split unit (salmon) across the band, the store check (pink) in the band's east half, the input register (orange) along the LSU pins, the rest of the back end (light blue) in the south-west corner, the rest of the front end (lilac) in the north-east, and the keep-out at the north-east corner. Repair buffers are grey. Drawn by `make layout-image`.
 
-**Daphnis-CU is not signed off.** The RTL changed after the latest whole sign-off run: three defects seen at the ports are mended (instruction-table reuse, `STATUS.IDLE` at a hand-over, and the address latency of stores behind chunks that faults leave empty), and the last of these mends adds a store check of about 1,500 um2. The mended RTL passes the function checks. Its run `regpage-pass` met the gate for detailed routing on the global route for the first time (-35.8 ps, no overflow), but the detailed router did not converge on its placement (99,839 markers after round 3, against 8,050 for run `resaware-pass`) and was stopped there. So the new layout did not finish: it reached detailed routing, and no routed database, ECO, GDS, sign-off run or view of the mended RTL exists. The last finished layout and sign-off is run `resaware-pass` (RTL of `9035ff6`), which ended with `SIGNOFF OPEN`, and the hand-off views of record are release 1.0's (`155c9f1`). Both still hold the three defects, the instruction-table reuse among them. The failing items of run `resaware-pass`'s sign-off are listed one by one in `signoff/pending`.
+**Daphnis-CU is not signed off.** The RTL changed after the latest whole sign-off run: three defects seen at the ports are mended (instruction-table reuse, `STATUS.IDLE` at a hand-over, and the address latency of stores behind chunks that faults leave empty), and the last of these mends adds a store check of about 1,500 um2. The mended RTL passes the function checks. Its run `regpage-pass` met the gate for detailed routing on the global route for the first time (-35.8 ps, no overflow), but the detailed router did not converge on its placement (99,839 markers after round 3, against 8,050 for run `resaware-pass`) and was stopped there. So the new layout did not finish here: it reached detailed routing, and no routed database, ECO, GDS, sign-off run or view of the mended RTL exists on this machine. A `make signoff` of `2557da9` (the same RTL and flow) from a clean checkout did reach sign-off on two other machines and ended `SIGNOFF FAIL`, on items that `signoff/pending` now lists with that run's figures: DRC rules M3.W.1, M5.AUX.3 and M6.AUX.3 and three more rules whose names are not known here, capacitance over Liberty's limit on 6 pins, and output setup of -7.9 ps at `lsu_req_ready`. Those figures were not made on this machine, and its database and logs are not here. The last finished layout and sign-off is run `resaware-pass` (RTL of `9035ff6`), which ended with `SIGNOFF OPEN`, and the hand-off views of record are release 1.0's (`155c9f1`). Both still hold the three defects, the instruction-table reuse among them. The failing items of run `resaware-pass`'s sign-off are listed one by one in `signoff/pending`.
 
 ## Status
 
-Figures of the RTL are from `make function` on the RTL of `208b350`. Layout figures of the mended RTL are from run `regpage-pass` (record `runs/regpage-pass.rst`: RTL of `208b350`, flow of `51c4a2c`, which is the flow at `208b350`). The sign-off figures are from run `resaware-pass` (record `runs/resaware-pass.rst`, RTL of `9035ff6`, flow of `b8fbf5f`), whose sign-off run ended with:
+Figures of the RTL are from `make function` at `4916792` (RTL of `208b350`). Layout figures of the mended RTL are from run `regpage-pass` (record `runs/regpage-pass.rst`: RTL of `208b350`, flow of `51c4a2c`, which is the flow at `208b350`). The sign-off figures are from run `resaware-pass` (record `runs/resaware-pass.rst`, RTL of `9035ff6`, flow of `b8fbf5f`), whose sign-off run ended with:
 
 ```
 SIGNOFF OPEN daphnis_cu (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, record
@@ -20,11 +20,11 @@ Its `goals` item was the address latency of finding T1, which the mended RTL mee
 
 | Target (specification) | Limit | Mended RTL (`208b350`): function checks, run `regpage-pass` | Run `resaware-pass` (RTL of `9035ff6`) | Check |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, func mode, extracted, OCV | WNS >= 0 at 943 ps | not signed off; not routed in detail | -76.8 ps, 326 of 38,025 endpoints, TNS -5.61 ns; met at TT and FF | sign-off `slack` |
+| Setup at SS 0.63 V 100 C, func mode, extracted, OCV | WNS >= 0 at 943 ps | not signed off; not routed in detail here. Clean run of `2557da9` elsewhere: output setup -7.9 ps at `lsu_req_ready` from the core reset synchroniser (its other slack figures were covered by `signoff/pending` and not seen) | -76.8 ps, 326 of 38,025 endpoints, TNS -5.61 ns; met at TT and FF | sign-off `slack` |
 | Setup on the global route after route repair, SS | gate about -47 ps | -35.8 ps, TNS -1.6 ns, no overflow (route repair ended at -77.0 ps on its incremental route); worst a gating check into a lane-map clock gate whose clock is 125 ps early | -16.5 ps, TNS -0.3 ns, no overflow | stage `global_route` |
 | Hold at SS, TT and FF, both modes | WNS >= 0 | not signed off; +5.3 ps at SS on the global route, -2.8 ps at FF after route repair | -17.3 / -15.0 / -15.8 ps | sign-off `slack` |
-| Slew and capacitance | Liberty's limits | not read | slew over 320 ps on 488 pins at SS | sign-off `electrical` |
-| Detailed-route markers, routing check, DRC deck, LVS | clean | detailed routing stopped after round 3 at 99,839 markers (181,459 / 128,712 / 132,568 / 99,839 after rounds 0 to 3) | 2,008 markers; router check 2,015 markers and 600 shorts; DRC deck 81 in 9 rules; LVS 208 shorts | stage `detail_route`, sign-off `routing`, `drc`, `lvs` |
+| Slew and capacitance | Liberty's limits | not read here. Clean run of `2557da9` elsewhere: capacitance over on 6 pins, worst 26.0 fF against 23.04 fF at `u_front.u_store_check._68578_/Y` | slew over 320 ps on 488 pins at SS | sign-off `electrical` |
+| Detailed-route markers, routing check, DRC deck, LVS | clean | detailed routing stopped after round 3 at 99,839 markers (181,459 / 128,712 / 132,568 / 99,839 after rounds 0 to 3). Clean run of `2557da9` elsewhere: DRC deck M3.W.1 2, M5.AUX.3 6 and M6.AUX.3 4 markers on the south edge among the LSU pins, and three more rules not named here | 2,008 markers; router check 2,015 markers and 600 shorts; DRC deck 81 in 9 rules; LVS 208 shorts | stage `detail_route`, sign-off `routing`, `drc`, `lvs` |
 | Clock slew at TT, port-register skew | 60 ps; 47.2 ps | not read | 66.2 ps on 11 pins; 41.5 ps (passes) | sign-off `clocks` |
 | Power in the workload at TT, static IR drop | none; <= 2% per rail | not read | 113.6 mW; 1.07% | sign-off `power`, `ir` |
 | Warp interval, coalesced loads hitting the micro-TLB | <= 8 cycles | 8 | 8 | sign-off `bench`, `goals` |
@@ -42,6 +42,7 @@ Closed since run `resaware-pass`:
 - The writeback engine takes each instruction-table entry exactly once (a load after fifteen stores was written back with the head load's context, and after sixteen the block hung).
 - `STATUS.IDLE` reads 0 from the cycle after an acceptance (it read 1 in that cycle).
 - A store's first request leaves 6 cycles after acceptance on a micro-TLB hit however many of its lanes lie on read-only pages (it was 5 + k for k chunks that faults left empty, 36 at worst), and a load's leaves after 5. A store stays two cycles in the input register while the store check compares its lanes' pages with the micro-TLB's entries, and a lane found on a read-only page faults there and has no need.
+- The bench judges `l1_rsp_ready` from the first cycle out of reset, where the interface makes it high, so a return port whose `clash_q` resets to 1 fails every run (Verification, section Mutants).
 - The bench fails a run on any measured address latency over 6 cycles, and has directed cases for each of the three mends, each seen to fail on the RTL before them and passing on the RTL of `208b350`. Each row of `signoff/pending` names only the failing item of its check.
 - The store check's nets no longer overflow the global route (`208b350`): the micro-TLB registers the page that each entry is compared with, so the check's cycle flag drives no lane and 256 page nets leave the micro-TLB's region from flops. The first route of route repair went from overflow 3,772 and -331.5 ps (run `staging-pass`) to 152 and -202.4 ps, route repair ended at -77.0 ps against -259.2 ps, and the fresh global route has no overflow and reads -35.8 ps, within the gate for detailed routing for the first time on the mended RTL.
 
@@ -49,7 +50,8 @@ Open:
 
 - The mended RTL's layout does not route in detail. Run `regpage-pass` stopped in detailed routing with 99,839 markers after round 3, mostly shorts and end-of-line keep-outs on M2 to M6. Of the markers of its second round, 45% lie in the LSU band's south strip east of x = 120 um, where the store check's compare cells sit with the input register's flops under the LSU pins (11,300 to 12,700 pins in each 20 um bin, the most in the core), and 24% in the staging region's north-west channels (73 to 88% full). The band is 60 to 83% full along its whole length, with the crossbar in its west half, while the coalescer's and the micro-TLB's regions on it are 15 to 40% full, since the placer keeps other cells out of a region (record `runs/regpage-pass.rst`).
 - Regressions against run `resaware-pass` that stay open against the store check's mend (`8252c57`, `ec3124c`, `8c5c3d2`, with `208b350`), whose 12,039 cells fill the LSU band: detailed-route markers (99,839 after round 3 against 8,050, and 2,008 after round 8), setup on the global route (-35.8 ps against -16.5 ps) and the outline's fill (49.84% against 45.87%). The sign-off figures of run `resaware-pass` (setup -76.8 ps, hold -17.3 ps) have no counterpart yet on the mended RTL.
-- Sign-off of the mended RTL. Every sign-off figure in this README is from run `resaware-pass` on the RTL before the mends, and each failing item stands in `signoff/pending` with that run's figure: setup -76.8 ps, hold -17.3 ps, slew on 488 pins, clock-pin slew 66.2 ps, 2,015 router markers and 600 shorts, 81 DRC markers in 9 rules, 208 LVS shorts. The rule report fails on 131 clock-trunk shapes below M6.
+- The failing items of the clean run of `2557da9` made elsewhere, each a row of `signoff/pending` with that run's figure: DRC M3.W.1 (2 markers at (158.13, 4.61) um), M5.AUX.3 (6) and M6.AUX.3 (4), on the south edge among the LSU pins, in the strip that held 45% of the markers of run `regpage-pass`'s second round of detailed routing; capacitance over 23.04 fF on 6 pins, worst 26.0 fF at an AOI21x1 of the store check and 24.92 fF at one of the staging logic; output setup -7.9 ps from the core reset synchroniser's second flop to `lsu_req_ready`. Three more DRC rules failed in that run whose names are not known here; no row covers them (row `drc-unnamed`), so `make signoff` on that layout still fails on them. None of these was reproduced here, since no layout of the mended RTL has been routed in detail on this machine.
+- Sign-off of the mended RTL. Every other sign-off figure in this README is from run `resaware-pass` on the RTL before the mends, and each failing item stands in `signoff/pending` with that run's figure: setup -76.8 ps, hold -17.3 ps, slew on 488 pins, clock-pin slew 66.2 ps, 2,015 router markers and 600 shorts, 81 DRC markers in 9 rules, 208 LVS shorts. The rule report fails on 131 clock-trunk shapes below M6.
 - The hand-off views of record are release 1.0's, which predate the mends.
 - The worst path on the mended RTL's global route is a gating check into a clock gate of the lane map, whose clock arrives about 125 ps before the launching register's.
 - The store check costs 12,039 cells and 1,481.2 um2, so the block fills 49.84% of the outline frozen at 46%, and the coalescer's region is 127.7 by 28.5 um, more than twice as wide as tall (`FLW-0019`).
