@@ -56,7 +56,7 @@ Open:
 - The worst path on the mended RTL's global route is a gating check into a clock gate of the lane map, whose clock arrives about 125 ps before the launching register's.
 - The store check costs 12,039 cells and 1,481.2 um2, so the block fills 49.84% of the outline frozen at 46%, and the coalescer's region is 127.7 by 28.5 um, more than twice as wide as tall (`FLW-0019`).
 - A run from an empty folder no longer fits a working session: synthesis to the global route took 2 h 24 min in run `regpage-pass`, detailed routing 85 minutes for four of its nine rounds, and the sign-off run takes about 103 minutes.
-- CI took 32 minutes 20 seconds at `c183250` on a clean clone with an empty HOME, with no other run on the machine, against the aim of 20.
+- CI took 32 minutes 20 seconds at `c183250` on a clean clone with an empty HOME, with no other run on the machine, and 41 minutes 31 seconds at `4020143` beside a flow run, against the aim of 20.
 
 Next: give the store check and the input register room under the LSU pins, and the staging region's north-west channels room, before any further routing (for example regions on the band that do not hold half of their area empty, and a place for the crossbar off the band), each judged by the first rounds of detailed routing on the global-route database (a two-round route takes about 45 minutes), since the global route showed no overflow where the router failed. Then run the chain through detailed routing, the ECO, GDS, `make signoff` and `make views`, and bring `signoff/pending`, the targets table and the views of record to its figures.
 
@@ -142,7 +142,7 @@ The project needs the machine's `signoff` command, which is its sign-off (only `
 | Command | What it does |
 |---|---|
 | `make function` | The test command: `signoff run signoff/daphnis_cu.toml --only lock,design,bench,coverage,mutants` |
-| `bash .ci/run` | CI: `make ci`, which runs `make function` beside the flow of `make ci-flow` and then that target's checks side by side (32 minutes 20 seconds at `c183250` on a clean clone with an empty HOME, alone on the machine; the function checks took 7 minutes 23 seconds beside the flow, and global placement takes most of the rest, so the specification's aim of 20 is not met) |
+| `bash .ci/run` | CI: `make ci`, which runs `make function` beside the flow of `make ci-flow` and then that target's checks side by side (41 minutes 31 seconds at `4020143` on a clean clone with an empty HOME, beside a flow run from clock tree synthesis to route repair (6 to 8 threads); 32 minutes 20 seconds at `c183250` alone on the machine, where the function checks took 7 minutes 23 seconds beside the flow and global placement most of the rest, so the specification's aim of 20 is not met) |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `detail_place`, `scan_stitch`, `clock_tree`, `clock_repair`, `hold_repair`, `route_repair`, `global_route`, `detail_route`, `eco`, `final` | One flow stage each, saved as `build/flow/STAGE.odb`. `eco` swaps threshold voltages on the extracted parasitics of the routed database and keeps every wire and the router's patches |
 | `make route_repair_2` | Trial stage outside the chain and CI: a second round of route repair, last run in run `clean-pass` at `2b29861` (record `runs/route-study.rst`); the chain has not needed it since the five-round first route of `51c4a2c` and the registered compare pages of `208b350` |
 | `make eco_route` | Trial stages outside the chain (`eco_route_repair`, `eco_route_detail`, `eco_route`): the routed ECO sizes, buffers and routes its changes on `eco.odb`, and keeps the routed result only if its extraction is no worse in any figure. On run `bank-pass` (flow of `8a81b00`) it was not kept and took 62 minutes, so the chain left it out from `155c9f1`; it is outside CI and has not run since `8a81b00` |
