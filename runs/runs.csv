@@ -41,3 +41,4 @@ route5-pass,"51c4a2c flow, stage global_route only, on trial r5's route_repair.o
 regpage-pass,208b350's RTL with the flow of 51c4a2c (make hold_repair then make signoff from an empty build folder; pinned thread counts),"detailed routing, stopped after round 3 of 8 (make signoff stopped with it)",-35.8 (global route; -77.0 after route repair; -202.4 on its first route),-1.6 (global route),+5.3 (global route; SS),0 (global route; 152 on route repair's first route),"99,839 detailed-route markers after round 3 (not a deck count)",not read,not read,regpage-pass.rst
 regpage-trial-s,8c5c3d2's RTL with the split unit in the coalescer's region and the band at 55% (not committed; eight threads),hold repair,-121.0 (hold repair; -97.2 after detailed placement),not read,+2.0 (hold repair),not routed (placer's estimate 242.1),not routed,not read,not read,regpage-pass.rst
 regpage-trial-rs,208b350's RTL with trial S's floorplan (not committed; eight threads),hold repair and route repair's first route in a session of its own,-260.2 (first route; -100.2 after hold repair),-156.4 (first route),-1.5 (hold repair; FF),505 (first route),not routed,not read,not read,regpage-pass.rst
+regpage-repeat,2557da9 (RTL of 208b350, flow of 51c4a2c; make detail_route from an empty build folder; pinned thread counts),"detailed routing, stopped after round 3 of 8 to end the session",-35.8 (global route; -77.0 after route repair; -202.4 on its first route),-1.58 (global route),+5.3 (global route; SS),0 (global route),"99,839 detailed-route markers after round 3 (not a deck count)",not read,not read,regpage-repeat.rst

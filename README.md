@@ -50,12 +50,12 @@ Open:
 
 - The mended RTL's layout does not route in detail. Run `regpage-pass` stopped in detailed routing with 99,839 markers after round 3, mostly shorts and end-of-line keep-outs on M2 to M6. Of the markers of its second round, 45% lie in the LSU band's south strip east of x = 120 um, where the store check's compare cells sit with the input register's flops under the LSU pins (11,300 to 12,700 pins in each 20 um bin, the most in the core), and 24% in the staging region's north-west channels (73 to 88% full). The band is 60 to 83% full along its whole length, with the crossbar in its west half, while the coalescer's and the micro-TLB's regions on it are 15 to 40% full, since the placer keeps other cells out of a region (record `runs/regpage-pass.rst`).
 - Regressions against run `resaware-pass` that stay open against the store check's mend (`8252c57`, `ec3124c`, `8c5c3d2`, with `208b350`), whose 12,039 cells fill the LSU band: detailed-route markers (99,839 after round 3 against 8,050, and 2,008 after round 8), setup on the global route (-35.8 ps against -16.5 ps) and the outline's fill (49.84% against 45.87%). The sign-off figures of run `resaware-pass` (setup -76.8 ps, hold -17.3 ps) have no counterpart yet on the mended RTL.
-- The failing items of the clean run of `2557da9` made elsewhere, each a row of `signoff/pending` with that run's figure: DRC M3.W.1 (2 markers at (158.13, 4.61) um), M5.AUX.3 (6) and M6.AUX.3 (4), on the south edge among the LSU pins, in the strip that held 45% of the markers of run `regpage-pass`'s second round of detailed routing; capacitance over 23.04 fF on 6 pins, worst 26.0 fF at an AOI21x1 of the store check and 24.92 fF at one of the staging logic; output setup -7.9 ps from the core reset synchroniser's second flop to `lsu_req_ready`. Three more DRC rules failed in that run whose names are not known here; no row covers them (row `drc-unnamed`), so `make signoff` on that layout still fails on them. None of these was reproduced here, since no layout of the mended RTL has been routed in detail on this machine.
+- The failing items of the clean run of `2557da9` made elsewhere, each a row of `signoff/pending` with that run's figure: DRC M3.W.1 (2 markers at (158.13, 4.61) um), M5.AUX.3 (6) and M6.AUX.3 (4), on the south edge among the LSU pins, in the strip that held 45% of the markers of run `regpage-pass`'s second round of detailed routing; capacitance over 23.04 fF on 6 pins, worst 26.0 fF at an AOI21x1 of the store check and 24.92 fF at one of the staging logic; output setup -7.9 ps from the core reset synchroniser's second flop to `lsu_req_ready`. Three more DRC rules failed in that run whose names are not known here; no row covers them (row `drc-unnamed`), so `make signoff` on that layout still fails on them. None of these was reproduced here, since no layout of the mended RTL has been routed in detail on this machine. Run `regpage-repeat` rebuilt `2557da9` here from an empty folder, repeated run `regpage-pass` exactly to the global route and through four rounds of detailed routing, and was stopped in detailed routing; on its route-repair database both over-limit drivers sit 58 and 99 um from their one load, and the core reset synchroniser at the west edge reaches `lsu_req_ready`'s gate through four buffers at -16.7 ps in the placement estimate (record `runs/regpage-repeat.rst`).
 - Sign-off of the mended RTL. Every other sign-off figure in this README is from run `resaware-pass` on the RTL before the mends, and each failing item stands in `signoff/pending` with that run's figure: setup -76.8 ps, hold -17.3 ps, slew on 488 pins, clock-pin slew 66.2 ps, 2,015 router markers and 600 shorts, 81 DRC markers in 9 rules, 208 LVS shorts. The rule report fails on 131 clock-trunk shapes below M6.
 - The hand-off views of record are release 1.0's, which predate the mends.
 - The worst path on the mended RTL's global route is a gating check into a clock gate of the lane map, whose clock arrives about 125 ps before the launching register's.
 - The store check costs 12,039 cells and 1,481.2 um2, so the block fills 49.84% of the outline frozen at 46%, and the coalescer's region is 127.7 by 28.5 um, more than twice as wide as tall (`FLW-0019`).
-- A run from an empty folder no longer fits a working session: synthesis to the global route took 2 h 24 min in run `regpage-pass`, detailed routing 85 minutes for four of its nine rounds, and the sign-off run takes about 103 minutes.
+- A run from an empty folder no longer fits a working session: synthesis to the global route took 2 h 24 min in run `regpage-pass` (2 h 53 min in run `regpage-repeat`, beside CI), detailed routing 85 minutes for four of its nine rounds, and the sign-off run takes about 103 minutes.
 - CI took 32 minutes 20 seconds at `c183250` on a clean clone with an empty HOME, with no other run on the machine, and 41 minutes 31 seconds at `4020143` beside a flow run, against the aim of 20.
 
 Next: give the store check and the input register room under the LSU pins, and the staging region's north-west channels room, before any further routing (for example regions on the band that do not hold half of their area empty, and a place for the crossbar off the band), each judged by the first rounds of detailed routing on the global-route database (a two-round route takes about 45 minutes), since the global route showed no overflow where the router failed. Then run the chain through detailed routing, the ECO, GDS, `make signoff` and `make views`, and bring `signoff/pending`, the targets table and the views of record to its figures.
