@@ -13,6 +13,7 @@
 # since a route repeats exactly only at a fixed thread count.
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] late_procs.tcl]
+source [file join [file dirname [info script]] legalize_procs.tcl]
 set ::clock_tree_built 1
 load_stage route_repair
 flow_exceptions
@@ -37,6 +38,20 @@ if {$unguided} {
   utl::error FLW 122 "$unguided nets have no route guides after global routing."
 }
 
+estimate_parasitics -global_routing
+report_wns -digits 1
+report_tns -digits 1
+
+# Slew and capacitance on this route
+# Route repair's slew and capacitance repair reads its own first route, and this route takes
+# other layers and detours, so a driver that met its limit there can miss it here. The
+# repair runs again with the same margins, and the incremental route takes only the nets
+# that it changes.
+global_route -start_incremental -allow_congestion
+set masters_before_repair [instance_masters]
+repair_design -slew_margin 10 -cap_margin 10
+legalize_changed $masters_before_repair
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 report_wns -digits 1
 report_tns -digits 1
