@@ -41,4 +41,9 @@ route5-pass,"51c4a2c flow, stage global_route only, on trial r5's route_repair.o
 regpage-pass,208b350's RTL with the flow of 51c4a2c (make hold_repair then make signoff from an empty build folder; pinned thread counts),"detailed routing, stopped after round 3 of 8 (make signoff stopped with it)",-35.8 (global route; -77.0 after route repair; -202.4 on its first route),-1.6 (global route),+5.3 (global route; SS),0 (global route; 152 on route repair's first route),"99,839 detailed-route markers after round 3 (not a deck count)",not read,not read,regpage-pass.rst
 regpage-trial-s,8c5c3d2's RTL with the split unit in the coalescer's region and the band at 55% (not committed; eight threads),hold repair,-121.0 (hold repair; -97.2 after detailed placement),not read,+2.0 (hold repair),not routed (placer's estimate 242.1),not routed,not read,not read,regpage-pass.rst
 regpage-trial-rs,208b350's RTL with trial S's floorplan (not committed; eight threads),hold repair and route repair's first route in a session of its own,-260.2 (first route; -100.2 after hold repair),-156.4 (first route),-1.5 (hold repair; FF),505 (first route),not routed,not read,not read,regpage-pass.rst
-regpage-repeat,2557da9 (RTL of 208b350, flow of 51c4a2c; make detail_route from an empty build folder; pinned thread counts),"detailed routing, stopped after round 3 of 8 to end the session",-35.8 (global route; -77.0 after route repair; -202.4 on its first route),-1.58 (global route),+5.3 (global route; SS),0 (global route),"99,839 detailed-route markers after round 3 (not a deck count)",not read,not read,regpage-repeat.rst
+regpage-repeat,"2557da9 (RTL of 208b350, flow of 51c4a2c; make detail_route from an empty build folder; pinned thread counts)","detailed routing, stopped after round 3 of 8 to end the session",-35.8 (global route; -77.0 after route repair; -202.4 on its first route),-1.58 (global route),+5.3 (global route; SS),0 (global route),"99,839 detailed-route markers after round 3 (not a deck count)",not read,not read,regpage-repeat.rst
+storecheck-room-a,"9782c65 with the store check in the micro-TLB's region and the band at 50% of the input register and split unit (not committed; synthesis of run regpage-repeat)",hold repair,-125.8 (hold repair; -142.0 after detailed placement),-57.4 (clock repair),TNS -0.7 ns (hold repair),not routed (placer's estimate 215.1),not routed,not read,not read,storecheck-room.rst
+storecheck-room-b,"as trial A with the band at 40% (not committed)",route repair stopped in its setup repair,-306.5 (first route of route repair; -122.3 after hold repair),-202.6 (that route),TNS -3.1 ns (hold repair),3450 (that route; 152 in run regpage-pass),not routed,not read,not read,storecheck-room.rst
+storecheck-room-c,"9782c65 with one site of padding on each side of every store check cell, the band sized with it (not committed)",detailed placement,-7.6 (detailed placement after repair),not read,not read,not routed (placer's estimate 108.3),not routed,not read,not read,storecheck-room.rst
+storecheck-room-d,"9782c65 with one site of padding on each side of every store check cell (not committed)",detailed placement,-12.1 (detailed placement after repair; -11.1 in run regpage-pass),not read,not read,not routed (placer's estimate 132.7 as in run regpage-pass),not routed,not read,not read,storecheck-room.rst
+caprepair-route,"2f6466a, stage global_route alone on run regpage-repeat's route-repair database; four threads",global route with its slew and capacitance repair,-35.8 (global route after the repair; the same before it),-1.58 (the same),+5.3 (SS),0,not routed,not read,not read,caprepair-route.rst
