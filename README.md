@@ -6,11 +6,11 @@ Daphnis-CU is the load-store coalescer of one streaming multiprocessor of a data
 
 Cells of the mended RTL after detailed placement in run `regpage-pass`: staging macros in two rows, lane-map macros on the west edge, the writeback engine (green) in the west column, the staging logic and L1 return port (blue) in their region over the staging buffer, the crossbar (cyan) in the south-west of the LSU band and the south row's channels, the coalescer loop (red) in its region on the band, the micro-TLB (purple) in its region east of it, the split unit (salmon) across the band, the store check (pink) in the band's east half, the input register (orange) along the LSU pins, the rest of the back end (light blue) in the south-west corner, the rest of the front end (lilac) in the north-east, and the keep-out at the north-east corner. Repair buffers are grey. Drawn by `make layout-image`.
 
-**Daphnis-CU is not signed off.** The RTL changed after the latest whole sign-off run: three defects seen at the ports are mended (instruction-table reuse, `STATUS.IDLE` at a hand-over, and the address latency of stores behind chunks that faults leave empty), and the last of these mends adds a store check of about 1,500 um2. The mended RTL passes the function checks. Its run `regpage-pass` met the gate for detailed routing on the global route for the first time (-35.8 ps, no overflow), but the detailed router did not converge on its placement (99,839 markers after round 3, against 8,050 for run `resaware-pass`) and was stopped there. So the new layout did not finish here: it reached detailed routing, and no routed database, ECO, GDS, sign-off run or view of the mended RTL exists on this machine. A `make signoff` of `2557da9` (the same RTL and flow) from a clean checkout did reach sign-off on two other machines and ended `SIGNOFF FAIL`, on items that `signoff/pending` now lists with that run's figures: DRC rules M3.W.1, M5.AUX.3 and M6.AUX.3 and three more rules whose names are not known here, capacitance over Liberty's limit on 6 pins, and output setup of -7.9 ps at `lsu_req_ready`. Those figures were not made on this machine, and its database and logs are not here. The last finished layout and sign-off is run `resaware-pass` (RTL of `9035ff6`), which ended with `SIGNOFF OPEN`, and the hand-off views of record are release 1.0's (`155c9f1`). Both still hold the three defects, the instruction-table reuse among them. The failing items of run `resaware-pass`'s sign-off are listed one by one in `signoff/pending`.
+**Daphnis-CU is not signed off, and the mended RTL has no finished layout.** Three defects seen at the ports are mended in the RTL of `208b350` (a later instruction written back with the previous occupant's context, `STATUS.IDLE` reading 1 at a hand-over, and a store's address latency growing with the chunks that faults leave empty), and the mended RTL passes the function checks. Its layout reached detailed routing and no further: the router did not converge on the placement of run `regpage-pass` (99,839 markers after round 3) and was stopped, so no routed database, ECO, GDS, sign-off run or hand-off view of the mended RTL exists. The last finished layout and sign-off is run `resaware-pass` (RTL of `9035ff6`, `SIGNOFF OPEN`), and the hand-off views of record are release 1.0's (`155c9f1`). Both still hold the three defects, the instruction-table reuse among them. A `make signoff` of `2557da9` from a clean checkout, made on other machines, did route the mended RTL and ended `SIGNOFF FAIL` on items that `signoff/pending` lists with that run's figures (rows marked "clean run of 2557da9"). Three of its DRC rules were not named in its report, and the row `daphnis_cu:drc:rule/*` stands for them, so it also covers any DRC rule that a later layout breaks without a row of its own.
 
 ## Status
 
-Figures of the RTL are from `make function` at `4916792` (RTL of `208b350`). Layout figures of the mended RTL are from run `regpage-pass` (record `runs/regpage-pass.rst`: RTL of `208b350`, flow of `51c4a2c`, which is the flow at `208b350`). The sign-off figures are from run `resaware-pass` (record `runs/resaware-pass.rst`, RTL of `9035ff6`, flow of `b8fbf5f`), whose sign-off run ended with:
+Figures of the RTL are from `make function` at `4916792` (RTL of `208b350`). Layout figures of the mended RTL are from run `regpage-pass` (RTL of `208b350`, flow of `51c4a2c`), which run `regpage-repeat` repeated exactly to the global route. The sign-off figures are from run `resaware-pass` (RTL of `9035ff6`, flow of `b8fbf5f`), whose sign-off run ended with:
 
 ```
 SIGNOFF OPEN daphnis_cu (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, record
@@ -39,26 +39,24 @@ Its `goals` item was the address latency of finding T1, which the mended RTL mee
 
 Closed since run `resaware-pass`:
 
-- The writeback engine takes each instruction-table entry exactly once (a load after fifteen stores was written back with the head load's context, and after sixteen the block hung).
-- `STATUS.IDLE` reads 0 from the cycle after an acceptance (it read 1 in that cycle).
-- A store's first request leaves 6 cycles after acceptance on a micro-TLB hit however many of its lanes lie on read-only pages (it was 5 + k for k chunks that faults left empty, 36 at worst), and a load's leaves after 5. A store stays two cycles in the input register while the store check compares its lanes' pages with the micro-TLB's entries, and a lane found on a read-only page faults there and has no need.
-- The bench judges `l1_rsp_ready` from the first cycle out of reset, where the interface makes it high, so a return port whose `clash_q` resets to 1 fails every run (Verification, section Mutants).
-- The bench fails a run on any measured address latency over 6 cycles, and has directed cases for each of the three mends, each seen to fail on the RTL before them and passing on the RTL of `208b350`. Each row of `signoff/pending` names only the failing item of its check.
-- The store check's nets no longer overflow the global route (`208b350`): the micro-TLB registers the page that each entry is compared with, so the check's cycle flag drives no lane and 256 page nets leave the micro-TLB's region from flops. The first route of route repair went from overflow 3,772 and -331.5 ps (run `staging-pass`) to 152 and -202.4 ps, route repair ended at -77.0 ps against -259.2 ps, and the fresh global route has no overflow and reads -35.8 ps, within the gate for detailed routing for the first time on the mended RTL.
+- The writeback engine takes each instruction-table entry exactly once per allocation.
+- `STATUS.IDLE` reads 0 from the cycle after an acceptance.
+- A store's first request leaves 6 cycles after acceptance on a micro-TLB hit however many of its lanes lie on read-only pages, and a load's after 5. A store stays two cycles in the input register while the store check compares its lanes' pages with the micro-TLB's entries, and a lane found on a read-only page faults there and has no need.
+- The bench fails a run on any measured address latency over 6 cycles, judges `l1_rsp_ready` from the first cycle out of reset, and has directed cases for each of the three mends, each seen to fail on the RTL before them and passing on the RTL of `208b350` (Verification, sections Test plan and Mutants).
+- Stage `global_route` repairs slew and capacitance again on its fresh route, in an incremental route (`2f6466a`). On run `regpage-repeat`'s route-repair database it buffered or resized 81 nets (80 slew violations, 1 capacitance) and left setup (-35.8 ps) and hold (+5.3 ps) as they were (record `runs/caprepair-route.rst`).
 
 Open:
 
-- The mended RTL's layout does not route in detail. Run `regpage-pass` stopped in detailed routing with 99,839 markers after round 3, mostly shorts and end-of-line keep-outs on M2 to M6. Of the markers of its second round, 45% lie in the LSU band's south strip east of x = 120 um, where the store check's compare cells sit with the input register's flops under the LSU pins (11,300 to 12,700 pins in each 20 um bin, the most in the core), and 24% in the staging region's north-west channels (73 to 88% full). The band is 60 to 83% full along its whole length, with the crossbar in its west half, while the coalescer's and the micro-TLB's regions on it are 15 to 40% full, since the placer keeps other cells out of a region (record `runs/regpage-pass.rst`).
-- Regressions against run `resaware-pass` that stay open against the store check's mend (`8252c57`, `ec3124c`, `8c5c3d2`, with `208b350`), whose 12,039 cells fill the LSU band: detailed-route markers (99,839 after round 3 against 8,050, and 2,008 after round 8), setup on the global route (-35.8 ps against -16.5 ps) and the outline's fill (49.84% against 45.87%). The sign-off figures of run `resaware-pass` (setup -76.8 ps, hold -17.3 ps) have no counterpart yet on the mended RTL.
-- The failing items of the clean run of `2557da9` made elsewhere, each a row of `signoff/pending` with that run's figure: DRC M3.W.1 (2 markers at (158.13, 4.61) um), M5.AUX.3 (6) and M6.AUX.3 (4), on the south edge among the LSU pins, in the strip that held 45% of the markers of run `regpage-pass`'s second round of detailed routing; capacitance over 23.04 fF on 6 pins, worst 26.0 fF at an AOI21x1 of the store check and 24.92 fF at one of the staging logic; output setup -7.9 ps from the core reset synchroniser's second flop to `lsu_req_ready`. Three more DRC rules failed in that run whose names are not known here; no row covers them (row `drc-unnamed`), so `make signoff` on that layout still fails on them. None of these was reproduced here, since no layout of the mended RTL has been routed in detail on this machine. Run `regpage-repeat` rebuilt `2557da9` here from an empty folder, repeated run `regpage-pass` exactly to the global route and through four rounds of detailed routing, and was stopped in detailed routing; on its route-repair database both over-limit drivers sit 58 and 99 um from their one load, and the core reset synchroniser at the west edge reaches `lsu_req_ready`'s gate through four buffers at -16.7 ps in the placement estimate (record `runs/regpage-repeat.rst`).
-- Sign-off of the mended RTL. Every other sign-off figure in this README is from run `resaware-pass` on the RTL before the mends, and each failing item stands in `signoff/pending` with that run's figure: setup -76.8 ps, hold -17.3 ps, slew on 488 pins, clock-pin slew 66.2 ps, 2,015 router markers and 600 shorts, 81 DRC markers in 9 rules, 208 LVS shorts. The rule report fails on 131 clock-trunk shapes below M6.
+- Detailed routing of the mended RTL does not converge. In run `regpage-pass`, 45% of the markers of round 1 lie in the LSU band's south 20 um east of x = 120 um, where the store check's compare cells sit with the input register's flops under the LSU pins (10,300 to 11,400 pins in each 20 um bin after global placement), and 24% in the staging region's north-west channels, 73 to 88% full. The coalescer's and the micro-TLB's regions above the band hold half of their area empty, since the placer keeps other cells out of a region and each region carries the placer's fixed charge of about 1,400 um2 (record `runs/regpage-pass.rst`). Four placement trials did not help (record `runs/storecheck-room.rst`): the store check in the micro-TLB's region took 12 to 19% of the pins off the south strip, but pulled the micro-TLB away from the loop (-122.3 ps after hold repair against -65.4 ps), spread the crossbar along the south edge, and overflowed the first route of route repair on 3,450 tracks against 152; one site of padding on every store check cell changed nothing, since the global placer does not read it and the detailed placer moved no cell further for it.
+- The items of the clean run of `2557da9`, each a row of `signoff/pending` with that run's figure: DRC M3.W.1 (2 markers at (158.13, 4.61) um), M5.AUX.3 (6) and M6.AUX.3 (4) on the south edge among the LSU pins, and three more DRC rules whose names are not known, under the row `daphnis_cu:drc:rule/*`; capacitance over 23.04 fF on 6 pins (worst 26.0 fF at an AOI21x1 of the store check 58 um from its one load); output setup -7.9 ps from the core reset synchroniser's second flop to `lsu_req_ready`, whose synchroniser sits at the west edge and reaches the input register's ready gate through four buffers. None of them was reproduced here, since no layout of the mended RTL has been routed in detail on this machine. The capacitance repair on the fresh global route (`2f6466a`) does not reach the item's two drivers, which that route estimates at 11.6 and 18.3 fF.
+- Regressions against run `resaware-pass` that stay open against the store check's mend (`8252c57`, `ec3124c`, `8c5c3d2`, with `208b350`): detailed-route markers (99,839 after round 3 against 8,050), setup on the global route (-35.8 ps against -16.5 ps) and the outline's fill (49.84% against 45.87%, with the coalescer's region 127.7 by 28.5 um, more than twice as wide as tall, `FLW-0019`).
+- Sign-off of the mended RTL. The other rows of `signoff/pending` carry the figures of run `resaware-pass` on the RTL before the mends: setup -76.8 ps, hold -17.3 ps, slew on 488 pins, clock-pin slew 66.2 ps, 2,015 router markers and 600 shorts, 81 DRC markers in 9 rules, 208 LVS shorts. The rule report fails on 131 clock-trunk shapes below M6.
 - The hand-off views of record are release 1.0's, which predate the mends.
 - The worst path on the mended RTL's global route is a gating check into a clock gate of the lane map, whose clock arrives about 125 ps before the launching register's.
-- The store check costs 12,039 cells and 1,481.2 um2, so the block fills 49.84% of the outline frozen at 46%, and the coalescer's region is 127.7 by 28.5 um, more than twice as wide as tall (`FLW-0019`).
-- A run from an empty folder no longer fits a working session: synthesis to the global route took 2 h 24 min in run `regpage-pass` (2 h 53 min in run `regpage-repeat`, beside CI), detailed routing 85 minutes for four of its nine rounds, and the sign-off run takes about 103 minutes.
-- CI took 32 minutes 20 seconds at `c183250` on a clean clone with an empty HOME, with no other run on the machine, and 41 minutes 31 seconds at `4020143` beside a flow run, against the aim of 20.
+- A run from an empty folder does not fit a working session: synthesis to the global route takes about 2 h 30 min, detailed routing about 3 h 30 min for nine rounds where it does not converge, and the sign-off run about 103 minutes. Later sessions resume from the build folder.
+- CI takes 43 to 48 minutes beside a flow run and 32 minutes alone, against the aim of 20.
 
-Next: give the store check and the input register room under the LSU pins, and the staging region's north-west channels room, before any further routing (for example regions on the band that do not hold half of their area empty, and a place for the crossbar off the band), each judged by the first rounds of detailed routing on the global-route database (a two-round route takes about 45 minutes), since the global route showed no overflow where the router failed. Then run the chain through detailed routing, the ECO, GDS, `make signoff` and `make views`, and bring `signoff/pending`, the targets table and the views of record to its figures.
+Next: a place for the store check between the band and the micro-TLB that keeps the micro-TLB against the loop, and a place for the crossbar off the band, judged by the first rounds of detailed routing on the global-route database, since the global route showed no overflow where the router failed. Then the chain through detailed routing, the ECO, GDS, `make signoff` and `make views`, with `signoff/pending`, the targets table and the views of record brought to its figures.
 
 ## Release 1.0
 
@@ -142,7 +140,7 @@ The project needs the machine's `signoff` command, which is its sign-off (only `
 | Command | What it does |
 |---|---|
 | `make function` | The test command: `signoff run signoff/daphnis_cu.toml --only lock,design,bench,coverage,mutants` |
-| `bash .ci/run` | CI: `make ci`, which runs `make function` beside the flow of `make ci-flow` and then that target's checks side by side (41 minutes 31 seconds at `4020143` on a clean clone with an empty HOME, beside a flow run from clock tree synthesis to route repair (6 to 8 threads); 32 minutes 20 seconds at `c183250` alone on the machine, where the function checks took 7 minutes 23 seconds beside the flow and global placement most of the rest, so the specification's aim of 20 is not met) |
+| `bash .ci/run` | CI: `make ci`, which runs `make function` beside the flow of `make ci-flow` and then that target's checks side by side (43 minutes 27 seconds at `2f6466a` on a clean clone with an empty HOME, beside a four-thread global route, the function checks taking 10 minutes of it; 32 minutes 20 seconds at `c183250` alone on the machine, so the specification's aim of 20 is not met) |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `detail_place`, `scan_stitch`, `clock_tree`, `clock_repair`, `hold_repair`, `route_repair`, `global_route`, `detail_route`, `eco`, `final` | One flow stage each, saved as `build/flow/STAGE.odb`. `eco` swaps threshold voltages on the extracted parasitics of the routed database and keeps every wire and the router's patches |
 | `make route_repair_2` | Trial stage outside the chain and CI: a second round of route repair, last run in run `clean-pass` at `2b29861` (record `runs/route-study.rst`); the chain has not needed it since the five-round first route of `51c4a2c` and the registered compare pages of `208b350` |
 | `make eco_route` | Trial stages outside the chain (`eco_route_repair`, `eco_route_detail`, `eco_route`): the routed ECO sizes, buffers and routes its changes on `eco.odb`, and keeps the routed result only if its extraction is no worse in any figure. On run `bank-pass` (flow of `8a81b00`) it was not kept and took 62 minutes, so the chain left it out from `155c9f1`; it is outside CI and has not run since `8a81b00` |
